@@ -1,0 +1,57 @@
+# CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM model has a typical view alone, so it takes 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# MODE
+# Functional mode, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Budgets as derived in Port budgets, Staging bank.
+
+# FILL FROM THE SPINE CROSSBAR
+set fill_inputs [get_ports {fill_valid fill_beat fill_tag[*] fill_data[*]}]
+set_input_delay {*}$outside -max 400 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 350 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+set_output_delay {*}$outside -max 700 [get_ports fill_urgent]
+set_output_delay {*}$outside -min 0 [get_ports fill_urgent]
+
+# READ FROM THE SPINE ARBITER
+set read_inputs [get_ports {rd_valid rd_row[*]}]
+set_input_delay {*}$outside -max 450 $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+set_output_delay {*}$outside -max 350 [get_ports {rsp_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_data[*]}]
+
+# WRITE EVENTS TO THE SEQUENCER
+set event_outputs [get_ports {evt_valid evt_slot[*] evt_count[*]}]
+set_output_delay {*}$outside -max 350 $event_outputs
+set_output_delay {*}$outside -min 0 $event_outputs
+
+# RESET FROM THE TOP
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

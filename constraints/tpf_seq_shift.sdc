@@ -1,0 +1,76 @@
+# CLOCK
+# Scan shift at 200 MHz.
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register file model has a typical view alone, so it takes 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# MODE
+# Shift mode, so every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Functional ports keep their budgets in picoseconds, as in Port budgets, Shift mode.
+
+# DESCRIPTORS AND PROBES, WEST EDGE
+set front_inputs [get_ports {dsc_valid dsc_data[*] prb_ready}]
+set front_outputs [get_ports {dsc_ready prb_valid prb_addr[*]}]
+set_input_delay {*}$outside -max 500 $front_inputs
+set_input_delay {*}$outside -min 0 $front_inputs
+set_output_delay {*}$outside -max 500 $front_outputs
+set_output_delay {*}$outside -min 0 $front_outputs
+
+# COMPLETIONS TO THE NORTH EDGE
+set_output_delay {*}$outside -max 700 [get_ports {mu_cpl_*}]
+set_output_delay {*}$outside -min 0 [get_ports {mu_cpl_*}]
+
+# NEAR SLICES, SOUTH EDGE UNDER THE WEST BANKS
+set near_inputs [get_ports -filter "direction == input" {sl0_* sl1_*}]
+set near_outputs [get_ports -filter "direction == output" {sl0_* sl1_*}]
+set_input_delay {*}$outside -max 700 $near_inputs
+set_input_delay {*}$outside -min 0 $near_inputs
+set_output_delay {*}$outside -max 700 $near_outputs
+set_output_delay {*}$outside -min 0 $near_outputs
+
+# FAR SLICES, SOUTH EDGE UNDER THE EAST BANKS
+set far_inputs [get_ports -filter "direction == input" {sl2_* sl3_*}]
+set far_outputs [get_ports -filter "direction == output" {sl2_* sl3_*}]
+set_input_delay {*}$outside -max 820 $far_inputs
+set_input_delay {*}$outside -min 0 $far_inputs
+set_output_delay {*}$outside -max 820 $far_outputs
+set_output_delay {*}$outside -min 0 $far_outputs
+
+# WRITE EVENTS FROM THE BANKS
+set event_inputs [get_ports {bank0_evt_* bank1_evt_* bank2_evt_* bank3_evt_*}]
+set_input_delay {*}$outside -max 400 $event_inputs
+set_input_delay {*}$outside -min 0 $event_inputs
+
+# SHADOW CONFIGURATION AND STATUS, WEST COLUMN
+set_input_delay {*}$outside -max 250 [get_ports {cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_*}]
+set_output_delay {*}$outside -max 350 [get_ports {sts_*}]
+set_output_delay {*}$outside -min 0 [get_ports {sts_*}]
+
+# RESET FROM THE TOP
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$outside -max 2100 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 2100 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
