@@ -178,16 +178,22 @@ module tpf_apb_regs (
         .q     (status_ack_sync)
     );
 
-    // The request rises only after the previous acknowledge has fallen, and falls in the cycle that completes the read.
+    // The request rises only after the previous acknowledge has fallen, and falls once the acknowledge is seen.
+    logic status_taken;
+
     always_ff @(posedge apb_pclk) begin
         if (!apb_rst_n) begin
-            status_req <= 1'b0;
-        end else if (status_req) begin
-            if (status_ack_sync) begin
-                status_req <= 1'b0;
+            status_req   <= 1'b0;
+            status_taken <= 1'b0;
+        end else begin
+            status_taken <= status_req & status_ack_sync;
+            if (status_req) begin
+                if (status_ack_sync) begin
+                    status_req <= 1'b0;
+                end
+            end else if (status_read & ~status_ack_sync & ~status_taken) begin
+                status_req <= 1'b1;
             end
-        end else if (status_read & ~status_ack_sync) begin
-            status_req <= 1'b1;
         end
     end
 
@@ -197,7 +203,17 @@ module tpf_apb_regs (
         end
     end
 
-    assign status_done = status_req & status_ack_sync;
+    // The clk-domain word is stable while the acknowledge is high, and is taken into an APB register
+    // so that apb_prdata starts from an apb_pclk flop.
+    logic [31:0] status_data;
+
+    always_ff @(posedge apb_pclk) begin
+        if (status_req & status_ack_sync) begin
+            status_data <= status_word;
+        end
+    end
+
+    assign status_done = status_taken;
 
     // RESPONSE
 
@@ -206,7 +222,7 @@ module tpf_apb_regs (
 
     always_comb begin
         if (status_done) begin
-            apb_prdata = status_word;
+            apb_prdata = status_data;
         end else if (config_hit) begin
             apb_prdata = config_word[word];
         end else begin
