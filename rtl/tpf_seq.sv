@@ -84,4 +84,432 @@ module tpf_seq #(
     output logic [127:0]  sts_misses,          // slice N at [32N+31:32N]
     output logic [127:0]  sts_throttled        // slice N at [32N+31:32N]
 );
+
+    localparam int PROBE_LEAD = 16;
+
+    // The scan chains are stitched after synthesis.
+    assign scan_out = '0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] scan_in_unread;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign scan_in_unread = scan_in;
+
+    // ------------------------------------------------------------------
+    // CONFIGURATION IN FORCE
+    // ------------------------------------------------------------------
+
+    logic        run;
+    logic [41:0] hash_mask0;
+    logic [41:0] hash_mask1;
+    logic        mask_change;
+
+    tpf_seq_config u_config (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .cfg_run        (cfg_run),
+        .cfg_hash_mask0 (cfg_hash_mask0),
+        .cfg_hash_mask1 (cfg_hash_mask1),
+        .run            (run),
+        .hash_mask0     (hash_mask0),
+        .hash_mask1     (hash_mask1),
+        .mask_change    (mask_change)
+    );
+
+    // ------------------------------------------------------------------
+    // INTAKE AND QUEUE
+    // ------------------------------------------------------------------
+
+    logic         queue_write_enable;
+    logic [5:0]   queue_write_address;
+    logic [127:0] queue_write_data;
+    logic         queue_read_enable;
+    logic [5:0]   queue_read_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0] queue_read_data;         // a context needs no id or reserved bits
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    logic         slot_load_valid;
+    logic [5:0]   slot_load_slot;
+    logic [10:0]  slot_load_count;
+    logic [5:0]   slot_load_id;
+    logic         slot_load_error;
+    logic [5:0]   release_slot;
+
+    tpf_seq_intake u_intake (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .cfg_run       (cfg_run),
+        .dsc_valid     (dsc_valid),
+        .dsc_ready     (dsc_ready),
+        .dsc_data      (dsc_data),
+        .release_valid (mu_cpl_valid),
+        .release_slot  (release_slot),
+        .write_enable  (queue_write_enable),
+        .write_address (queue_write_address),
+        .write_data    (queue_write_data),
+        .load_valid    (slot_load_valid),
+        .load_slot     (slot_load_slot),
+        .load_count    (slot_load_count),
+        .load_id       (slot_load_id),
+        .load_error    (slot_load_error),
+        .queue_level   (sts_queue_level)
+    );
+
+    // Descriptor bits 63:0
+    tpf_rf_64x64 u_rf0 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .read_enable   (queue_read_enable),
+        .read_address  (queue_read_address),
+        .read_data     (queue_read_data[63:0]),
+        .write_enable  (queue_write_enable),
+        .write_address (queue_write_address),
+        .write_data    (queue_write_data[63:0]),
+        .write_mask    ('1)
+    );
+
+    // Descriptor bits 127:64
+    tpf_rf_64x64 u_rf1 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .read_enable   (queue_read_enable),
+        .read_address  (queue_read_address),
+        .read_data     (queue_read_data[127:64]),
+        .write_enable  (queue_write_enable),
+        .write_address (queue_write_address),
+        .write_data    (queue_write_data[127:64]),
+        .write_mask    ('1)
+    );
+
+    logic       order_empty;
+    logic [5:0] order_head;
+    logic       order_pop;
+
+    tpf_seq_order u_order (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (slot_load_valid & ~slot_load_error),
+        .push_slot (slot_load_slot),
+        .pop       (order_pop),
+        .empty     (order_empty),
+        .head_slot (order_head)
+    );
+
+    // ------------------------------------------------------------------
+    // CONTEXTS
+    // ------------------------------------------------------------------
+
+    logic [NUM_CTX-1:0]       cursor_free;
+    logic [NUM_CTX-1:0]       context_active;
+    logic [NUM_CTX-1:0]       context_load;
+    logic [5:0]               context_load_slot;
+
+    logic [NUM_CTX-1:0]       request_valid;
+    logic [NUM_CTX-1:0][3:0]  request_slice;
+    logic [NUM_CTX-1:0][41:0] request_address;
+    logic [NUM_CTX-1:0][21:0] request_tag;
+    logic [NUM_CTX-1:0]       request_row_end;
+    logic [NUM_CTX-1:0]       request_last;
+    logic [NUM_CTX-1:0]       request_generation;
+    logic [NUM_CTX-1:0]       grant;
+
+    logic [NUM_CTX-1:0]       probe_valid;
+    logic [NUM_CTX-1:0]       probe_skip;
+    logic [NUM_CTX-1:0][41:0] probe_address;
+    logic [NUM_CTX-1:0][4:0]  probe_lead;
+    logic [NUM_CTX-1:0]       probe_generation;
+    logic [NUM_CTX-1:0]       probe_issue;
+    logic [NUM_CTX-1:0]       probe_take;
+
+    tpf_seq_load #(.NUM_CTX(NUM_CTX)) u_load (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .order_empty    (order_empty),
+        .order_head     (order_head),
+        .order_pop      (order_pop),
+        .read_enable    (queue_read_enable),
+        .read_address   (queue_read_address),
+        .cursor_free    (cursor_free),
+        .context_active (context_active),
+        .load           (context_load),
+        .load_slot      (context_load_slot),
+        .active_count   (sts_active)
+    );
+
+    for (genvar index = 0; index < NUM_CTX; index++) begin : g_ctx
+        tpf_seq_ctx #(.PROBE_LEAD(PROBE_LEAD)) u_ctx (
+            .clk                (clk),
+            .rst_n              (rst_n),
+            .scan_en            (scan_en),
+            .load               (context_load[index]),
+            .load_base          (queue_read_data[47:4]),
+            .load_stride        (queue_read_data[79:52]),
+            .load_rows_m1       (queue_read_data[87:80]),
+            .load_quarters_m1   (queue_read_data[89:88]),
+            .load_line          (queue_read_data[99:90]),
+            .load_slot          (context_load_slot),
+            .cursor_free        (cursor_free[index]),
+            .active             (context_active[index]),
+            .hash_mask0         (hash_mask0),
+            .hash_mask1         (hash_mask1),
+            .mask_change        (mask_change),
+            .request_valid      (request_valid[index]),
+            .request_slice      (request_slice[index]),
+            .request_address    (request_address[index]),
+            .request_tag        (request_tag[index]),
+            .request_row_end    (request_row_end[index]),
+            .request_last       (request_last[index]),
+            .request_generation (request_generation[index]),
+            .grant              (grant[index]),
+            .probe_valid        (probe_valid[index]),
+            .probe_skip         (probe_skip[index]),
+            .probe_address      (probe_address[index]),
+            .probe_lead         (probe_lead[index]),
+            .probe_generation   (probe_generation[index]),
+            .probe_issue        (probe_issue[index]),
+            .probe_take         (probe_take[index])
+        );
+    end
+
+    // ------------------------------------------------------------------
+    // ISSUE AND THROTTLE
+    // ------------------------------------------------------------------
+
+    logic [3:0]       slice_ok;
+    logic [3:0]       slice_issue;
+    logic [3:0]       req_valid;
+    logic [3:0][41:0] req_address;
+    logic [3:0][21:0] req_tag;
+    logic             issued;
+    logic [5:0]       issued_slot;
+    logic             issued_row_end;
+    logic             issued_last;
+
+    tpf_seq_issue #(.NUM_CTX(NUM_CTX)) u_issue (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .run             (run),
+        .request_valid   (request_valid),
+        .request_slice   (request_slice),
+        .request_address (request_address),
+        .request_tag     (request_tag),
+        .request_row_end (request_row_end),
+        .request_last    (request_last),
+        .grant           (grant),
+        .slice_ok        (slice_ok),
+        .slice_issue     (slice_issue),
+        .req_valid       (req_valid),
+        .req_address     (req_address),
+        .req_tag         (req_tag),
+        .issued          (issued),
+        .issued_slot     (issued_slot),
+        .issued_row_end  (issued_row_end),
+        .issued_last     (issued_last)
+    );
+
+    assign sl0_req_valid = req_valid[0];
+    assign sl0_req_addr = req_address[0];
+    assign sl0_req_tag = req_tag[0];
+    assign sl1_req_valid = req_valid[1];
+    assign sl1_req_addr = req_address[1];
+    assign sl1_req_tag = req_tag[1];
+    assign sl2_req_valid = req_valid[2];
+    assign sl2_req_addr = req_address[2];
+    assign sl2_req_tag = req_tag[2];
+    assign sl3_req_valid = req_valid[3];
+    assign sl3_req_addr = req_address[3];
+    assign sl3_req_tag = req_tag[3];
+
+    logic       window_end;
+    logic [3:0] credit_return;
+    logic [3:0] hit_valid;
+    logic [3:0] hit_miss;
+    logic [3:0] miss;
+    logic [3:0] throttled;
+
+    assign credit_return = {sl3_crd_return, sl2_crd_return, sl1_crd_return, sl0_crd_return};
+    assign hit_valid = {sl3_hit_valid, sl2_hit_valid, sl1_hit_valid, sl0_hit_valid};
+    assign hit_miss = {sl3_hit_miss, sl2_hit_miss, sl1_hit_miss, sl0_hit_miss};
+
+    tpf_seq_window u_window (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .cfg_miss_window (cfg_miss_window),
+        .window_end      (window_end)
+    );
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+        tpf_seq_throttle u_throttle (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .run            (run),
+            .credit_return  (credit_return[slice]),
+            .hit_valid      (hit_valid[slice]),
+            .hit_miss       (hit_miss[slice]),
+            .issue          (slice_issue[slice]),
+            .rate           (cfg_rate[5 * slice +: 5]),
+            .reduced_rate   (cfg_reduced_rate[5 * slice +: 5]),
+            .burst          (cfg_burst[8 * slice +: 8]),
+            .miss_threshold (cfg_miss_threshold[16 * slice +: 16]),
+            .window_end     (window_end),
+            .ok             (slice_ok[slice]),
+            .miss           (miss[slice]),
+            .throttled      (throttled[slice])
+        );
+
+        tpf_seq_counter u_misses (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .step    (miss[slice]),
+            .count   (sts_misses[32 * slice +: 32])
+        );
+
+        tpf_seq_counter u_throttled (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .step    (throttled[slice]),
+            .count   (sts_throttled[32 * slice +: 32])
+        );
+    end
+
+    // ------------------------------------------------------------------
+    // PROBES
+    // ------------------------------------------------------------------
+
+    logic       probe_sent;
+    logic [4:0] probe_skipped;
+
+    tpf_seq_probe #(.NUM_CTX(NUM_CTX)) u_probe (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .run                  (run),
+        .candidate_valid      (probe_valid),
+        .candidate_skip       (probe_skip),
+        .candidate_address    (probe_address),
+        .candidate_lead       (probe_lead),
+        .candidate_generation (probe_generation),
+        .candidate_issue      (probe_issue),
+        .take                 (probe_take),
+        .grant                (grant),
+        .request_generation   (request_generation),
+        .prb_valid            (prb_valid),
+        .prb_ready            (prb_ready),
+        .prb_addr             (prb_addr),
+        .sent                 (probe_sent),
+        .skipped              (probe_skipped)
+    );
+
+    // ------------------------------------------------------------------
+    // COMPLETION AND PROGRESS
+    // ------------------------------------------------------------------
+
+    tpf_seq_cpl u_cpl (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .load_valid   (slot_load_valid),
+        .load_slot    (slot_load_slot),
+        .load_count   (slot_load_count),
+        .load_id      (slot_load_id),
+        .load_error   (slot_load_error),
+        .event_valid  ({bank3_evt_valid, bank2_evt_valid, bank1_evt_valid, bank0_evt_valid}),
+        .event_slot   ({bank3_evt_slot, bank2_evt_slot, bank1_evt_slot, bank0_evt_slot}),
+        .event_count  ({bank3_evt_count, bank2_evt_count, bank1_evt_count, bank0_evt_count}),
+        .mu_cpl_valid (mu_cpl_valid),
+        .mu_cpl_id    (mu_cpl_id),
+        .mu_cpl_err   (mu_cpl_err),
+        .release_slot (release_slot)
+    );
+
+    logic        progress_read_enable;
+    logic [5:0]  progress_read_address;
+    logic [63:0] progress_read_data;
+    logic        progress_write_enable;
+    logic [5:0]  progress_write_address;
+    logic [63:0] progress_write_data;
+
+    tpf_seq_progress u_progress (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .fresh_valid    (slot_load_valid),
+        .fresh_slot     (slot_load_slot),
+        .issued         (issued),
+        .issued_slot    (issued_slot),
+        .issued_row_end (issued_row_end),
+        .issued_last    (issued_last),
+        .read_enable    (progress_read_enable),
+        .read_address   (progress_read_address),
+        .read_data      (progress_read_data),
+        .write_enable   (progress_write_enable),
+        .write_address  (progress_write_address),
+        .write_data     (progress_write_data)
+    );
+
+    // Progress records
+    tpf_rf_64x64 u_rf2 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .read_enable   (progress_read_enable),
+        .read_address  (progress_read_address),
+        .read_data     (progress_read_data),
+        .write_enable  (progress_write_enable),
+        .write_address (progress_write_address),
+        .write_data    (progress_write_data),
+        .write_mask    ('1)
+    );
+
+    // ------------------------------------------------------------------
+    // STATUS COUNTERS
+    // ------------------------------------------------------------------
+
+    tpf_seq_counter u_issued (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (issued),
+        .count   (sts_issued)
+    );
+
+    tpf_seq_counter u_probes (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (probe_sent),
+        .count   (sts_probes)
+    );
+
+    tpf_seq_counter #(.STEP_WIDTH(5)) u_probes_skipped (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (probe_skipped),
+        .count   (sts_probes_skipped)
+    );
+
+    tpf_seq_counter u_completions (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (mu_cpl_valid),
+        .count   (sts_completions)
+    );
+
+    tpf_seq_counter u_errors (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (slot_load_valid & slot_load_error),
+        .count   (sts_errors)
+    );
+
 endmodule

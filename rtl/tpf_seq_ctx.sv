@@ -1,0 +1,286 @@
+// Active descriptor context: request walk, precomputed next request and probe walk.
+module tpf_seq_ctx #(
+    parameter int PROBE_LEAD = 16
+) (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_en,
+
+    // LOAD
+    input  logic          load,
+    input  logic [47:4]   load_base,
+    input  logic [31:4]   load_stride,
+    input  logic [7:0]    load_rows_m1,
+    input  logic [1:0]    load_quarters_m1,
+    input  logic [9:0]    load_line,
+    input  logic [5:0]    load_slot,
+    output logic          cursor_free,      // walk ended, a new descriptor may load
+    output logic          active,
+
+    // MASKS IN FORCE
+    input  logic [41:0]   hash_mask0,
+    input  logic [41:0]   hash_mask1,
+    input  logic          mask_change,
+
+    // NEXT REQUEST
+    output logic          request_valid,
+    output logic [3:0]    request_slice,
+    output logic [47:6]   request_address,
+    output logic [21:0]   request_tag,
+    output logic          request_row_end,
+    output logic          request_last,
+    output logic          request_generation,
+    input  logic          grant,
+
+    // PROBE CANDIDATE
+    output logic          probe_valid,
+    output logic          probe_skip,       // candidate already requested
+    output logic [47:6]   probe_address,
+    output logic [4:0]    probe_lead,
+    output logic          probe_generation,
+    output logic          probe_issue,      // a request of the probe's descriptor leaves
+    input  logic          probe_take
+);
+
+    // ------------------------------------------------------------------
+    // REQUEST WALK
+    // ------------------------------------------------------------------
+
+    logic [47:4] row_address;               // start of the row being walked
+    logic [47:6] cursor_line;               // line of the next request
+    logic        second;                    // second line of a straddling row is next
+    logic [9:0]  row_line;
+    logic [7:0]  rows_left;
+    logic [31:4] stride;
+    logic [1:0]  quarters_m1;
+    logic [5:0]  slot;
+    logic        more;
+    logic        generation;
+
+    logic        buffer_valid;
+    logic        fill;
+    logic        walk_clk;
+
+    assign fill = more & ~buffer_valid;
+    assign cursor_free = ~more;
+    assign active = more | buffer_valid;
+
+    // Row shape
+    logic [1:0]  first_quarter;
+    logic [2:0]  end_quarter;               // first quarter plus length minus one
+    logic        straddle;
+    logic        row_end;
+    logic        last;
+    logic [3:0]  quarter_mask;
+    logic [47:4] next_row_address;
+
+    assign first_quarter = row_address[5:4];
+    assign end_quarter = {1'b0, first_quarter} + {1'b0, quarters_m1};
+    assign straddle = end_quarter[2];
+    assign row_end = second | ~straddle;
+    assign last = row_end & (rows_left == 8'd0);
+    assign next_row_address = row_address + {16'b0, stride};
+
+    always_comb begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            if (second) begin
+                quarter_mask[quarter] = 3'(quarter) <= {1'b0, end_quarter[1:0]};
+            end else begin
+                quarter_mask[quarter] = (2'(quarter) >= first_quarter) & (3'(quarter) <= end_quarter);
+            end
+        end
+    end
+
+    // Walk registers
+    tpf_clock_gate u_walk_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load | fill),
+        .scan_en   (scan_en),
+        .gated_clk (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+        if (load) begin
+            row_address <= load_base;
+            cursor_line <= load_base[47:6];
+            second <= 1'b0;
+            row_line <= load_line;
+            rows_left <= load_rows_m1;
+            stride <= load_stride;
+            quarters_m1 <= load_quarters_m1;
+            slot <= load_slot;
+        end else if (straddle & ~second) begin
+            cursor_line <= cursor_line + 42'd1;
+            second <= 1'b1;
+        end else begin
+            row_address <= next_row_address;
+            cursor_line <= next_row_address[47:6];
+            second <= 1'b0;
+            row_line <= row_line + 10'd1;
+            rows_left <= rows_left - 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            more <= 1'b0;
+            generation <= 1'b0;
+        end else if (load) begin
+            more <= 1'b1;
+            generation <= ~generation;
+        end else if (fill & last) begin
+            more <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // REQUEST BUFFER
+    // ------------------------------------------------------------------
+
+    logic buffer_clk;
+    logic slice_valid;
+    logic [3:0] slice_next;
+
+    tpf_clock_gate u_buffer_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (fill),
+        .scan_en   (scan_en),
+        .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+        request_address <= cursor_line;
+        request_tag <= {slot, row_line, first_quarter, quarter_mask};
+        request_row_end <= row_end;
+        request_last <= last;
+        request_generation <= generation;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_valid <= 1'b0;
+        end else begin
+            buffer_valid <= fill | (buffer_valid & ~grant);
+        end
+    end
+
+    // Slice is rehashed every cycle from the buffer, or from the walk while
+    // the buffer fills. A mask change voids it for one cycle, so no request
+    // leaves with a slice from masks that are no longer in force.
+    tpf_seq_hash u_hash (
+        .address (buffer_valid ? request_address : cursor_line),
+        .mask0   (hash_mask0),
+        .mask1   (hash_mask1),
+        .slice   (slice_next)
+    );
+
+    always_ff @(posedge clk) begin
+        request_slice <= slice_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slice_valid <= 1'b0;
+        end else begin
+            slice_valid <= ~mask_change & (fill | buffer_valid);
+        end
+    end
+
+    assign request_valid = buffer_valid & slice_valid;
+
+    // ------------------------------------------------------------------
+    // PROBE WALK
+    // ------------------------------------------------------------------
+
+    logic [47:4] probe_row_address;
+    logic [47:6] previous_line;             // line of the candidate before
+    logic        probe_second;
+    logic [7:0]  probe_rows_left;
+    logic        probe_more;
+    logic        settled;                   // duplicate flag is known
+    logic        duplicate;                 // same line as the candidate before
+    logic [5:0]  index_lead;                // signed: probe index minus next request index
+    logic [5:0]  run_lead;                  // signed: the same for the first request of the line
+    logic [5:0]  lead;
+    logic        probe_advance;
+    logic        probe_walk_clk;
+
+    logic        probe_straddle;
+    logic        probe_last;
+    logic [47:4] probe_next_row_address;
+
+    assign probe_straddle = ({1'b0, probe_row_address[5:4]} + {1'b0, quarters_m1}) >= 3'd4;
+    assign probe_last = (probe_second | ~probe_straddle) & (probe_rows_left == 8'd0);
+    assign probe_next_row_address = probe_row_address + {16'b0, stride};
+
+    // Rows closer than a line apart repeat a line. A repeated line counts as
+    // requested once the first request for it has left, so its lead is taken
+    // from the first candidate of the run.
+    assign lead = duplicate ? run_lead : index_lead;
+
+    assign probe_generation = generation;
+    assign probe_issue = grant & (request_generation == generation);
+    assign probe_skip = probe_more & settled & lead[5];
+    assign probe_valid = probe_more & settled & ~lead[5] & (index_lead < 6'(PROBE_LEAD));
+    assign probe_lead = lead[4:0];
+    assign probe_advance = probe_take | probe_skip;
+
+    tpf_clock_gate u_probe_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load | probe_advance),
+        .scan_en   (scan_en),
+        .gated_clk (probe_walk_clk)
+    );
+
+    // The probe walk repeats the request walk on its own registers.
+    always_ff @(posedge probe_walk_clk) begin
+        previous_line <= probe_address;
+        if (load) begin
+            probe_row_address <= load_base;
+            probe_address <= load_base[47:6];
+            probe_second <= 1'b0;
+            probe_rows_left <= load_rows_m1;
+        end else if (probe_straddle & ~probe_second) begin
+            probe_address <= probe_address + 42'd1;
+            probe_second <= 1'b1;
+        end else begin
+            probe_row_address <= probe_next_row_address;
+            probe_address <= probe_next_row_address[47:6];
+            probe_second <= 1'b0;
+            probe_rows_left <= probe_rows_left - 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            probe_more <= 1'b0;
+            settled <= 1'b0;
+            duplicate <= 1'b0;
+            index_lead <= '0;
+            run_lead <= '0;
+        end else if (load) begin
+            probe_more <= 1'b1;
+            settled <= 1'b1;
+            duplicate <= 1'b0;
+            index_lead <= '0;
+            run_lead <= '0;
+        end else if (probe_advance) begin
+            probe_more <= ~probe_last;
+            settled <= 1'b0;
+            duplicate <= 1'b0;
+            index_lead <= index_lead + 6'd1 - 6'(probe_issue);
+            run_lead <= lead - 6'(probe_issue);
+        end else begin
+            settled <= 1'b1;
+            if (!settled) begin
+                duplicate <= probe_address == previous_line;
+            end
+            index_lead <= index_lead - 6'(probe_issue);
+            run_lead <= run_lead - 6'(probe_issue);
+        end
+    end
+
+endmodule
