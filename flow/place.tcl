@@ -1,0 +1,282 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+set out build/$level
+set step $::env(PLACE_STEP)
+file mkdir $out/reports
+
+# SESSION
+# Setup is judged at the slow corner and hold at the fast one.
+read_libraries {slow fast}
+if {$step eq "global"} {
+    read_db $out/3_pdn.odb
+} else {
+    read_db $out/4_global.odb
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_sdc constraints/${level}_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+if {$step eq "global"} {
+
+    # SCAN SWAP
+    # Every DFFHQN becomes an SDFHx1 of its own threshold voltage, except the first stage of
+    # each synchroniser, which must not sit in a chain. SE goes to scan_en now, SI after placement.
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match DFFHQN* $master_name]} continue
+        set name [$inst getName]
+        set excluded 0
+        foreach pattern $scan_exclude {
+            if {[string match $pattern $name]} {
+                set excluded 1
+            }
+        }
+        if {$excluded} {
+            lappend kept $name
+            continue
+        }
+        regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour
+        set scan_master [$db findMaster SDFHx1_ASAP7_75t_$flavour]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm $pin] connect $net
+            }
+        }
+        [$scan_flop findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    global_connect
+    puts "scan: $swapped flops swapped, [llength $kept] synchroniser first stages kept: $kept"
+
+    # PORT BUFFERS
+    # Synthesis buffers go, and every used port gets its own buffer.
+    remove_buffers
+    buffer_ports
+
+    # GLOBAL PLACEMENT
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+    # SCAN STITCHING
+    # Chains are cut from one serpentine walk over the placed flops of a clock domain, so each
+    # chain covers one stretch of the block. SDFHx1 has only QN, so every link inverts.
+    proc clock_root {net} {
+        while {1} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [$bterm getName]
+                }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                return ""
+            }
+            set inst [$driver getInst]
+            set next ""
+            foreach pin {CLK A} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    set next [$input getNet]
+                    break
+                }
+            }
+            if {$next eq ""} {
+                return ""
+            }
+            set net $next
+        }
+    }
+
+    # A scan port is free when no partition drives or reads it: the RTL ties the output low
+    # and leaves the input unread.
+    proc free_scan_ports {direction} {
+        set ports {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {![regexp "^scan_${direction}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} continue
+            set net [$bterm getNet]
+            set free 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "in" || [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                lappend ports [list $index $bterm]
+            }
+        }
+        set sorted {}
+        foreach port [lsort -integer -index 0 $ports] {
+            lappend sorted [lindex $port 1]
+        }
+        return $sorted
+    }
+
+    set scan_inputs [free_scan_ports in]
+    set scan_outputs [free_scan_ports out]
+    set chain_total 0
+    foreach {domain count} $scan_chains {
+        incr chain_total $count
+    }
+    if {[llength $scan_inputs] != $chain_total || [llength $scan_outputs] != $chain_total} {
+        error "scan: [llength $scan_inputs] free scan inputs and [llength $scan_outputs] outputs for $chain_total chains"
+    }
+
+    set domain_flops [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        dict lappend domain_flops $root $inst
+    }
+    foreach root [dict keys $domain_flops] {
+        if {$root ni [dict keys $scan_chains]} {
+            error "scan: [llength [dict get $domain_flops $root]] flops on clock '$root', which has no chain"
+        }
+    }
+
+    set die [$block getDieArea]
+    set band_height [expr {([$die yMax] - [$die yMin]) / $scan_bands}]
+    set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+    set chain_index 0
+    set chain_report {}
+    foreach {domain count} $scan_chains {
+        set walk {}
+        foreach inst [dict get $domain_flops $domain] {
+            lassign [$inst getLocation] x y
+            set band [expr {int(($y - [$die yMin]) / $band_height)}]
+            set key [expr {$band % 2 ? -$x : $x}]
+            lappend walk [list $band $key $inst]
+        }
+        set walk [lsort -integer -index 1 $walk]
+        set walk [lsort -integer -index 0 $walk]
+        set per_chain [expr {int(ceil(double([llength $walk]) / $count))}]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set members [lrange $walk [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+            set scan_in [lindex $scan_inputs $chain_index]
+            set scan_out [lindex $scan_outputs $chain_index]
+            set first_flop [lindex [lindex $members 0] 2]
+            set previous [odb::dbNet_create $block "[$scan_in getName]_buffered"]
+            set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_[lindex [split [$scan_in getName] {[]}] 1]"]
+            [$buffer findITerm A] connect [$scan_in getNet]
+            [$buffer findITerm Y] connect $previous
+            lassign [$first_flop getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach member $members {
+                set inst [lindex $member 2]
+                [$inst findITerm SI] connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                    [$inst findITerm QN] connect $previous
+                }
+            }
+
+            # The RTL ties each scan output low. The port moves to a net of its own, driven by a
+            # buffer from the last flop, and a tie left driving nothing is removed.
+            set old_net [$scan_out getNet]
+            set port_net [odb::dbNet_create $block "[$scan_out getName]_chain"]
+            $scan_out connect $port_net
+            set loads 0
+            set old_drivers {}
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend old_drivers [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads + [llength [$old_net getBTerms]] == 0} {
+                foreach inst $old_drivers {
+                    odb::dbInst_destroy $inst
+                }
+                odb::dbNet_destroy $old_net
+            }
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[lindex [split [$scan_out getName] {[]}] 1]"]
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm Y] connect $port_net
+            lassign [[lindex [lindex $members end] 2] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend chain_report [list [$scan_in getName] [$scan_out getName] $domain [llength $members]]
+            incr chain_index
+        }
+    }
+    global_connect
+
+    set handle [open $out/reports/scan_chains.rpt w]
+    puts $handle [format "%-14s %-14s %-10s %6s" "scan in" "scan out" clock flops]
+    foreach row $chain_report {
+        puts $handle [format "%-14s %-14s %-10s %6d" {*}$row]
+    }
+    close $handle
+    puts "scan: [llength $chain_report] chains stitched"
+
+    write_db $out/4_global.odb
+    exit
+}
+
+# ELECTRICAL REPAIR
+# The SDC holds scan_en by case analysis, and repair leaves a constant net alone. It is freed
+# for repair, so that its tree to every SE pin gets buffered, and held again for the reports.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $out/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+set setup_wns [sta::worst_slack -max -scene slow]
+set setup_tns [sta::total_negative_slack -max -scene slow]
+set hold_wns [sta::worst_slack -min -scene fast]
+
+# Utilisation as signoff counts it: cells, taps and macros over the core.
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+
+set handle [open $reports/place_summary.rpt w]
+puts $handle [format "%-10s %9s %9s %9s %7s %7s %7s" level "WNS ps" "TNS ps" "hold ps" cells SLVT% util%]
+puts $handle [format "%-10s %9.1f %9.1f %9.1f %7d %6.1f%% %6.1f%%" $level \
+    $setup_wns $setup_tns $hold_wns \
+    $cell_count [expr {100.0 * $slvt_count / $cell_count}] [expr {100.0 * $used_area / $core_area}]]
+close $handle
+
+write_db $out/4_place.odb
+write_def $out/4_place.def

@@ -1,0 +1,39 @@
+# SYNTHESIS
+set clock_period_ps 1000
+set synth_blackboxes {}
+
+# FLOORPLAN
+set core_utilisation 0.54    ;# cells, taps and SRAMs over the core, after scan swap and repair
+set repair_allowance 0.06
+set core_aspect 1.10         ;# width over height
+set core_margin_um 0.54
+set sram_channel_um 20.0
+set macro_halo_um 1.0
+set tap_distance_um 25
+set top_routing_layer M6
+
+# Every port is on the east edge, which faces the spine at the top. From south to north the
+# order follows the data: fills come up the spine from the crossbar at its south end, and
+# lines leave towards the read output registers at its north end.
+set pin_plan {
+    right 0.02 0.98 {M4 M6} {
+        fill_valid fill_beat fill_tag* fill_data* fill_ready fill_urgent
+        evt_valid evt_slot* evt_count*
+        rst_n scan_en scan_in* scan_out* clk
+        rd_valid rd_row*
+        rsp_data*
+    }
+}
+
+# POWER GRID
+set supply_pin_layer M6
+set m5_strap_pitch_um 2.16
+set m5_strap_offset_um 1.0
+set m6_strap_pitch_um 4.32
+set m6_strap_offset_um 1.0
+
+# PLACEMENT
+set place_density 0.60
+set scan_exclude {*first_stage_reg*}
+set scan_chains {clk 3}        ;# clock port and chain count
+set scan_bands 12              ;# horizontal bands of the serpentine walk that orders each chain
