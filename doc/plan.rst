@@ -137,7 +137,7 @@ Run control
 Progress record
 ~~~~~~~~~~~~~~~
 
-SRAM 2 holds each slot's progress record (state, rows issued, lines issued). The issue pipeline reads the record, updates it and writes it back, with a bypass for back-to-back updates of one slot. Intake does not write an initial record. Instead a flop per slot is set at intake, and the first progress update of that slot starts from a zero record and clears the flop. The single write port of SRAM 2 then serves the issue pipeline alone, so issue can reach one line per cycle even with one-row tiles.
+SRAM 2 holds each slot's progress record (rows fully issued, line requests issued, and whether the slot has issued). At each issue the issuing context writes the slot's whole record from its own counters, so no read-modify-write or bypass is needed. Intake does not write an initial record. Instead a flop per slot is set at intake and cleared by the slot's first write, and a fresh or free slot reads as zero. The single write port of SRAM 2 then serves the issue pipeline alone, so issue can reach one line per cycle even with one-row tiles. The read port reads the record of the slot selected by ``PROGRESS_SLOT`` into the register behind the ``PROGRESS`` status word, after every write to that slot and every change of the selection.
 
 The read and write clocks of the three register files are gated by their port enables, because each clock pin costs 1.345 pJ per edge in the model whether or not the port is used.
 

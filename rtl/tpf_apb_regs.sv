@@ -26,6 +26,7 @@ module tpf_apb_regs (
     output logic [19:0]  xfer_reduced_rate,
     output logic [31:0]  xfer_burst,
     output logic [63:0]  xfer_miss_threshold,
+    output logic [5:0]   xfer_progress_slot,
 
     // STATUS READ
     output logic         status_req,
@@ -34,11 +35,11 @@ module tpf_apb_regs (
     input  logic [31:0]  status_word         // clk domain, stable while status_ack is high
 );
 
-    // Configuration words by offset bits 5:2. Words 6 and 7 are unmapped.
+    // Configuration words by offset bits 5:2. Word 7 is unmapped.
     localparam logic [15:0][31:0] WORD_MASK = '{
         32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
         32'h00FF_1F1F, 32'h00FF_1F1F, 32'h00FF_1F1F, 32'h00FF_1F1F,
-        32'h0000_0000, 32'h0000_0000,
+        32'h0000_0000, 32'h0000_003F,
         32'h0000_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF,
         32'h0000_0001
     };
@@ -64,8 +65,8 @@ module tpf_apb_regs (
     assign access = apb_psel & apb_penable;
     assign word   = apb_paddr[5:2];
 
-    assign config_hit = (apb_paddr[11:6] == 6'h00) & (apb_paddr[1:0] == 2'b00) & (word[3:1] != 3'b011);
-    assign status_hit = (apb_paddr[11:6] == 6'h04) & (apb_paddr[1:0] == 2'b00) & (word[3:1] != 3'b011);
+    assign config_hit = (apb_paddr[11:6] == 6'h00) & (apb_paddr[1:0] == 2'b00) & (word != 4'd7);
+    assign status_hit = (apb_paddr[11:6] == 6'h04) & (apb_paddr[1:0] == 2'b00) & (word != 4'd7);
 
     assign config_write = access & apb_pwrite & config_hit;
     assign status_read  = access & ~apb_pwrite & status_hit;
@@ -165,6 +166,7 @@ module tpf_apb_regs (
         xfer_reduced_rate   <= {config_word[11][12:8], config_word[10][12:8], config_word[9][12:8], config_word[8][12:8]};
         xfer_burst          <= {config_word[11][23:16], config_word[10][23:16], config_word[9][23:16], config_word[8][23:16]};
         xfer_miss_threshold <= {config_word[15][15:0], config_word[14][15:0], config_word[13][15:0], config_word[12][15:0]};
+        xfer_progress_slot  <= config_word[6][5:0];
     end
 
     // STATUS READ HANDSHAKE

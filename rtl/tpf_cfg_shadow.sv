@@ -16,6 +16,7 @@ module tpf_cfg_shadow (
     input  logic [19:0]   xfer_reduced_rate,
     input  logic [31:0]   xfer_burst,
     input  logic [63:0]   xfer_miss_threshold,
+    input  logic [5:0]    xfer_progress_slot,
 
     // SHADOW CONFIGURATION
     output logic          cfg_run,
@@ -26,6 +27,7 @@ module tpf_cfg_shadow (
     output logic [19:0]   cfg_reduced_rate,
     output logic [31:0]   cfg_burst,
     output logic [63:0]   cfg_miss_threshold,
+    output logic [5:0]    cfg_progress_slot,
 
     // STATUS READ (APB DOMAIN)
     input  logic          status_req,
@@ -42,7 +44,8 @@ module tpf_cfg_shadow (
     input  logic [31:0]   sts_completions,
     input  logic [31:0]   sts_errors,
     input  logic [127:0]  sts_misses,
-    input  logic [127:0]  sts_throttled
+    input  logic [127:0]  sts_throttled,
+    input  logic [31:0]   sts_progress
 );
 
     // CONFIGURATION CAPTURE
@@ -90,6 +93,7 @@ module tpf_cfg_shadow (
             cfg_reduced_rate   <= '0;
             cfg_burst          <= '0;
             cfg_miss_threshold <= '0;
+            cfg_progress_slot  <= '0;
         end else begin
             cfg_run            <= xfer_run;
             cfg_hash_mask0     <= xfer_hash_mask0;
@@ -99,6 +103,7 @@ module tpf_cfg_shadow (
             cfg_reduced_rate   <= xfer_reduced_rate;
             cfg_burst          <= xfer_burst;
             cfg_miss_threshold <= xfer_miss_threshold;
+            cfg_progress_slot  <= xfer_progress_slot;
         end
     end
 
@@ -133,6 +138,7 @@ module tpf_cfg_shadow (
             4'd3:    status_select = sts_probes_skipped;
             4'd4:    status_select = sts_completions;
             4'd5:    status_select = sts_errors;
+            4'd6:    status_select = sts_progress;
             4'd8:    status_select = sts_misses[31:0];
             4'd9:    status_select = sts_misses[63:32];
             4'd10:   status_select = sts_misses[95:64];

@@ -35,9 +35,6 @@ module tpf_rf_64x64 (
     );
 
     // MACRO
-    // Kept because the progress record in SRAM 2 is written but read by no
-    // output, and synthesis would otherwise remove it with its pipeline.
-    (* keep *)
     fakeregfile_64x64 u_macro (
         .rclk      (read_clk),
         .ren_in    (read_enable),

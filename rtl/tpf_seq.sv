@@ -1,6 +1,6 @@
 // Sequencer partition: descriptor queue, contexts, issue, throttle, probes and completion.
 module tpf_seq #(
-    parameter int NUM_CTX = 8
+    parameter int NUM_CTX = 12
 ) (
     input  logic          clk,
     input  logic          rst_n,           // registered synchronous reset from the top
@@ -72,6 +72,7 @@ module tpf_seq #(
     input  logic [19:0]   cfg_reduced_rate,    // slice N at [5N+4:5N]
     input  logic [31:0]   cfg_burst,           // slice N at [8N+7:8N]
     input  logic [63:0]   cfg_miss_threshold,  // slice N at [16N+15:16N]
+    input  logic [5:0]    cfg_progress_slot,
 
     // STATUS COUNTERS
     output logic [6:0]    sts_queue_level,
@@ -82,7 +83,8 @@ module tpf_seq #(
     output logic [31:0]   sts_completions,
     output logic [31:0]   sts_errors,
     output logic [127:0]  sts_misses,          // slice N at [32N+31:32N]
-    output logic [127:0]  sts_throttled        // slice N at [32N+31:32N]
+    output logic [127:0]  sts_throttled,       // slice N at [32N+31:32N]
+    output logic [31:0]   sts_progress
 );
 
     localparam int PROBE_LEAD = 16;
@@ -215,8 +217,9 @@ module tpf_seq #(
     logic [NUM_CTX-1:0][41:0] request_address;
     logic [NUM_CTX-1:0][21:0] request_tag;
     logic [NUM_CTX-1:0]       request_row_end;
-    logic [NUM_CTX-1:0]       request_last;
     logic [NUM_CTX-1:0]       request_generation;
+    logic [NUM_CTX-1:0][7:0]  request_rows_before;
+    logic [NUM_CTX-1:0][8:0]  request_lines_before;
     logic [NUM_CTX-1:0]       grant;
 
     logic [NUM_CTX-1:0]       probe_valid;
@@ -244,36 +247,37 @@ module tpf_seq #(
 
     for (genvar index = 0; index < NUM_CTX; index++) begin : g_ctx
         tpf_seq_ctx #(.PROBE_LEAD(PROBE_LEAD)) u_ctx (
-            .clk                (clk),
-            .rst_n              (rst_n),
-            .scan_en            (scan_en),
-            .load               (context_load[index]),
-            .load_base          (queue_read_data[47:4]),
-            .load_stride        (queue_read_data[79:52]),
-            .load_rows_m1       (queue_read_data[87:80]),
-            .load_quarters_m1   (queue_read_data[89:88]),
-            .load_line          (queue_read_data[99:90]),
-            .load_slot          (context_load_slot),
-            .cursor_free        (cursor_free[index]),
-            .active             (context_active[index]),
-            .hash_mask0         (hash_mask0),
-            .hash_mask1         (hash_mask1),
-            .mask_change        (mask_change),
-            .request_valid      (request_valid[index]),
-            .request_slice      (request_slice[index]),
-            .request_address    (request_address[index]),
-            .request_tag        (request_tag[index]),
-            .request_row_end    (request_row_end[index]),
-            .request_last       (request_last[index]),
-            .request_generation (request_generation[index]),
-            .grant              (grant[index]),
-            .probe_valid        (probe_valid[index]),
-            .probe_skip         (probe_skip[index]),
-            .probe_address      (probe_address[index]),
-            .probe_lead         (probe_lead[index]),
-            .probe_generation   (probe_generation[index]),
-            .probe_issue        (probe_issue[index]),
-            .probe_take         (probe_take[index])
+            .clk                  (clk),
+            .rst_n                (rst_n),
+            .scan_en              (scan_en),
+            .load                 (context_load[index]),
+            .load_base            (queue_read_data[47:4]),
+            .load_stride          (queue_read_data[79:52]),
+            .load_rows_m1         (queue_read_data[87:80]),
+            .load_quarters_m1     (queue_read_data[89:88]),
+            .load_line            (queue_read_data[99:90]),
+            .load_slot            (context_load_slot),
+            .cursor_free          (cursor_free[index]),
+            .active               (context_active[index]),
+            .hash_mask0           (hash_mask0),
+            .hash_mask1           (hash_mask1),
+            .mask_change          (mask_change),
+            .request_valid        (request_valid[index]),
+            .request_slice        (request_slice[index]),
+            .request_address      (request_address[index]),
+            .request_tag          (request_tag[index]),
+            .request_row_end      (request_row_end[index]),
+            .request_generation   (request_generation[index]),
+            .request_rows_before  (request_rows_before[index]),
+            .request_lines_before (request_lines_before[index]),
+            .grant                (grant[index]),
+            .probe_valid          (probe_valid[index]),
+            .probe_skip           (probe_skip[index]),
+            .probe_address        (probe_address[index]),
+            .probe_lead           (probe_lead[index]),
+            .probe_generation     (probe_generation[index]),
+            .probe_issue          (probe_issue[index]),
+            .probe_take           (probe_take[index])
         );
     end
 
@@ -281,15 +285,15 @@ module tpf_seq #(
     // ISSUE AND THROTTLE
     // ------------------------------------------------------------------
 
-    logic [3:0]       slice_ok;
-    logic [3:0]       slice_issue;
-    logic [3:0]       req_valid;
-    logic [3:0][41:0] req_address;
-    logic [3:0][21:0] req_tag;
-    logic             issued;
-    logic [5:0]       issued_slot;
-    logic             issued_row_end;
-    logic             issued_last;
+    logic [3:0]         slice_ok;
+    logic [3:0]         slice_issue;
+    logic [3:0]         req_valid;
+    logic [3:0][41:0]   req_address;
+    logic [3:0][21:0]   req_tag;
+    logic               issued;
+    logic [5:0]         issued_slot;
+    logic               issued_row_end;
+    logic [NUM_CTX-1:0] issued_context;
 
     tpf_seq_issue #(.NUM_CTX(NUM_CTX)) u_issue (
         .clk             (clk),
@@ -301,7 +305,6 @@ module tpf_seq #(
         .request_address (request_address),
         .request_tag     (request_tag),
         .request_row_end (request_row_end),
-        .request_last    (request_last),
         .grant           (grant),
         .slice_ok        (slice_ok),
         .slice_issue     (slice_issue),
@@ -311,7 +314,7 @@ module tpf_seq #(
         .issued          (issued),
         .issued_slot     (issued_slot),
         .issued_row_end  (issued_row_end),
-        .issued_last     (issued_last)
+        .issued_context  (issued_context)
     );
 
     assign sl0_req_valid = req_valid[0];
@@ -437,21 +440,27 @@ module tpf_seq #(
     logic [5:0]  progress_write_address;
     logic [63:0] progress_write_data;
 
-    tpf_seq_progress u_progress (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .fresh_valid    (slot_load_valid),
-        .fresh_slot     (slot_load_slot),
-        .issued         (issued),
-        .issued_slot    (issued_slot),
-        .issued_row_end (issued_row_end),
-        .issued_last    (issued_last),
-        .read_enable    (progress_read_enable),
-        .read_address   (progress_read_address),
-        .read_data      (progress_read_data),
-        .write_enable   (progress_write_enable),
-        .write_address  (progress_write_address),
-        .write_data     (progress_write_data)
+    tpf_seq_progress #(.NUM_CTX(NUM_CTX)) u_progress (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .fresh_valid          (slot_load_valid),
+        .fresh_slot           (slot_load_slot),
+        .release_valid        (mu_cpl_valid),
+        .release_slot         (release_slot),
+        .issued               (issued),
+        .issued_slot          (issued_slot),
+        .issued_row_end       (issued_row_end),
+        .issued_context       (issued_context),
+        .request_rows_before  (request_rows_before),
+        .request_lines_before (request_lines_before),
+        .select               (cfg_progress_slot),
+        .record               (sts_progress),
+        .read_enable          (progress_read_enable),
+        .read_address         (progress_read_address),
+        .read_data            (progress_read_data),
+        .write_enable         (progress_write_enable),
+        .write_address        (progress_write_address),
+        .write_data           (progress_write_data)
     );
 
     // Progress records

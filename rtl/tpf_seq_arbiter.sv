@@ -37,10 +37,9 @@ module tpf_seq_arbiter #(
     end
 
     // POINTER
-    tpf_seq_prefix #(.WIDTH(WIDTH)) u_grant_prefix (
-        .bits  (grant),
-        .below (grant_below)
-    );
+    // The bits above the winner are the prefix that found it, so no third
+    // prefix follows the grant.
+    assign grant_below = (|masked_request) ? masked_below : plain_below;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -65,7 +65,8 @@ module tpf_seq_cpl (
 
     // SLOT COUNTERS
     logic [63:0]  live;                    // loaded and not yet completed
-    logic [63:0]  done;
+    logic [63:0]  zero_next;               // counter is zero after this edge
+    logic [63:0]  done;                    // live with its counter at zero
     logic [63:0]  error;
     logic [63:0][5:0] slot_id;
     logic [63:0]  pick;
@@ -100,7 +101,9 @@ module tpf_seq_cpl (
             end
         end
 
-        assign done[slot] = live[slot] & (remaining == 11'd0);
+        // The zero test is made on the next count, so that the completion
+        // pick starts from a register.
+        assign zero_next[slot] = load_onehot[slot] ? (load_count == 11'd0) : (remaining == 11'(written[slot]));
         assign error[slot] = illegal;
         assign slot_id[slot] = id;
     end
@@ -108,8 +111,10 @@ module tpf_seq_cpl (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             live <= '0;
+            done <= '0;
         end else begin
             live <= (live & ~pick) | load_onehot;
+            done <= ((live & ~pick) | load_onehot) & zero_next;
         end
     end
 

@@ -28,8 +28,9 @@ module tpf_seq_ctx #(
     output logic [47:6]   request_address,
     output logic [21:0]   request_tag,
     output logic          request_row_end,
-    output logic          request_last,
     output logic          request_generation,
+    output logic [7:0]    request_rows_before,   // rows fully issued before this request
+    output logic [8:0]    request_lines_before,  // line requests issued before this one
     input  logic          grant,
 
     // PROBE CANDIDATE
@@ -56,6 +57,8 @@ module tpf_seq_ctx #(
     logic [5:0]  slot;
     logic        more;
     logic        generation;
+    logic [7:0]  rows_walked;
+    logic [8:0]  lines_walked;
 
     logic        buffer_valid;
     logic        fill;
@@ -110,15 +113,20 @@ module tpf_seq_ctx #(
             stride <= load_stride;
             quarters_m1 <= load_quarters_m1;
             slot <= load_slot;
+            rows_walked <= '0;
+            lines_walked <= '0;
         end else if (straddle & ~second) begin
             cursor_line <= cursor_line + 42'd1;
             second <= 1'b1;
+            lines_walked <= lines_walked + 9'd1;
         end else begin
             row_address <= next_row_address;
             cursor_line <= next_row_address[47:6];
             second <= 1'b0;
             row_line <= row_line + 10'd1;
             rows_left <= rows_left - 8'd1;
+            rows_walked <= rows_walked + 8'd1;
+            lines_walked <= lines_walked + 9'd1;
         end
     end
 
@@ -154,8 +162,9 @@ module tpf_seq_ctx #(
         request_address <= cursor_line;
         request_tag <= {slot, row_line, first_quarter, quarter_mask};
         request_row_end <= row_end;
-        request_last <= last;
         request_generation <= generation;
+        request_rows_before <= rows_walked;
+        request_lines_before <= lines_walked;
     end
 
     always_ff @(posedge clk) begin

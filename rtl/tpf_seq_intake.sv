@@ -31,13 +31,16 @@ module tpf_seq_intake (
 
     logic         accept;
     logic [63:0]  busy;
-    logic [63:0]  busy_next;
-    logic [63:0]  allocate;
     logic [63:0]  release_onehot;
-    logic [63:0]  free_below;
-    logic [63:0]  first_free;
+    logic [63:0]  taken_onehot;
+    logic [63:0]  busy_kept;               // no descriptor accepted in this cycle
+    logic [63:0]  busy_taken;              // free_slot taken in this cycle
     logic [5:0]   free_slot;
-    logic [5:0]   free_slot_next;
+    logic [5:0]   free_kept;
+    logic [5:0]   free_taken;
+    logic [6:0]   level_kept;
+    logic [63:0]  free_kept_below;
+    logic [63:0]  free_taken_below;
 
     logic         descriptor_clk;
     logic         descriptor_valid;
@@ -47,26 +50,39 @@ module tpf_seq_intake (
     assign accept = dsc_valid & dsc_ready;
 
     // SLOT ALLOCATION
+    // dsc_valid arrives late in the cycle, so the next state is prepared for
+    // both outcomes of the handshake and accept only selects between them.
     always_comb begin
-        allocate = '0;
-        allocate[free_slot] = accept;
         release_onehot = '0;
         release_onehot[release_slot] = release_valid;
+        taken_onehot = '0;
+        taken_onehot[free_slot] = 1'b1;
     end
 
-    assign busy_next = (busy | allocate) & ~release_onehot;
+    assign busy_kept = busy & ~release_onehot;
+    assign busy_taken = (busy | taken_onehot) & ~release_onehot;
 
-    tpf_seq_prefix #(.WIDTH(64)) u_free_prefix (
-        .bits  (~busy_next),
-        .below (free_below)
+    tpf_seq_prefix #(.WIDTH(64)) u_kept_prefix (
+        .bits  (~busy_kept),
+        .below (free_kept_below)
     );
 
-    assign first_free = ~busy_next & ~free_below;
-
-    tpf_seq_encoder #(.WIDTH(64)) u_free_encoder (
-        .onehot (first_free),
-        .index  (free_slot_next)
+    tpf_seq_encoder #(.WIDTH(64)) u_kept_encoder (
+        .onehot (~busy_kept & ~free_kept_below),
+        .index  (free_kept)
     );
+
+    tpf_seq_prefix #(.WIDTH(64)) u_taken_prefix (
+        .bits  (~busy_taken),
+        .below (free_taken_below)
+    );
+
+    tpf_seq_encoder #(.WIDTH(64)) u_taken_encoder (
+        .onehot (~busy_taken & ~free_taken_below),
+        .index  (free_taken)
+    );
+
+    assign level_kept = queue_level - 7'(release_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -74,11 +90,16 @@ module tpf_seq_intake (
             free_slot <= '0;
             dsc_ready <= 1'b0;
             queue_level <= '0;
+        end else if (accept) begin
+            busy <= busy_taken;
+            free_slot <= free_taken;
+            dsc_ready <= cfg_run & ~(&busy_taken);
+            queue_level <= level_kept + 7'd1;
         end else begin
-            busy <= busy_next;
-            free_slot <= free_slot_next;
-            dsc_ready <= cfg_run & ~(&busy_next);
-            queue_level <= queue_level + 7'(accept) - 7'(release_valid);
+            busy <= busy_kept;
+            free_slot <= free_kept;
+            dsc_ready <= cfg_run & ~(&busy_kept);
+            queue_level <= level_kept;
         end
     end
 

@@ -1,4 +1,4 @@
-// Issue decision: one request per cycle into the output register of its slice.
+// Issue decision: one request per cycle, loaded into the output register of its slice one cycle later.
 module tpf_seq_issue #(
     parameter int NUM_CTX = 8
 ) (
@@ -13,7 +13,6 @@ module tpf_seq_issue #(
     input  logic [NUM_CTX-1:0][41:0]  request_address,
     input  logic [NUM_CTX-1:0][21:0]  request_tag,
     input  logic [NUM_CTX-1:0]        request_row_end,
-    input  logic [NUM_CTX-1:0]        request_last,
     output logic [NUM_CTX-1:0]        grant,
 
     // THROTTLE
@@ -25,14 +24,17 @@ module tpf_seq_issue #(
     output logic [3:0][41:0]          req_address,
     output logic [3:0][21:0]          req_tag,
 
-    // ISSUED REQUEST, ONE CYCLE LATER
+    // ISSUED REQUEST, ONE CYCLE AFTER THE GRANT
     output logic                      issued,
     output logic [5:0]                issued_slot,
     output logic                      issued_row_end,
-    output logic                      issued_last
+    output logic [NUM_CTX-1:0]        issued_context
 );
 
-    // ELIGIBILITY
+    // ------------------------------------------------------------------
+    // DECISION
+    // ------------------------------------------------------------------
+
     logic [NUM_CTX-1:0] eligible;
 
     always_comb begin
@@ -50,28 +52,7 @@ module tpf_seq_issue #(
         .grant   (grant)
     );
 
-    // SELECTED REQUEST
-    // Each bit is an OR reduction over the contexts, so the mux stays balanced.
-    logic [41:0] address;
-    logic [21:0] tag;
-    logic        row_end;
-    logic        last;
-
     always_comb begin
-        for (int bit_number = 0; bit_number < 42; bit_number++) begin
-            logic [NUM_CTX-1:0] column;
-            for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
-                column[context_index] = grant[context_index] & request_address[context_index][bit_number];
-            end
-            address[bit_number] = |column;
-        end
-        for (int bit_number = 0; bit_number < 22; bit_number++) begin
-            logic [NUM_CTX-1:0] column;
-            for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
-                column[context_index] = grant[context_index] & request_tag[context_index][bit_number];
-            end
-            tag[bit_number] = |column;
-        end
         for (int slice = 0; slice < 4; slice++) begin
             logic [NUM_CTX-1:0] column;
             for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
@@ -79,11 +60,58 @@ module tpf_seq_issue #(
             end
             slice_issue[slice] = |column;
         end
-        row_end = |(grant & request_row_end);
-        last = |(grant & request_last);
     end
 
+    // The decision is registered and the request is selected in the next
+    // cycle, so the wide select stays out of the arbitration cycle. The
+    // granted context keeps the request in its buffer through that cycle,
+    // because it refills only at the edge that ends it.
+    logic [3:0] slice_load;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issued <= 1'b0;
+            issued_context <= '0;
+            slice_load <= '0;
+        end else begin
+            issued <= |grant;
+            issued_context <= grant;
+            slice_load <= slice_issue;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // SELECTED REQUEST
+    // ------------------------------------------------------------------
+
+    // Each bit is an OR reduction over the contexts, so the select stays balanced.
+    logic [41:0] address;
+    logic [21:0] tag;
+
+    always_comb begin
+        for (int bit_number = 0; bit_number < 42; bit_number++) begin
+            logic [NUM_CTX-1:0] column;
+            for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
+                column[context_index] = issued_context[context_index] & request_address[context_index][bit_number];
+            end
+            address[bit_number] = |column;
+        end
+        for (int bit_number = 0; bit_number < 22; bit_number++) begin
+            logic [NUM_CTX-1:0] column;
+            for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
+                column[context_index] = issued_context[context_index] & request_tag[context_index][bit_number];
+            end
+            tag[bit_number] = |column;
+        end
+        issued_row_end = |(issued_context & request_row_end);
+    end
+
+    assign issued_slot = tag[21:16];
+
+    // ------------------------------------------------------------------
     // SLICE REQUEST REGISTERS
+    // ------------------------------------------------------------------
+
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
         logic        request_clk;
         logic [41:0] stored_address;
@@ -92,7 +120,7 @@ module tpf_seq_issue #(
         tpf_clock_gate u_gate (
             .clk       (clk),
             .rst_n     (rst_n),
-            .enable    (slice_issue[slice]),
+            .enable    (slice_load[slice]),
             .scan_en   (scan_en),
             .gated_clk (request_clk)
         );
@@ -109,25 +137,8 @@ module tpf_seq_issue #(
             if (!rst_n) begin
                 req_valid[slice] <= 1'b0;
             end else begin
-                req_valid[slice] <= slice_issue[slice];
+                req_valid[slice] <= slice_load[slice];
             end
-        end
-    end
-
-    // ISSUED REQUEST
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            issued <= 1'b0;
-        end else begin
-            issued <= |grant;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (|grant) begin
-            issued_slot <= tag[21:16];
-            issued_row_end <= row_end;
-            issued_last <= last;
         end
     end
 

@@ -362,6 +362,7 @@ module tpf_top (
     logic [19:0]  xfer_reduced_rate;
     logic [31:0]  xfer_burst;
     logic [63:0]  xfer_miss_threshold;
+    logic [5:0]   xfer_progress_slot;
     logic         status_req;
     logic [3:0]   status_index;
     logic         status_ack;
@@ -390,6 +391,7 @@ module tpf_top (
         .xfer_reduced_rate   (xfer_reduced_rate),
         .xfer_burst          (xfer_burst),
         .xfer_miss_threshold (xfer_miss_threshold),
+        .xfer_progress_slot  (xfer_progress_slot),
         .status_req          (status_req),
         .status_index        (status_index),
         .status_ack          (status_ack),
@@ -406,6 +408,7 @@ module tpf_top (
     logic [19:0]   cfg_reduced_rate;
     logic [31:0]   cfg_burst;
     logic [63:0]   cfg_miss_threshold;
+    logic [5:0]    cfg_progress_slot;
     logic [6:0]    sts_queue_level;
     logic [3:0]    sts_active;
     logic [31:0]   sts_issued;
@@ -415,6 +418,7 @@ module tpf_top (
     logic [31:0]   sts_errors;
     logic [127:0]  sts_misses;
     logic [127:0]  sts_throttled;
+    logic [31:0]   sts_progress;
 
     tpf_cfg_shadow u_cfg_shadow (
         .clk                 (clk),
@@ -431,6 +435,7 @@ module tpf_top (
         .xfer_reduced_rate   (xfer_reduced_rate),
         .xfer_burst          (xfer_burst),
         .xfer_miss_threshold (xfer_miss_threshold),
+        .xfer_progress_slot  (xfer_progress_slot),
         .cfg_run             (cfg_run),
         .cfg_hash_mask0      (cfg_hash_mask0),
         .cfg_hash_mask1      (cfg_hash_mask1),
@@ -439,6 +444,7 @@ module tpf_top (
         .cfg_reduced_rate    (cfg_reduced_rate),
         .cfg_burst           (cfg_burst),
         .cfg_miss_threshold  (cfg_miss_threshold),
+        .cfg_progress_slot   (cfg_progress_slot),
         .status_req          (status_req),
         .status_index        (status_index),
         .status_ack          (status_ack),
@@ -451,7 +457,8 @@ module tpf_top (
         .sts_completions     (sts_completions),
         .sts_errors          (sts_errors),
         .sts_misses          (sts_misses),
-        .sts_throttled       (sts_throttled)
+        .sts_throttled       (sts_throttled),
+        .sts_progress        (sts_progress)
     );
 
     // SEQUENCER
@@ -519,6 +526,7 @@ module tpf_top (
         .cfg_reduced_rate   (cfg_reduced_rate),
         .cfg_burst          (cfg_burst),
         .cfg_miss_threshold (cfg_miss_threshold),
+        .cfg_progress_slot  (cfg_progress_slot),
         .sts_queue_level    (sts_queue_level),
         .sts_active         (sts_active),
         .sts_issued         (sts_issued),
@@ -527,7 +535,8 @@ module tpf_top (
         .sts_completions    (sts_completions),
         .sts_errors         (sts_errors),
         .sts_misses         (sts_misses),
-        .sts_throttled      (sts_throttled)
+        .sts_throttled      (sts_throttled),
+        .sts_progress       (sts_progress)
     );
 
     // COMPLETIONS
