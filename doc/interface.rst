@@ -178,9 +178,9 @@ Probes are hints. For each active descriptor the sequencer offers probes for the
 Queue, issue and throttling
 ---------------------------
 
-The sequencer holds up to 64 descriptors. ``NUM_CTX`` of them (8 in this build) are active at once, in contexts, and are loaded in arrival order. A slot is freed by its completion. A request to slice N is issued only when slice N has a credit and an allowance. The allowance is a token bucket in sixteenths of a line: each cycle adds ``RATE`` tokens up to ``BURST`` lines, and each request takes 16. The miss window counts cycles up to ``MISS_WINDOW``. When more than ``MISS_THRESHOLD_N`` misses from slice N arrive in one window, slice N uses ``REDUCED_RATE`` in place of ``RATE`` for the whole next window. With two or more contexts active and no slice short of credit or allowance, one request leaves in every cycle.
+The sequencer holds up to 64 descriptors. ``NUM_CTX`` of them (12 in this build) are active at once, in contexts, and are loaded in arrival order. A slot is freed by its completion. A request to slice N is issued only when slice N has a credit and an allowance. The allowance is a token bucket in sixteenths of a line: each cycle adds ``RATE`` tokens up to ``BURST`` lines, and each request takes 16. The miss window counts cycles up to ``MISS_WINDOW``. When more than ``MISS_THRESHOLD_N`` misses from slice N arrive in one window, slice N uses ``REDUCED_RATE`` in place of ``RATE`` for the whole next window. With two or more contexts active and no slice short of credit or allowance, one request leaves in every cycle.
 
-While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. The bucket is full after reset. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. Rates, bursts and thresholds may change while ``RUN`` is set. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. ``RUN`` takes effect in the sequencer two cycles after the set arrives, so one request decided before that may still leave after ``RUN`` falls.
+While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. The bucket is full after reset. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. Rates, bursts and thresholds may change while ``RUN`` is set. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. ``RUN`` takes effect in the sequencer two cycles after the set arrives, and a request decided before that leaves up to three cycles after the set arrives.
 
 APB registers
 -------------
@@ -269,7 +269,7 @@ Status registers live in the ``clk`` domain. A read of one holds ``apb_pready`` 
      - illegal descriptors
    * - 0x118
      - PROGRESS
-     - progress record of slot PROGRESS_SLOT: 8:0 rows fully issued, 18:9 line requests issued, 31 the slot has issued since it took its descriptor (all zero otherwise)
+     - progress record of slot PROGRESS_SLOT: 8:0 rows fully issued (a straddling row counts once its second line has left), 18:9 line requests issued, 31 the slot has issued since it took its descriptor. A free slot, a slot not yet issued from and the slot of an illegal descriptor read zero. The record follows an issue or a change of PROGRESS_SLOT within three ``clk`` cycles
    * - 0x120 + 4N
      - MISSES_N
      - misses reported by slice N

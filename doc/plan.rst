@@ -115,7 +115,7 @@ Sequencer partition
    A context holds one active descriptor: the row index, the row address, whether the second line of a straddling row is next, and the precomputed address, slice and tag of its next request. Contexts are loaded in arrival order. A context needs two cycles from one of its issues to its next, so one context alone issues every other cycle and two contexts keep issue at one per cycle.
 
 ``tpf_seq_issue``
-   The issue decision takes one cycle. It is a round-robin pick over the contexts whose precomputed slice has a credit and an allowance, and it loads the winner's request into that slice's output register. At most one request leaves the tile per cycle.
+   The issue decision takes one cycle. It is a round-robin pick over the contexts whose precomputed slice has a credit and an allowance. The grant is registered, and in the next cycle it loads the winner's request into that slice's output register, so a request leaves two edges after its decision. At most one request leaves the tile per cycle.
 
 ``tpf_seq_hash``
    It computes the slice of a line address from the shadow masks ``cfg_hash_mask0`` and ``cfg_hash_mask1``.
@@ -461,7 +461,7 @@ Every cycle of the read pipeline has 970 ps after the setup uncertainty. The two
 Issue
 ~~~~~
 
-The issue decision has one cycle (970 ps). The contexts precompute the address, slice and tag of their next request, so the cycle holds only the per-slice credit and allowance check, the round-robin pick over ``NUM_CTX`` contexts, and the select of one 64-bit request into a slice output register. The request registers then drive the south pins within 420 ps (550 ps outside the tile). The pins of slices 2 and 3 lie under the east banks, far from the sequencer, so that wire along the south strip needs repeaters and is one to watch.
+The issue decision has one cycle (970 ps). The contexts precompute the address, slice and tag of their next request, so the decision cycle holds only the per-slice credit and allowance check and the round-robin pick over ``NUM_CTX`` contexts. The select of one 64-bit request into a slice output register follows in the next cycle from the registered grant. The request registers then drive the south pins within 420 ps (550 ps outside the tile). The pins of slices 2 and 3 lie under the east banks, far from the sequencer, so that wire along the south strip needs repeaters and is one to watch.
 
 Crossbar
 ~~~~~~~~
