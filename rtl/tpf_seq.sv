@@ -138,26 +138,27 @@ module tpf_seq #(
     logic [5:0]   slot_load_id;
     logic         slot_load_error;
     logic [5:0]   release_slot;
+    logic [63:0]  release_onehot;
 
     tpf_seq_intake u_intake (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .cfg_run       (cfg_run),
-        .dsc_valid     (dsc_valid),
-        .dsc_ready     (dsc_ready),
-        .dsc_data      (dsc_data),
-        .release_valid (mu_cpl_valid),
-        .release_slot  (release_slot),
-        .write_enable  (queue_write_enable),
-        .write_address (queue_write_address),
-        .write_data    (queue_write_data),
-        .load_valid    (slot_load_valid),
-        .load_slot     (slot_load_slot),
-        .load_count    (slot_load_count),
-        .load_id       (slot_load_id),
-        .load_error    (slot_load_error),
-        .queue_level   (sts_queue_level)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .cfg_run        (cfg_run),
+        .dsc_valid      (dsc_valid),
+        .dsc_ready      (dsc_ready),
+        .dsc_data       (dsc_data),
+        .release_valid  (mu_cpl_valid),
+        .release_onehot (release_onehot),
+        .write_enable   (queue_write_enable),
+        .write_address  (queue_write_address),
+        .write_data     (queue_write_data),
+        .load_valid     (slot_load_valid),
+        .load_slot      (slot_load_slot),
+        .load_count     (slot_load_count),
+        .load_id        (slot_load_id),
+        .load_error     (slot_load_error),
+        .queue_level    (sts_queue_level)
     );
 
     // Descriptor bits 63:0
@@ -221,6 +222,7 @@ module tpf_seq #(
     logic [NUM_CTX-1:0][7:0]  request_rows_before;
     logic [NUM_CTX-1:0][8:0]  request_lines_before;
     logic [NUM_CTX-1:0]       grant;
+    logic [NUM_CTX-1:0]       issued_context;    // grant of the cycle before
 
     logic [NUM_CTX-1:0]       probe_valid;
     logic [NUM_CTX-1:0]       probe_skip;
@@ -271,6 +273,7 @@ module tpf_seq #(
             .request_rows_before  (request_rows_before[index]),
             .request_lines_before (request_lines_before[index]),
             .grant                (grant[index]),
+            .issued               (issued_context[index]),
             .probe_valid          (probe_valid[index]),
             .probe_skip           (probe_skip[index]),
             .probe_address        (probe_address[index]),
@@ -293,7 +296,6 @@ module tpf_seq #(
     logic               issued;
     logic [5:0]         issued_slot;
     logic               issued_row_end;
-    logic [NUM_CTX-1:0] issued_context;
 
     tpf_seq_issue #(.NUM_CTX(NUM_CTX)) u_issue (
         .clk             (clk),
@@ -402,7 +404,7 @@ module tpf_seq #(
         .candidate_generation (probe_generation),
         .candidate_issue      (probe_issue),
         .take                 (probe_take),
-        .grant                (grant),
+        .issued               (issued_context),
         .request_generation   (request_generation),
         .prb_valid            (prb_valid),
         .prb_ready            (prb_ready),
@@ -416,21 +418,22 @@ module tpf_seq #(
     // ------------------------------------------------------------------
 
     tpf_seq_cpl u_cpl (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .load_valid   (slot_load_valid),
-        .load_slot    (slot_load_slot),
-        .load_count   (slot_load_count),
-        .load_id      (slot_load_id),
-        .load_error   (slot_load_error),
-        .event_valid  ({bank3_evt_valid, bank2_evt_valid, bank1_evt_valid, bank0_evt_valid}),
-        .event_slot   ({bank3_evt_slot, bank2_evt_slot, bank1_evt_slot, bank0_evt_slot}),
-        .event_count  ({bank3_evt_count, bank2_evt_count, bank1_evt_count, bank0_evt_count}),
-        .mu_cpl_valid (mu_cpl_valid),
-        .mu_cpl_id    (mu_cpl_id),
-        .mu_cpl_err   (mu_cpl_err),
-        .release_slot (release_slot)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .load_valid     (slot_load_valid),
+        .load_slot      (slot_load_slot),
+        .load_count     (slot_load_count),
+        .load_id        (slot_load_id),
+        .load_error     (slot_load_error),
+        .event_valid    ({bank3_evt_valid, bank2_evt_valid, bank1_evt_valid, bank0_evt_valid}),
+        .event_slot     ({bank3_evt_slot, bank2_evt_slot, bank1_evt_slot, bank0_evt_slot}),
+        .event_count    ({bank3_evt_count, bank2_evt_count, bank1_evt_count, bank0_evt_count}),
+        .mu_cpl_valid   (mu_cpl_valid),
+        .mu_cpl_id      (mu_cpl_id),
+        .mu_cpl_err     (mu_cpl_err),
+        .release_slot   (release_slot),
+        .release_onehot (release_onehot)
     );
 
     logic        progress_read_enable;

@@ -20,7 +20,8 @@ module tpf_seq_cpl (
     output logic        mu_cpl_valid,
     output logic [5:0]  mu_cpl_id,
     output logic        mu_cpl_err,
-    output logic [5:0]  release_slot      // valid with mu_cpl_valid
+    output logic [5:0]  release_slot,     // valid with mu_cpl_valid
+    output logic [63:0] release_onehot    // zero without a completion
 );
 
     // EVENT REGISTERS
@@ -118,46 +119,166 @@ module tpf_seq_cpl (
         end
     end
 
+    // ------------------------------------------------------------------
+    // CANDIDATE OF EACH GROUP OF EIGHT SLOTS
+    // ------------------------------------------------------------------
+
+    // Each group keeps one registered candidate, taken round robin among its
+    // done slots. The candidate of a group picked in this cycle is still in
+    // done, so the next candidate is also searched without it and the pick
+    // only selects between the two searches.
+    logic [7:0]      candidate_valid;
+    logic [7:0][7:0] candidate_member;
+    logic [7:0][2:0] candidate_index;
+    logic [7:0][5:0] candidate_id;
+    logic [7:0]      candidate_error;
+    logic [7:0]      group_pick;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+        logic [7:0] requests;
+        logic [7:0] above;                  // members above the last one picked
+        logic [7:0] above_candidate;        // members above the candidate
+        logic [7:0] kept_member;
+        logic [7:0] taken_member;
+        logic [7:0] kept_requests;
+        logic [7:0] taken_requests;
+        logic [7:0] masked_below;
+        logic [7:0] plain_below;
+        logic [7:0] taken_masked_below;
+        logic [7:0] taken_plain_below;
+        logic [7:0] masked;
+        logic [7:0] taken_masked;
+        logic [7:0] next_member;
+        logic [2:0] next_index;
+        logic [5:0] next_id;
+        logic       next_error;
+
+        assign requests = done[8 * group +: 8];
+        assign kept_requests = requests;
+        assign taken_requests = requests & ~candidate_member[group];
+
+        tpf_seq_prefix #(.WIDTH(8)) u_above (
+            .bits  (candidate_member[group]),
+            .below (above_candidate)
+        );
+
+        // Search while the group keeps its candidate
+        assign masked = kept_requests & above;
+
+        tpf_seq_prefix #(.WIDTH(8)) u_masked (
+            .bits  (masked),
+            .below (masked_below)
+        );
+
+        tpf_seq_prefix #(.WIDTH(8)) u_plain (
+            .bits  (kept_requests),
+            .below (plain_below)
+        );
+
+        assign kept_member = (|masked) ? (masked & ~masked_below) : (kept_requests & ~plain_below);
+
+        // Search after the candidate is picked
+        assign taken_masked = taken_requests & above_candidate;
+
+        tpf_seq_prefix #(.WIDTH(8)) u_taken_masked (
+            .bits  (taken_masked),
+            .below (taken_masked_below)
+        );
+
+        tpf_seq_prefix #(.WIDTH(8)) u_taken_plain (
+            .bits  (taken_requests),
+            .below (taken_plain_below)
+        );
+
+        assign taken_member = (|taken_masked) ? (taken_masked & ~taken_masked_below) : (taken_requests & ~taken_plain_below);
+
+        // The pick selects
+        assign next_member = group_pick[group] ? taken_member : kept_member;
+
+        tpf_seq_encoder #(.WIDTH(8)) u_encoder (
+            .onehot (next_member),
+            .index  (next_index)
+        );
+
+        always_comb begin
+            next_id = '0;
+            next_error = 1'b0;
+            for (int member = 0; member < 8; member++) begin
+                next_id = next_id | (slot_id[8 * group + member] & {6{next_member[member]}});
+                next_error = next_error | (error[8 * group + member] & next_member[member]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                above <= '0;
+                candidate_valid[group] <= 1'b0;
+                candidate_member[group] <= '0;
+            end else begin
+                if (group_pick[group]) begin
+                    above <= above_candidate;
+                end
+                candidate_valid[group] <= |next_member;
+                candidate_member[group] <= next_member;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            candidate_index[group] <= next_index;
+            candidate_id[group] <= next_id;
+            candidate_error[group] <= next_error;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // ONE COMPLETION PER CYCLE
-    tpf_seq_arbiter #(.WIDTH(64)) u_arbiter (
+    // ------------------------------------------------------------------
+
+    tpf_seq_arbiter #(.WIDTH(8)) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (done),
-        .advance (|done),
-        .grant   (pick)
+        .request (candidate_valid),
+        .advance (|candidate_valid),
+        .grant   (group_pick)
     );
 
-    logic [5:0] picked_slot;
+    logic [2:0] picked_group;
+    logic [2:0] picked_member;
     logic [5:0] picked_id;
+    logic       picked_error;
 
-    tpf_seq_encoder #(.WIDTH(64)) u_slot_encoder (
-        .onehot (pick),
-        .index  (picked_slot)
+    tpf_seq_encoder #(.WIDTH(8)) u_group_encoder (
+        .onehot (group_pick),
+        .index  (picked_group)
     );
 
     always_comb begin
-        for (int bit_number = 0; bit_number < 6; bit_number++) begin
-            logic [63:0] column;
-            for (int slot = 0; slot < 64; slot++) begin
-                column[slot] = pick[slot] & slot_id[slot][bit_number];
-            end
-            picked_id[bit_number] = |column;
+        picked_member = '0;
+        picked_id = '0;
+        picked_error = 1'b0;
+        for (int group = 0; group < 8; group++) begin
+            pick[8 * group +: 8] = candidate_member[group] & {8{group_pick[group]}};
+            picked_member = picked_member | (candidate_index[group] & {3{group_pick[group]}});
+            picked_id = picked_id | (candidate_id[group] & {6{group_pick[group]}});
+            picked_error = picked_error | (candidate_error[group] & group_pick[group]);
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             mu_cpl_valid <= 1'b0;
+            release_onehot <= '0;
         end else begin
-            mu_cpl_valid <= |done;
+            mu_cpl_valid <= |candidate_valid;
+            release_onehot <= pick;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (|done) begin
+        if (|candidate_valid) begin
             mu_cpl_id <= picked_id;
-            mu_cpl_err <= |(pick & error);
-            release_slot <= picked_slot;
+            mu_cpl_err <= picked_error;
+            release_slot <= {picked_group, picked_member};
         end
     end
 

@@ -32,6 +32,7 @@ module tpf_seq_ctx #(
     output logic [7:0]    request_rows_before,   // rows fully issued before this request
     output logic [8:0]    request_lines_before,  // line requests issued before this one
     input  logic          grant,
+    input  logic          issued,           // granted in the cycle before
 
     // PROBE CANDIDATE
     output logic          probe_valid,
@@ -39,7 +40,7 @@ module tpf_seq_ctx #(
     output logic [47:6]   probe_address,
     output logic [4:0]    probe_lead,
     output logic          probe_generation,
-    output logic          probe_issue,      // a request of the probe's descriptor leaves
+    output logic          probe_issue,      // a request of the probe's descriptor was granted
     input  logic          probe_take
 );
 
@@ -63,8 +64,10 @@ module tpf_seq_ctx #(
     logic        buffer_valid;
     logic        fill;
     logic        walk_clk;
+    logic        prepare;                   // the walk moved at the last edge
 
-    assign fill = more & ~buffer_valid;
+    // The walk waits one cycle after a load, while its next addresses are prepared.
+    assign fill = more & ~buffer_valid & ~prepare;
     assign cursor_free = ~more;
     assign active = more | buffer_valid;
 
@@ -75,14 +78,12 @@ module tpf_seq_ctx #(
     logic        row_end;
     logic        last;
     logic [3:0]  quarter_mask;
-    logic [47:4] next_row_address;
 
     assign first_quarter = row_address[5:4];
     assign end_quarter = {1'b0, first_quarter} + {1'b0, quarters_m1};
     assign straddle = end_quarter[2];
     assign row_end = second | ~straddle;
     assign last = row_end & (rows_left == 8'd0);
-    assign next_row_address = row_address + {16'b0, stride};
 
     always_comb begin
         for (int quarter = 0; quarter < 4; quarter++) begin
@@ -92,6 +93,35 @@ module tpf_seq_ctx #(
                 quarter_mask[quarter] = (2'(quarter) >= first_quarter) & (3'(quarter) <= end_quarter);
             end
         end
+    end
+
+    // NEXT ADDRESSES
+    // A context moves its walk at most every other cycle, so the next row
+    // address and the next line are added up in the cycle after each move and
+    // no adder is left in series with the walk select.
+    logic [47:4] next_row_address;
+    logic [47:6] next_line;
+    logic        prepare_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prepare <= 1'b0;
+        end else begin
+            prepare <= load | fill;
+        end
+    end
+
+    tpf_clock_gate u_prepare_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (prepare),
+        .scan_en   (scan_en),
+        .gated_clk (prepare_clk)
+    );
+
+    always_ff @(posedge prepare_clk) begin
+        next_row_address <= row_address + {16'b0, stride};
+        next_line <= cursor_line + 42'd1;
     end
 
     // Walk registers
@@ -116,7 +146,7 @@ module tpf_seq_ctx #(
             rows_walked <= '0;
             lines_walked <= '0;
         end else if (straddle & ~second) begin
-            cursor_line <= cursor_line + 42'd1;
+            cursor_line <= next_line;
             second <= 1'b1;
             lines_walked <= lines_walked + 9'd1;
         end else begin
@@ -218,11 +248,11 @@ module tpf_seq_ctx #(
 
     logic        probe_straddle;
     logic        probe_last;
-    logic [47:4] probe_next_row_address;
+    logic        probe_prepare;             // the probe walk moved at the last edge
+    logic        probe_ready;
 
     assign probe_straddle = ({1'b0, probe_row_address[5:4]} + {1'b0, quarters_m1}) >= 3'd4;
     assign probe_last = (probe_second | ~probe_straddle) & (probe_rows_left == 8'd0);
-    assign probe_next_row_address = probe_row_address + {16'b0, stride};
 
     // Rows closer than a line apart repeat a line. A repeated line counts as
     // requested once the first request for it has left, so its lead is taken
@@ -230,9 +260,10 @@ module tpf_seq_ctx #(
     assign lead = duplicate ? run_lead : index_lead;
 
     assign probe_generation = generation;
-    assign probe_issue = grant & (request_generation == generation);
-    assign probe_skip = probe_more & settled & lead[5];
-    assign probe_valid = probe_more & settled & ~lead[5] & (index_lead < 6'(PROBE_LEAD));
+    assign probe_issue = issued & (request_generation == generation);
+    assign probe_ready = probe_more & settled & ~probe_prepare;
+    assign probe_skip = probe_ready & lead[5];
+    assign probe_valid = probe_ready & ~lead[5] & (index_lead < 6'(PROBE_LEAD));
     assign probe_lead = lead[4:0];
     assign probe_advance = probe_take | probe_skip;
 
@@ -244,6 +275,34 @@ module tpf_seq_ctx #(
         .gated_clk (probe_walk_clk)
     );
 
+    // The probe walk also moves at most every other cycle, because a candidate
+    // settles for one cycle after each move, and it prepares its next
+    // addresses as the request walk does.
+    logic [47:4] probe_next_row_address;
+    logic [47:6] probe_next_line;
+    logic        probe_prepare_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            probe_prepare <= 1'b0;
+        end else begin
+            probe_prepare <= load | probe_advance;
+        end
+    end
+
+    tpf_clock_gate u_probe_prepare_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (probe_prepare),
+        .scan_en   (scan_en),
+        .gated_clk (probe_prepare_clk)
+    );
+
+    always_ff @(posedge probe_prepare_clk) begin
+        probe_next_row_address <= probe_row_address + {16'b0, stride};
+        probe_next_line <= probe_address + 42'd1;
+    end
+
     // The probe walk repeats the request walk on its own registers.
     always_ff @(posedge probe_walk_clk) begin
         previous_line <= probe_address;
@@ -253,7 +312,7 @@ module tpf_seq_ctx #(
             probe_second <= 1'b0;
             probe_rows_left <= load_rows_m1;
         end else if (probe_straddle & ~probe_second) begin
-            probe_address <= probe_address + 42'd1;
+            probe_address <= probe_next_line;
             probe_second <= 1'b1;
         end else begin
             probe_row_address <= probe_next_row_address;

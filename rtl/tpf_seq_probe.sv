@@ -15,8 +15,8 @@ module tpf_seq_probe #(
     input  logic [NUM_CTX-1:0]        candidate_issue,
     output logic [NUM_CTX-1:0]        take,
 
-    // ISSUE OF EACH CONTEXT
-    input  logic [NUM_CTX-1:0]        grant,
+    // ISSUE OF EACH CONTEXT, ONE CYCLE AFTER THE GRANT
+    input  logic [NUM_CTX-1:0]        issued,
     input  logic [NUM_CTX-1:0]        request_generation,
 
     // PROBE PORT
@@ -96,8 +96,8 @@ module tpf_seq_probe #(
     logic output_taken;
     logic output_free;
 
-    assign output_issue = |(output_entry.owner & grant & ~(request_generation ^ {NUM_CTX{output_entry.generation}}));
-    assign spare_issue = |(spare_entry.owner & grant & ~(request_generation ^ {NUM_CTX{spare_entry.generation}}));
+    assign output_issue = |(output_entry.owner & issued & ~(request_generation ^ {NUM_CTX{output_entry.generation}}));
+    assign spare_issue = |(spare_entry.owner & issued & ~(request_generation ^ {NUM_CTX{spare_entry.generation}}));
     assign output_stale = output_valid & output_issue & (output_entry.lead == 5'd0);
     assign spare_stale = spare_valid & spare_issue & (spare_entry.lead == 5'd0);
     assign output_taken = output_valid & prb_ready;

@@ -20,23 +20,90 @@ module tpf_seq_throttle (
     output logic        throttled         // a window at reduced rate ended
 );
 
+    // ------------------------------------------------------------------
     // CREDITS
-    logic [6:0] credits;
-    logic       credit_ok;
+    // ------------------------------------------------------------------
 
-    // The issue arrives late, so both outcomes are prepared and it only selects.
+    // A far slice's credit return reaches the pin late in the cycle, so it
+    // goes straight into a flop and the counter adds it one cycle later. The
+    // registered return is ORed into ok, so a credit can still be used in the
+    // cycle after its return.
+    logic       credit_in;
+    logic [6:0] credits;                  // credits held, less the one in credit_in
+    logic [6:0] credits_up;
+    logic [6:0] credits_down;
+    logic       one_or_more;              // credits plus credit_in at least 1
+    logic       two_or_more;              // credits plus credit_in at least 2
+    logic       credit_left;              // at least one credit after this cycle's issue
+
+    assign credits_up = credits + 7'd1;
+    assign credits_down = credits - 7'd1;
+    assign one_or_more = (credits != 7'd0) | credit_in;
+    assign two_or_more = (credits >= 7'd2) | ((credits != 7'd0) & credit_in);
+
+    // The issue arrives late, so each outcome is prepared and it only selects.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            credit_in <= 1'b0;
             credits <= '0;
-            credit_ok <= 1'b0;
+            credit_left <= 1'b0;
         end else begin
-            credits <= credits + 7'(credit_return) - 7'(issue);
-            credit_ok <= credit_return | (credits >= 7'd2) | ((credits == 7'd1) & ~issue);
+            credit_in <= credit_return;
+            case ({credit_in, issue})
+                2'b10:   credits <= credits_up;
+                2'b01:   credits <= credits_down;
+                default: credits <= credits;
+            endcase
+            credit_left <= issue ? two_or_more : one_or_more;
         end
     end
 
-    // TOKEN BUCKET (sixteenths of a line)
+    // ------------------------------------------------------------------
+    // MISS WINDOW
+    // ------------------------------------------------------------------
+
+    logic [15:0] misses;
+    logic        exceeded;
+    logic        over;
     logic        reduced;
+    logic        reduced_next;
+    logic [15:0] threshold;
+
+    // A local copy, so the shadow configuration does not feed the compare.
+    always_ff @(posedge clk) begin
+        threshold <= miss_threshold;
+    end
+
+    assign over = miss & (misses >= threshold);
+    assign throttled = window_end & reduced;
+    assign reduced_next = window_end ? (exceeded | over) : reduced;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            miss <= 1'b0;
+            misses <= '0;
+            exceeded <= 1'b0;
+            reduced <= 1'b0;
+        end else begin
+            miss <= hit_valid & hit_miss;
+            reduced <= reduced_next;
+            if (window_end) begin
+                misses <= '0;
+                exceeded <= 1'b0;
+            end else begin
+                misses <= misses + 16'(miss);
+                exceeded <= exceeded | over;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // TOKEN BUCKET (sixteenths of a line)
+    // ------------------------------------------------------------------
+
+    // The rate and the capacity are held in local registers, so the shadow
+    // configuration does not feed the bucket adders in the same cycle. The
+    // rate follows reduced_next, so a window starts at its own rate.
     logic [4:0]  rate_in_force;
     logic [11:0] capacity;
     logic [11:0] tokens;
@@ -46,8 +113,11 @@ module tpf_seq_throttle (
     logic [11:0] tokens_issue;
     logic        allowance;
 
-    assign rate_in_force = reduced ? reduced_rate : rate;
-    assign capacity = {burst, 4'b0000};
+    always_ff @(posedge clk) begin
+        rate_in_force <= reduced_next ? reduced_rate : rate;
+        capacity <= {burst, 4'b0000};
+    end
+
     assign sum_idle = {1'b0, tokens} + {8'b0, rate_in_force};
     assign sum_issue = {1'b0, tokens} - 13'd16 + {8'b0, rate_in_force};
     assign tokens_idle = (sum_idle > {1'b0, capacity}) ? capacity : sum_idle[11:0];
@@ -67,33 +137,10 @@ module tpf_seq_throttle (
         end
     end
 
-    assign ok = credit_ok & allowance;
+    // ------------------------------------------------------------------
+    // CREDIT AND ALLOWANCE
+    // ------------------------------------------------------------------
 
-    // MISS WINDOW
-    logic [15:0] misses;
-    logic        exceeded;
-    logic        over;
-
-    assign over = miss & (misses >= miss_threshold);
-    assign throttled = window_end & reduced;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            miss <= 1'b0;
-            misses <= '0;
-            exceeded <= 1'b0;
-            reduced <= 1'b0;
-        end else begin
-            miss <= hit_valid & hit_miss;
-            if (window_end) begin
-                misses <= '0;
-                exceeded <= 1'b0;
-                reduced <= exceeded | over;
-            end else begin
-                misses <= misses + 16'(miss);
-                exceeded <= exceeded | over;
-            end
-        end
-    end
+    assign ok = (credit_left | credit_in) & allowance;
 
 endmodule
