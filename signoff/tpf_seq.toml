@@ -19,6 +19,10 @@ sdc = ["constraints/tpf_seq_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The partition is tested where it stands in the top's bench, beside the banks' SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
