@@ -1,0 +1,151 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+source flow/stage_report.tcl
+set out build/$level
+set started [clock seconds]
+file mkdir $out/reports
+
+# SESSION
+# Setup is repaired at the slow corner and hold at the fast one.
+read_libraries {slow fast}
+read_db $out/4_place.odb
+set block [ord::get_db_block]
+read_sdc constraints/${level}_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The platform's clock wire estimate is an average over the lower layers. The tree's
+# long wires run on M5, so the estimate takes that layer.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM CLOCK PINS
+# The tree builder would put every SRAM on a macro tree of its own, clocked well before
+# the registers around it. The SRAM clock pins are taken off their nets for the build and
+# hung on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# TREE
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the nearest net of the
+# register tree above any clock gate, since the SRAM must see every edge. The register
+# leaves stand 90 to 160 um from the SRAM pins. Fed from a leaf, the pins came 130 ps after
+# the registers and hold repair ran out of buffers, so the feed is taken from the trunk.
+proc ungated_tree_nets {net_name} {
+    set block [ord::get_db_block]
+    set found {}
+    set pending [list [$block findNet $net_name]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set leaves [dict create]
+foreach entry $sram_clock_pins {
+    set net_name [lindex $entry 1]
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [ungated_tree_nets $net_name]
+    }
+}
+foreach entry $sram_clock_pins {
+    lassign $entry iterm net_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest [$block findNet $net_name]
+    set best_distance ""
+    foreach candidate [dict get $leaves $net_name] {
+        foreach driver [$candidate getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best_distance $distance
+                set nearest $candidate
+            }
+        }
+    }
+    set sram_name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_[string map {. _} $sram_name]"]
+    set sram_net [odb::dbNet_create $block "clknet_sram_[string map {. _} $sram_name]"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $sram_name/[[$iterm getMTerm] getName] buffered from [$nearest getName], driver [format %.1f [microns [expr {$best_distance eq "" ? 0 : $best_distance}]]] um away"
+}
+global_connect
+
+# PORT BUDGETS
+# The budgets count from the mean arrival at the registers, so the SDC is read again
+# once the tree stands.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set reports $out/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_unrepaired.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_unrepaired.rpt
+puts "cts: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps before repair"
+
+# SETUP REPAIR
+# As at placement, SLVT is let in only when LVT and RVT leave the level short.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -skip_last_gasp
+if {[sta::worst_slack -max -scene slow] < $cts_slvt_threshold_ps} {
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+    set_dont_use $slvt_cells
+}
+
+# HOLD REPAIR
+# scan_en is freed, so that the shift paths from each scan flop to the next get their
+# hold buffers too. The fakeram inputs need 50 ps of hold at every corner.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $cts_hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.rpt
+report_clock_skew > $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+write_stage_summary cts $started
+
+write_db $out/5_cts.odb

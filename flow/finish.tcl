@@ -1,0 +1,41 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+source flow/stage_report.tcl
+set out build/$level
+set started [clock seconds]
+set reports $out/reports
+file mkdir $reports
+
+# SESSION
+read_libraries {slow fast}
+read_db $out/6_route.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+
+# FILL
+# Every gap in every row gets a filler, so each n-well reaches a tap.
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# They are written before extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL*] $out/final.v
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+
+# REPORTS
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_clock_skew > $reports/final_skew.rpt
+write_stage_summary final $started
