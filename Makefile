@@ -123,3 +123,5 @@ clean-level:
 
 include mk/bench.mk
 include mk/ci.mk
+include mk/backend.mk
+include mk/checks.mk

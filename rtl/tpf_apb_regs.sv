@@ -36,21 +36,43 @@ module tpf_apb_regs (
 );
 
     // Configuration words by offset bits 5:2. Word 7 is unmapped.
-    localparam logic [15:0][31:0] WORD_MASK = '{
-        32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
-        32'h00FF_1F1F, 32'h00FF_1F1F, 32'h00FF_1F1F, 32'h00FF_1F1F,
-        32'h0000_0000, 32'h0000_003F,
-        32'h0000_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF,
-        32'h0000_0001
-    };
+    function automatic logic [31:0] word_mask(input int w);
+        case (w)
+            0:       word_mask = 32'h0000_0001;   // CTRL
+            1:       word_mask = 32'hFFFF_FFFF;   // HASH0_LO
+            2:       word_mask = 32'h0000_03FF;   // HASH0_HI
+            3:       word_mask = 32'hFFFF_FFFF;   // HASH1_LO
+            4:       word_mask = 32'h0000_03FF;   // HASH1_HI
+            5:       word_mask = 32'h0000_FFFF;   // MISS_WINDOW
+            6:       word_mask = 32'h0000_003F;   // PROGRESS_SLOT
+            8:       word_mask = 32'h00FF_1F1F;   // RATE_0
+            9:       word_mask = 32'h00FF_1F1F;   // RATE_1
+            10:      word_mask = 32'h00FF_1F1F;   // RATE_2
+            11:      word_mask = 32'h00FF_1F1F;   // RATE_3
+            12:      word_mask = 32'h0000_FFFF;   // MISS_THRESHOLD_0
+            13:      word_mask = 32'h0000_FFFF;   // MISS_THRESHOLD_1
+            14:      word_mask = 32'h0000_FFFF;   // MISS_THRESHOLD_2
+            15:      word_mask = 32'h0000_FFFF;   // MISS_THRESHOLD_3
+            default: word_mask = 32'h0000_0000;
+        endcase
+    endfunction
 
-    localparam logic [15:0][31:0] WORD_RESET = '{
-        32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
-        32'h0010_0410, 32'h0010_0410, 32'h0010_0410, 32'h0010_0410,
-        32'h0000_0000, 32'h0000_0000,
-        32'h0000_0400, 32'h0000_0000, 32'h0000_0002, 32'h0000_0000, 32'h0000_0001,
-        32'h0000_0000
-    };
+    function automatic logic [31:0] word_reset(input int w);
+        case (w)
+            1:       word_reset = 32'h0000_0001;
+            3:       word_reset = 32'h0000_0002;
+            5:       word_reset = 32'h0000_0400;
+            8:       word_reset = 32'h0010_0410;
+            9:       word_reset = 32'h0010_0410;
+            10:      word_reset = 32'h0010_0410;
+            11:      word_reset = 32'h0010_0410;
+            12:      word_reset = 32'h0000_FFFF;
+            13:      word_reset = 32'h0000_FFFF;
+            14:      word_reset = 32'h0000_FFFF;
+            15:      word_reset = 32'h0000_FFFF;
+            default: word_reset = 32'h0000_0000;
+        endcase
+    endfunction
 
     // DECODE
 
@@ -76,7 +98,10 @@ module tpf_apb_regs (
     logic [15:0][31:0] config_word;
 
     for (genvar w = 0; w < 16; w++) begin : g_word
-        if (WORD_MASK[w] == 32'h0) begin : g_unmapped
+        localparam logic [31:0] WORD_MASK = word_mask(w);
+        localparam logic [31:0] WORD_RESET = word_reset(w);
+
+        if (WORD_MASK == 32'h0) begin : g_unmapped
             assign config_word[w] = '0;
         end else begin : g_mapped
             logic        word_write;
@@ -95,9 +120,9 @@ module tpf_apb_regs (
 
             always_ff @(posedge word_clk) begin
                 if (!apb_rst_n) begin
-                    word_q <= WORD_RESET[w];
+                    word_q <= WORD_RESET;
                 end else begin
-                    word_q <= apb_pwdata & WORD_MASK[w];
+                    word_q <= apb_pwdata & WORD_MASK;
                 end
             end
 

@@ -274,10 +274,19 @@ module tpf_seq_cpl (
         end
     end
 
+    // The completion id and error are reset too, so no control output is unknown after reset.
     always_ff @(posedge clk) begin
-        if (|candidate_valid) begin
+        if (!rst_n) begin
+            mu_cpl_id <= '0;
+            mu_cpl_err <= 1'b0;
+        end else if (|candidate_valid) begin
             mu_cpl_id <= picked_id;
             mu_cpl_err <= picked_error;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (|candidate_valid) begin
             release_slot <= {picked_group, picked_member};
         end
     end

@@ -1,0 +1,67 @@
+Scan shift simulation
+=====================
+
+We wrote the netlist of each placed level from its database (``build/LEVEL/4_place.odb``) and shifted through every chain in Verilator. The cell models come from the kit's typical Liberty through Yosys ``read_liberty``, and the clock gate has a model of its own, since ``read_liberty`` leaves it out. ``scan_en`` is held high, ``rst_n`` is inactive, and each chain takes its own pseudo-random stream. Only one clock runs at a time, so a chain that held a flop of another clock would not shift.
+
+For each chain the script finds the delay at which the output repeats the input. The chain length is that delay plus one. Because ``SDFHx1`` has only ``QN``, a chain of odd length must invert and one of even length must not. The check fails when a chain is broken, when a length differs from the level's ``scan_chains.rpt``, when the parity is wrong, when the chains do not hold every scan flop of the netlist, or when a flop other than a synchroniser's first stage is not a scan flop. At the top, chains 0 to 15 run through the partitions, and their expected lengths come from the partitions' reports through the port buffers.
+
+The command is ``make scan-shift LEVEL=tpf_bank`` (or ``tpf_seq``, ``tpf_top``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths measured
+     - scan flops
+     - run time
+     - verdict
+   * - ``tpf_bank``
+     - 3
+     - 557, 557, 556
+     - 1,670
+     - 58 s
+     - PASS
+   * - ``tpf_seq``
+     - 4
+     - 2,811, 2,811, 2,811, 2,808
+     - 11,241
+     - 361 s
+     - PASS
+   * - ``tpf_top`` with its partitions
+     - 24
+     - 12 bank chains and 4 sequencer chains as above, 520 (x6), 515, 530 (``apb_pclk``)
+     - 22,086
+     - 571 s
+     - PASS
+   * - ``tpf_bank`` with one scan input tied low (``make scan-shift-bad LEVEL=tpf_bank``)
+     - 3
+     - broken, 557, 556
+     - 1,670
+     - 52 s
+     - FAIL, as intended
+
+Every measured length equals the report, and each chain inverts exactly when its length is odd::
+
+    scan-shift: chain  0 clk       report  2811  measured  2811  inverting
+    scan-shift: chain  3 clk       report  2808  measured  2808  not inverting
+    scan-shift: 11241 scan flops, 4 chains, 3111 shift cycles a clock, Verilator build 355 s
+    scan-shift: PASS, tpf_seq, 4 chains of 11241 flops shift as reported (361 s)
+
+The sequencer's chains are about five times the planned 550 flops, because the sequencer has about 11,200 flops in four chains. The plan's chain count needs a second look for the sequencer.
+
+The cut netlist ties the ``SI`` pin of the middle scan flop low, and its chain shows no delayed copy of its input::
+
+    scan-shift: bad input, SI of \u_fill.g_entry[2].tag_q[14]_reg tied low
+    scan-shift: chain 0 (clk) is broken: no delay of its input appears at scan_out[0]
+    scan-shift: FAIL, tpf_bank, 1 problems (52 s)
+
+What it does not cover
+----------------------
+
+- The netlists are placed, before the clock tree and hold repair, and the cell models have no delay. Shift timing is left to the shift-mode timing runs.
+- Capture is not simulated, and neither are the clock gates with ``scan_en`` low.
+- The top's Verilog netlist drives ``scan_out[16]`` twice. The tie cell that held the port low in the RTL still drives a net named ``scan_out[16]``, which also feeds partition pins, and ``write_verilog`` writes that net under the port's name beside ``assign scan_out[16] = ...`` from the chain. Verilator took the chain's driver and the chain passed, but a netlist reader that resolves both drivers would see a conflict. The stitching should give the old tie net a name of its own.
