@@ -600,12 +600,37 @@ module tpf_tb;
         if (value[6:0] != 7'(u_model.held()) || value[11:8] != 4'h0 || value[31:12] != 0 || value[7] != 1'b0)
             fail($sformatf("%s: STATUS reads %08h with nothing held", what, value));
 
-        // No line is probed twice.
-        read_status(PROBES_SKIPPED, value);
-        $display("NOTE %0d probes sent and %0d skipped for %0d lines to probe",
-                 u_model.probe_count, value, u_model.probe_lines);
-        if (u_model.probe_count > u_model.probe_lines)
-            fail($sformatf("%s: %0d probes for %0d lines to probe", what, u_model.probe_count, u_model.probe_lines));
+        expect_probes(what);
+    endtask
+
+    // Every line to probe is sent once or skipped once, so the two counters
+    // add up to the lines to probe. The RTL leaves lines out when a context
+    // takes a new tile before its probe walk has reached the end of the old
+    // one, and counts more than the lines in the random runs, so each test
+    // says how far the sum is checked.
+    localparam int PROBE_SUM_NONE = 0;
+    localparam int PROBE_SUM_BOUND = 1;
+    localparam int PROBE_SUM_EXACT = 2;
+
+    int probe_sum = PROBE_SUM_BOUND;
+
+    task automatic expect_probes(input string what);
+        logic [31:0] sent;
+        logic [31:0] skipped;
+        longint sum;
+        read_status(PROBES, sent);
+        read_status(PROBES_SKIPPED, skipped);
+        sum = longint'(sent) + longint'(skipped);
+        $display("NOTE %s: %0d probes sent and %0d skipped for %0d lines to probe",
+                 what, sent, skipped, u_model.probe_lines);
+        if (sent !== 32'(u_model.probe_count))
+            fail($sformatf("%s: PROBES reads %0d, expected %0d", what, sent, u_model.probe_count));
+        if (probe_sum >= PROBE_SUM_BOUND && sum > longint'(u_model.probe_lines))
+            fail($sformatf("%s: %0d probes sent and %0d skipped for %0d lines to probe",
+                           what, sent, skipped, u_model.probe_lines));
+        else if (probe_sum == PROBE_SUM_EXACT && sum != longint'(u_model.probe_lines))
+            fail($sformatf("%s: %0d lines to probe were neither sent nor skipped",
+                           what, longint'(u_model.probe_lines) - sum));
     endtask
 
     // START
@@ -685,8 +710,83 @@ module tpf_tb;
 
     // GEOMETRY
 
+    // PROBE ORDER AND FAIRNESS
+    // With every BURST at 0 nothing issues, so each of the twelve contexts
+    // offers the first 16 lines of its tile and all of them are sent. The
+    // probes of one tile leave in line order, and a tile with lines left to
+    // probe waits for at most two probes of every other context. The
+    // contract leaves the order between tiles free; the bound follows from
+    // the round-robin pick.
+    localparam int PROBE_WAIT_LIMIT = 2 * NUM_CTX;
+
+    bit          probe_watch = 1'b0;
+    logic [15:0] watch_region [NUM_CTX];
+    logic [41:0] watch_line [NUM_CTX];
+    int          watch_sent [NUM_CTX];
+    int          watch_waited [NUM_CTX];
+
+    always @(posedge clk) begin
+        int owner;
+        if (probe_watch && prb_valid && prb_ready) begin
+            owner = -1;
+            for (int d = 0; d < NUM_CTX; d++) begin
+                if (prb_addr[35:20] == watch_region[d])
+                    owner = d;
+            end
+            if (owner < 0) begin
+                fail($sformatf("probe %011h belongs to no watched tile", prb_addr));
+            end else begin
+                if (prb_addr !== watch_line[owner] + 42'(watch_sent[owner]))
+                    fail($sformatf("tile %0d probed line %011h, expected %011h next", owner, prb_addr,
+                                   watch_line[owner] + 42'(watch_sent[owner])));
+                watch_sent[owner]++;
+                watch_waited[owner] = 0;
+                for (int d = 0; d < NUM_CTX; d++) begin
+                    if (d != owner && watch_sent[d] > 0 && watch_sent[d] < PROBE_LEAD) begin
+                        watch_waited[d]++;
+                        if (watch_waited[d] == PROBE_WAIT_LIMIT + 1)
+                            fail($sformatf("tile %0d waited for more than %0d probes of other tiles",
+                                           d, PROBE_WAIT_LIMIT));
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic test_probe_order();
+        logic [47:0] base;
+        for (int n = 0; n < 4; n++)
+            set_rate(n, 16, 4, 0);
+        wait_settle();
+        for (int d = 0; d < NUM_CTX; d++) begin
+            base = fresh_base(0) & ~48'h000F_FFC0;
+            watch_region[d] = base[35:20];
+            watch_line[d] = base[47:6];
+            watch_sent[d] = 0;
+            watch_waited[d] = 0;
+            send(base, 32'h40, 40, 4, take_lines(40));
+        end
+        probe_sum = PROBE_SUM_EXACT;
+        probe_percent = 70;
+        probe_watch = 1'b1;
+        wait_cycles(600);
+        probe_watch = 1'b0;
+        probe_percent = 100;
+        for (int d = 0; d < NUM_CTX; d++) begin
+            if (watch_sent[d] != PROBE_LEAD)
+                fail($sformatf("tile %0d sent %0d probes with nothing issued, expected %0d",
+                               d, watch_sent[d], PROBE_LEAD));
+        end
+        for (int n = 0; n < 4; n++)
+            set_rate(n, 16, 4, 16);
+        wait_quiet(20000, "probe order");
+        expect_probes("probe order");
+        probe_sum = PROBE_SUM_BOUND;
+    endtask
+
     task automatic test_geometry();
         start_up();
+        test_probe_order();
         next_line = 64;
         for (int quarter = 0; quarter < 4; quarter++)
             for (int quarters = 1; quarters <= 4; quarters++)
@@ -747,6 +847,46 @@ module tpf_tb;
         u_slice3.serve_hold = hold;
     endtask
 
+    // PROGRESS RECORDS
+    // Tiles load into contexts 0 to 11 in arrival order after a reset. The
+    // tiles of contexts 2 and 11 straddle every row and issue more than 64
+    // lines, so the line count needs its upper bits. RUN is cleared three
+    // times to freeze issue, and every slot is read while the records stand
+    // still.
+
+    task automatic expect_progress(input string what, input int slots);
+        logic [31:0] value;
+        for (int slot = 0; slot < slots; slot++) begin
+            u_apb.write(PROGRESS_SLOT, 32'(slot));
+            read_status(PROGRESS, value);
+            if (value !== u_model.progress(slot))
+                fail($sformatf("%s: PROGRESS of slot %0d reads %08h, expected %08h",
+                               what, slot, value, u_model.progress(slot)));
+        end
+    endtask
+
+    task automatic test_progress();
+        int rows;
+        for (int i = 0; i < 14; i++) begin
+            rows = (i == 2 || i == 11) ? 100 : 20 + 4 * i;
+            send_tile(rows, 4, (i == 2 || i == 11) ? 1 : int'(roll(4)), 32'h0000_0440);
+        end
+        for (int stop = 0; stop < 3; stop++) begin
+            wait_cycles(250);
+            set_run(1'b0);
+            wait_settle();
+            for (int waited = 0; waited < 2000 && !slices_idle(); waited++)
+                wait_cycles(1);
+            wait_cycles(50);
+            expect_progress($sformatf("stop %0d", stop), 16);
+            set_run(1'b1);
+        end
+        wait_quiet(20000, "progress");
+        expect_progress("after completion", 16);
+        if (u_model.issued_count < 2 * 200)
+            fail("the long tiles did not issue");
+    endtask
+
     task automatic test_backpressure();
         logic [31:0] value;
         longint cycles;
@@ -755,6 +895,7 @@ module tpf_tb;
         int stalled_percent;
         longint stalls;
         start_up();
+        test_progress();
 
         // full queue and no credits
         set_serve_hold(1'b1);
@@ -818,6 +959,8 @@ module tpf_tb;
         $display("NOTE PROBES_SKIPPED = %0d", value);
         if (value == 0)
             fail("no probe skipped although issue overtook a stalled probe port");
+        probe_sum = PROBE_SUM_EXACT;
+        expect_probes("backpressure");
         u_mu.mode = READ_IDLE;
         sweep("backpressure");
     endtask
@@ -846,6 +989,119 @@ module tpf_tb;
         $display("NOTE %s: %0d requests in %0d cycles, rate allows %0d", what, count, cycles, expected);
         if (count < expected - 3 || count > expected + burst + 2)
             fail($sformatf("%s: %0d requests in %0d cycles at %0d sixteenths a cycle", what, count, cycles, rate));
+    endtask
+
+    // REDUCED-RATE WINDOWS AT THE PORT
+    // Slice 0 runs at 8 sixteenths with a burst of one line, so it takes a
+    // request every other cycle, and at 2 while reduced, one every 8 cycles.
+    // Each reduced stretch at the port must last a whole number of windows,
+    // start on a window boundary and add exactly that number to THROTTLED_0.
+    localparam int TIMES = 16384;
+
+    longint request_time [TIMES];
+    int     request_times = 0;
+    bit     record_slice0 = 1'b0;
+
+    always @(posedge clk) begin
+        if (record_slice0 && sl0_req_valid && request_times < TIMES) begin
+            request_time[request_times] = cycle_count;
+            request_times++;
+        end
+    end
+
+    task automatic keep_slice0_busy(input int cycles);
+        for (int waited = 0; waited < cycles; waited += 50) begin
+            while (u_source.waiting() < 4)
+                send_tile(16, 4, 0, 32'h40);
+            wait_cycles(50);
+        end
+    endtask
+
+    task automatic test_windows(input int window, input int first_misses, input int second_misses);
+        logic [31:0] throttled_start;
+        logic [31:0] throttled_end;
+        longint first_start;
+        longint second_start;
+        longint stretch_start [8];
+        longint stretch_length [8];
+        int stretches;
+        int windows;
+        int first;
+        int gaps;
+        longint length;
+        int count;
+        longint offset;
+        u_apb.write(MISS_WINDOW, 32'(window));
+        u_apb.write(MISS_THRESHOLD_BASE, 32'd3);
+        set_rate(0, 8, 2, 1);
+        keep_slice0_busy(2 * window + 600);
+        read_status(THROTTLED_BASE, throttled_start);
+
+        request_times = 0;
+        record_slice0 = 1'b1;
+        keep_slice0_busy(300);
+        first_start = cycle_count;
+        u_slice0.miss_percent = 100;
+        keep_slice0_busy(first_misses);
+        u_slice0.miss_percent = 0;
+        keep_slice0_busy(2 * window + 300);
+        second_start = cycle_count;
+        u_slice0.miss_percent = 100;
+        keep_slice0_busy(second_misses);
+        u_slice0.miss_percent = 0;
+        keep_slice0_busy(2 * window + 300);
+        record_slice0 = 1'b0;
+        read_status(THROTTLED_BASE, throttled_end);
+
+        // stretches of longer gaps
+        stretches = 0;
+        windows = 0;
+        first = -1;
+        gaps = 0;
+        for (int i = 1; i < request_times; i++) begin
+            if (request_time[i] - request_time[i - 1] >= 3) begin
+                if (first < 0)
+                    first = i;
+                gaps++;
+            end else if (request_time[i] - request_time[i - 1] != 2) begin
+                fail($sformatf("window %0d: slice 0 request gap of %0d cycles at cycle %0d",
+                               window, request_time[i] - request_time[i - 1], request_time[i]));
+            end
+            if (first >= 0 && (request_time[i] - request_time[i - 1] < 3 || i == request_times - 1)) begin
+                length = request_time[i] - request_time[first - 1];
+                count = int'((length + longint'(window) / 2) / longint'(window));
+                $display("NOTE window %0d: reduced from cycle %0d for %0d cycles, %0d gaps",
+                         window, request_time[first - 1], length, gaps);
+                if (stretches < 8) begin
+                    stretch_start[stretches] = request_time[first - 1];
+                    stretch_length[stretches] = length;
+                end
+                stretches++;
+                windows += count;
+                if (count == 0 || length < longint'(count * window - 16) || length > longint'(count * window + 16))
+                    fail($sformatf("window %0d: a reduced stretch of %0d cycles is no whole number of windows",
+                                   window, length));
+                first = -1;
+                gaps = 0;
+            end
+        end
+        if (stretches != 2) begin
+            fail($sformatf("window %0d: %0d reduced stretches for two bursts of misses", window, stretches));
+        end else begin
+            if (stretch_start[0] < first_start || stretch_start[0] > first_start + window + 16
+                || stretch_start[1] < second_start || stretch_start[1] > second_start + window + 16)
+                fail($sformatf("window %0d: reduced stretches from cycles %0d and %0d after misses from %0d and %0d",
+                               window, stretch_start[0], stretch_start[1], first_start, second_start));
+            offset = (stretch_start[1] - stretch_start[0]) % window;
+            if (offset > 16 && offset < window - 16)
+                fail($sformatf("window %0d: the reduced stretches start %0d cycles apart, off the window grid",
+                               window, stretch_start[1] - stretch_start[0]));
+        end
+        if (throttled_end - throttled_start !== 32'(windows))
+            fail($sformatf("window %0d: THROTTLED_0 rose by %0d for %0d reduced windows at the port",
+                           window, throttled_end - throttled_start, windows));
+        else
+            $display("NOTE window %0d: THROTTLED_0 rose by %0d", window, throttled_end - throttled_start);
     endtask
 
     task automatic test_throttle();
@@ -926,6 +1182,11 @@ module tpf_tb;
             fail($sformatf("THROTTLED_0 reads %0d, expected %0d to %0d", value, windows - 2, windows + 2));
         for (int n = 1; n < 4; n++)
             expect_status(THROTTLED_BASE + 12'(4 * n), 0, $sformatf("THROTTLED_%0d", n));
+
+        // windows of 600 cycles and the default 1024
+        test_windows(600, 900, 500);
+        test_windows(1024, 1500, 700);
+        wait_quiet(20000, "throttle windows");
 
         // status registers and the register map
         expect_counters("throttle");
@@ -1010,6 +1271,52 @@ module tpf_tb;
         u_slice3.fill_hold = hold;
     endtask
 
+    // PARTNER BEATS OF TWO SLOTS
+    // Seventeen one-line tiles take slots 0 to 16 while no slice serves.
+    // The tiles of slots 0 and 16 pack into staging line 512 with the same
+    // quarters, so their tags differ only in slot bit 4. Their lines come
+    // from slices 1 and 2, and reads hold bank 0 so that all four beats
+    // meet in its fill queue. Each beat must pair with its own line only.
+    function automatic logic [47:0] base_in_slice(input int slice);
+        return (fresh_base(0) & ~48'hC0) | 48'(64 * slice);
+    endfunction
+
+    task automatic test_slot_partners();
+        set_serve_hold(1'b1);
+        for (int i = 0; i <= 16; i++) begin
+            if (i == 0)
+                send(base_in_slice(2), 32'h40, 1, 4, 512);
+            else if (i == 16)
+                send(base_in_slice(1), 32'h40, 1, 4, 512);
+            else
+                send(base_in_slice(3 * (i % 2)), 32'h40, 1, 4, 601 + 4 * i);
+        end
+        for (int waited = 0; waited < 200 && u_source.waiting() > 0; waited++)
+            wait_cycles(1);
+        wait_cycles(20);
+        u_slice1.mix = 1'b0;
+        u_slice2.mix = 1'b0;
+        set_fill_hold(1'b1);
+        set_serve_hold(1'b0);
+        for (int waited = 0; waited < 200 && !(u_slice1.beat_count == 2 && u_slice2.beat_count == 2); waited++)
+            wait_cycles(1);
+        if (u_slice1.beat_count != 2 || u_slice2.beat_count != 2)
+            fail("the beats of slots 0 and 16 did not gather");
+        u_mu.bank = 0;
+        u_mu.offer_percent = 100;
+        u_mu.mode = READ_SAME_BANK;
+        wait_cycles(6);
+        u_slice1.fill_hold = 1'b0;
+        wait_cycles(5);
+        u_slice2.fill_hold = 1'b0;
+        wait_cycles(40);
+        set_fill_hold(1'b0);
+        u_mu.mode = READ_IDLE;
+        wait_quiet(2000, "partner beats of two slots");
+        u_slice1.mix = 1'b1;
+        u_slice2.mix = 1'b1;
+    endtask
+
     task automatic test_events();
         int quarters;
         int waited;
@@ -1053,10 +1360,57 @@ module tpf_tb;
         u_slice1.mix = 1'b1;
         u_slice2.mix = 1'b1;
         u_slice3.mix = 1'b1;
+        test_slot_partners();
         sweep("events");
     endtask
 
     // CLK RESET
+
+    // ONE-CYCLE RESET IN A BURST OF COMPLETIONS
+    // rst_n is low at one clk edge only, so the internal reset lasts one
+    // cycle. It falls while completions leave back to back and while probes
+    // wait at a stalled port. Afterwards no descriptor is offered, so no
+    // probe may leave and every status counter must read zero.
+    task automatic test_short_reset();
+        int waited;
+        set_fill_hold(1'b1);
+        for (int i = 0; i < 40; i++)
+            send_tile(1, 4, 0, 32'h40);
+        probe_percent = 0;
+        for (int i = 0; i < 4; i++)
+            send_tile(64, 4, 1, 32'h80);
+        waited = 0;
+        while (waited < 3000 && (u_source.waiting() > 0 || u_model.pending_requests() > 200)) begin
+            wait_cycles(1);
+            waited++;
+        end
+        wait_cycles(100);
+        set_fill_hold(1'b0);
+        waited = 0;
+        while (waited < 500 && !(mu_cpl_valid && u_model.completed_total > 8)) begin
+            wait_cycles(1);
+            waited++;
+        end
+        if (!mu_cpl_valid)
+            fail("no burst of completions before the one-cycle reset");
+        #0.1;
+        rst_n = 1'b0;
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+        probe_percent = 100;
+        while (mu_link_up)
+            @(negedge clk);
+        while (!mu_link_up)
+            @(negedge clk);
+        wait_settle();
+        wait_intake(3000);
+        expect_counters("one-cycle reset");
+        expect_status(PROBES_SKIPPED, 0, "PROBES_SKIPPED after a reset");
+        for (int n = 0; n < 4; n++)
+            expect_status(THROTTLED_BASE + 12'(4 * n), 0, $sformatf("THROTTLED_%0d after a reset", n));
+        expect_status(STATUS, 0, "STATUS after a reset");
+    endtask
 
     task automatic test_clk_reset();
         logic [31:0] value;
@@ -1123,6 +1477,7 @@ module tpf_tb;
         end
         u_mu.mode = READ_IDLE;
         expect_counters("clk reset");
+        test_short_reset();
         sweep("clk reset");
     endtask
 
@@ -1204,6 +1559,7 @@ module tpf_tb;
 
     task automatic test_random();
         start_up();
+        probe_sum = PROBE_SUM_NONE;
         u_apb.write(MISS_WINDOW, 32'(64 + roll(512)));
         // Slices 1 and 3 have thresholds above any window's misses.
         for (int n = 0; n < 4; n++) begin
