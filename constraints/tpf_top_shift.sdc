@@ -18,8 +18,12 @@ if {[llength $typical_only]} {
 }
 
 # MODE
-# Shift mode, so every scan flop takes its SI input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode, so every scan flop takes its SI input. The constant goes on the scan flops' SE
+# pins, not on the scan_en port: from the port it would also reach the SE pin of every clock
+# gate, and OpenSTA passes no clock edge through a gate whose SE is held at 1, which would
+# leave every gated flop unclocked. The gates stay open through their free SE instead.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]

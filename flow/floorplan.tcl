@@ -59,13 +59,37 @@ puts "floorplan: cells [format %.0f $cell_area] um2, $flop_count flops, macros [
 set row_height 0.270
 set site_width 0.054
 if {$level eq "tpf_top"} {
-    error "floorplan: the top's outline from the partition views is not written yet"
+    # The outline follows the partitions: the west column, the west banks, the spine and the east
+    # banks side by side, and two bank rows between the south and north strips. Partition corners
+    # go on a 0.432 um grid in x and a 0.192 um grid in y, where the tracks of M3 to M6 meet their own.
+    set seq_master [$db findMaster tpf_seq]
+    set bank_master [$db findMaster tpf_bank]
+    set seq_width [microns [$seq_master getWidth]]
+    set seq_height [microns [$seq_master getHeight]]
+    set bank_width [microns [$bank_master getWidth]]
+    set bank_height [microns [$bank_master getHeight]]
+    set x_grid 0.432
+    set y_grid 0.192
+    set core_lx $core_margin_um
+    set core_ly $core_margin_um
+    set seq_x $core_lx
+    set seq_y [expr {ceil(($core_ly + $south_strip_um) / $y_grid) * $y_grid}]
+    set west_bank_x [expr {ceil(($seq_x + $seq_width + $channel_um) / $x_grid) * $x_grid}]
+    set spine_west [expr {$west_bank_x + $bank_width}]
+    set east_bank_x [expr {ceil(($spine_west + $spine_um) / $x_grid) * $x_grid}]
+    set spine_east $east_bank_x
+    set south_bank_y $seq_y
+    set north_bank_y [expr {ceil(($south_bank_y + $bank_height + $channel_um) / $y_grid) * $y_grid}]
+    set core_width [expr {$east_bank_x + $bank_width - $core_lx}]
+    set core_height [expr {$north_bank_y + $bank_height + $north_strip_um - $core_ly}]
+    puts "floorplan: sequencer [format %.2f $seq_width] x [format %.2f $seq_height] um, bank [format %.2f $bank_width] x [format %.2f $bank_height] um"
+} else {
+    set core_area [expr {($placed_cell_area + $macro_area) / $core_utilisation}]
+    set core_width [expr {sqrt($core_area * $core_aspect)}]
+    set core_height [expr {$core_area / $core_width}]
 }
-set core_area [expr {($placed_cell_area + $macro_area) / $core_utilisation}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_um}]
 set die_height [expr {$core_height + 2 * $core_margin_um}]
 initialize_floorplan -site asap7sc7p5t \
@@ -126,6 +150,17 @@ if {$level eq "tpf_seq"} {
         place_on_grid $inst $x $y MY
         set x [expr {$x + $file_width + $register_file_gap_um}]
     }
+}
+
+if {$level eq "tpf_top"} {
+    # The banks face the spine with their pin edges: the west pair as drawn, the east pair mirrored.
+    # The sequencer stands at the south of the west column, its slice pins on the south strip.
+    place_macro -macro_name u_seq -location [list $seq_x $seq_y] -orientation R0 -exact
+    place_macro -macro_name u_bank0 -location [list $west_bank_x $north_bank_y] -orientation R0 -exact
+    place_macro -macro_name u_bank2 -location [list $west_bank_x $south_bank_y] -orientation R0 -exact
+    place_macro -macro_name u_bank1 -location [list $east_bank_x $north_bank_y] -orientation MY -exact
+    place_macro -macro_name u_bank3 -location [list $east_bank_x $south_bank_y] -orientation MY -exact
+    puts "floorplan: spine [format %.2f [expr {$spine_east - $spine_west}]] um, west channel [format %.2f [expr {$west_bank_x - $seq_x - $seq_width}]] um, bank channel [format %.2f [expr {$north_bank_y - $south_bank_y - $bank_height}]] um"
 }
 
 foreach inst [$block getInsts] {
@@ -204,9 +239,33 @@ proc spread_pins {edge from to layers patterns} {
     return $index
 }
 
+# At the top a stretch may also be named by a partition edge, in microns from the die origin.
+set anchors [dict create]
+if {$level eq "tpf_top"} {
+    set anchors [dict create \
+        spine_west $spine_west \
+        spine_east $spine_east \
+        north_pins_west [expr {$spine_west - $bank_width / 2}] \
+        north_pins_east [expr {$spine_east + $bank_width / 2}] \
+        west_banks_west $west_bank_x \
+        east_banks_east [expr {$east_bank_x + $bank_width}] \
+        seq_south $seq_y \
+        seq_north [expr {$seq_y + $seq_height}] \
+        core_north [expr {$core_margin_um + $core_height}]]
+}
+
+proc edge_fraction {edge value} {
+    global anchors die_width die_height
+    if {![dict exists $anchors $value]} {
+        return $value
+    }
+    set length [expr {$edge in {left right} ? $die_height : $die_width}]
+    return [expr {[dict get $anchors $value] / $length}]
+}
+
 set placed_pins 0
 foreach {edge from to layers patterns} $pin_plan {
-    incr placed_pins [spread_pins $edge $from $to $layers $patterns]
+    incr placed_pins [spread_pins $edge [edge_fraction $edge $from] [edge_fraction $edge $to] $layers $patterns]
 }
 if {$placed_pins != [llength [$block getBTerms]]} {
     error "pin plan places $placed_pins of [llength [$block getBTerms]] ports"

@@ -52,14 +52,19 @@ layers = {name: picture.layer(number, 0, name) for number, name in enumerate(["c
 for x, y, width, height in placements:
     box = db.Box(x, y, x + int(round(width / source.dbu)), y + int(round(height / source.dbu)))
     cell.shapes(layers["macros" if width * height > 20.0 else "cells"]).insert(box)
+# A supply layer is drawn only when it has at most one shape for every four pixels of the
+# picture's width, or it would hide the cells (the top's M7 wires are 0.768 um apart).
+image_width = 1400
 for info_index in source.layer_indexes():
     info = source.get_info(info_index)
     name = info.name or ""
     base = name.split(".")[0]
     if base in ("M5", "M6", "M7") and "PIN" not in name and "LABEL" not in name:
-        for shape in top.shapes(info_index).each():
-            if shape.is_box() or shape.is_path() or shape.is_polygon():
-                cell.shapes(layers[base]).insert(shape.polygon if not shape.is_box() else shape.box)
+        wires = [shape for shape in top.shapes(info_index).each() if shape.is_box() or shape.is_path() or shape.is_polygon()]
+        if len(wires) > image_width / 4:
+            continue
+        for shape in wires:
+            cell.shapes(layers[base]).insert(shape.polygon if not shape.is_box() else shape.box)
     if name.endswith("PIN"):
         for shape in top.shapes(info_index).each():
             box = shape.bbox()
@@ -87,5 +92,5 @@ for number, name in enumerate(styles, 1):
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 bounds = cell.dbbox()
-view.save_image(image_file, 1400, int(1400 * bounds.height() / max(bounds.width(), 1e-3)))
+view.save_image(image_file, image_width, int(image_width * bounds.height() / max(bounds.width(), 1e-3)))
 print(f"image: {os.path.basename(image_file)} from {os.path.basename(def_file)}")

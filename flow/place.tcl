@@ -103,6 +103,22 @@ if {$step eq "global"} {
         }
     }
 
+    # The instance that drives a net, looked up through the port buffers.
+    proc net_source {net} {
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                return $driver
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+
     # A scan port is free when no partition drives or reads it: the RTL ties the output low
     # and leaves the input unread.
     proc free_scan_ports {direction} {
@@ -110,11 +126,11 @@ if {$step eq "global"} {
         foreach bterm [[ord::get_db_block] getBTerms] {
             if {![regexp "^scan_${direction}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} continue
             set net [$bterm getNet]
-            set free 1
-            foreach iterm [$net getITerms] {
-                if {$direction eq "in" || [[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-                    set free 0
-                }
+            if {$direction eq "in"} {
+                set free [expr {[llength [$net getITerms]] == 0}]
+            } else {
+                set source [net_source $net]
+                set free [expr {$source eq "" || ![[$source getMaster] isBlock]}]
             }
             if {$free} {
                 lappend ports [list $index $bterm]
@@ -236,8 +252,42 @@ if {$step eq "global"} {
 # for repair, so that its tree to every SE pin gets buffered, and held again for the reports.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+set repair_options {}
+if {[info exists max_wire_length_um]} {
+    lappend repair_options -max_wire_length $max_wire_length_um
+}
+repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
+set reports $out/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/place_setup_unrepaired.rpt
+puts "repair: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps before timing repair"
+
+# SETUP REPAIR
+# The first pass sizes and buffers in LVT and RVT. SLVT is let in only for a second pass, and
+# only when the first leaves the level short of its target, so it lands on the failing paths.
+# The first pass skips the last-gasp sizing, which costs most of its time; the second runs it.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+puts "repair: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps without SLVT"
+if {[sta::worst_slack -max -scene slow] < $slvt_threshold_ps} {
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+    set_dont_use $slvt_cells
+    puts "repair: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps with SLVT"
+}
+
+# HOLD REPAIR
+# With ideal clocks this catches paths that are short whatever the tree does, such as
+# flop to flop through no logic and flop to SRAM input. The margin is small for that reason.
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Timing repair removes and resizes buffers, which can leave a slew or load over its limit.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_options
+set_case_analysis 0 [get_ports scan_en]
+global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -246,9 +296,9 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set reports $out/reports
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/place_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $reports/place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
 set setup_wns [sta::worst_slack -max -scene slow]
@@ -280,3 +330,11 @@ close $handle
 
 write_db $out/4_place.odb
 write_def $out/4_place.def
+
+# SLVT LIMIT
+# The specification allows SLVT on at most 35% of the cells of each level. The database is
+# written first, so that a level over the limit can still be inspected.
+set slvt_limit 0.35
+if {$slvt_count > $slvt_limit * $cell_count} {
+    error "place: $slvt_count of $cell_count cells are SLVT, over the limit of [expr {round(100 * $slvt_limit)}]%"
+}

@@ -28,7 +28,11 @@ foreach master $sram_masters {
 }
 
 # GENERIC SYNTHESIS
-synth -top $level -flatten -noabc
+set synth_options {}
+if {$carry_map ne ""} {
+    lappend synth_options -extra-map $carry_map
+}
+synth -top $level -flatten -noabc {*}$synth_options
 
 # FLOP NAMES
 # Each flop takes the name of the register bit that it drives, so scan exclusions and timing reports can name it.
@@ -74,6 +78,25 @@ foreach file $slow_liberty {
     lappend liberty_options -liberty $file
 }
 tee -q -o $out/reports/synth_stat.rpt stat -top $level {*}$liberty_options
+
+# The front end gives each black-box instance the parameters of its module, localparams
+# included, and OpenSTA cannot read a parameterised instance. The partitions take none from
+# the top, so they are all removed.
+foreach module $synth_blackboxes {
+    set dump $out/reports/${module}_instance.il
+    tee -q -o $dump dump t:$module
+    set handle [open $dump]
+    set parameters {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s+parameter (?:signed |real )?\\(\S+)} $line -> name]} {
+            lappend parameters $name
+        }
+    }
+    close $handle
+    foreach name [lsort -unique $parameters] {
+        setparam -unset $name t:$module
+    }
+}
 
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
 

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Setup is at SS and hold at FF with ideal clocks,
 so both are placement figures before the clock tree. Overflow is the global placer's final
-density overflow. No level has been routed yet, so DRC is not counted.
+density overflow. No level has been routed yet, so DRC is not counted. The top is timed
+against the partitions' views from their placed databases, so its figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +29,18 @@ density overflow. No level has been routed yet, so DRC is not counted.
      - :doc:`tpf_bank_place`
    * - tpf_seq
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 49,843 cells
      - :doc:`tpf_seq_synth`
    * - tpf_seq
      - global placement
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0.0997
      - not routed
      - 14,627 um2 core
@@ -55,10 +56,145 @@ density overflow. No level has been routed yet, so DRC is not counted.
      - :doc:`tpf_seq_place`
    * - tpf_bank, tpf_seq
      - CI checks, shift mode
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - :doc:`shift_unconstrained`
+   * - tpf_seq
+     - detailed placement, Kogge-Stone carry map
+     - -339.9
+     - -8,583
+     - +4.6
+     - 0.0997
+     - not routed
+     - 51,157 cells, 55.6%
+     - :doc:`carry_map`
+   * - tpf_seq
+     - detailed placement, timing repair
+     - -196.3
+     - -4,020
+     - +5.4
+     - 0.0996
+     - not routed
+     - 16,782 um2 core, 55.1%
+     - :doc:`place_repair`
+   * - tpf_bank
+     - detailed placement, timing repair
+     - +91.6
+     - 0.0
+     - +5.5
+     - 0.0989
+     - not routed
+     - 12,443 um2 core, 54.7%
+     - :doc:`place_repair`
+   * - tpf_seq
+     - detailed placement, registered credit returns
+     - +7.4
+     - 0.0
+     - +4.7
+     - 0.0992
+     - not routed
+     - 17,190 um2 core, 55.1%
+     - :doc:`place_repair`
+   * - tpf_seq
+     - detailed placement, commit a43b406
+     - +9.9
+     - 0.0
+     - +5.1
+     - 0.0991
+     - not routed
+     - 17,199 um2 core, 55.1%
+     - :doc:`place_repair`
+   * - tpf_seq
+     - CI flow from a clean build, 444 s
+     -
+     -
+     -
+     -
+     - not routed
+     - 54,138 cells
+     - :doc:`shift_unconstrained`
+   * - tpf_top
+     - global placement, scan stitching stopped
+     -
+     -
+     -
+     -
+     - not routed
+     - 397.98 x 283.50 um die, first views
+     - :doc:`tpf_top_place`
+   * - tpf_top
+     - detailed placement, first
+     - -233.8
+     - -953
+     - +15.4
+     - 0.0988
+     - not routed
+     - 24,054 cells, 65.0%
+     - :doc:`tpf_top_place`
+   * - tpf_top
+     - detailed placement, pin order and wire limit
+     - -209.4
+     - -806
+     - +15.4
+     - 0.0991
+     - not routed
+     - 24,210 cells, 65.1%
+     - :doc:`tpf_top_place`
+   * - tpf_top
+     - detailed placement, latest partition views
+     - -43.7
+     - -70
+     - +15.1
+     - 0.1000
+     - not routed
+     - 24,264 cells, 65.3%
+     - :doc:`tpf_top_place`
+   * - tpf_bank
+     - clock tree
+     - +16.7
+     - 0.0
+     - +3.1
+     - 
+     - not routed
+     - 8,013 cells, 0.4% SLVT
+     - :doc:`tpf_bank_cts`
+   * - tpf_bank
+     - global route and repair
+     - -92.9
+     - 
+     - -15.5
+     - 0 (global route)
+     - 
+     - 
+     - :doc:`tpf_bank_cts`
+   * - tpf_top
+     - four-state RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`four_state`
+   * - tpf_bank, tpf_seq, tpf_top
+     - scan shift simulation, placed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`scan_shift`
+   * - tpf_top
+     - detailed placement, sequencer on a43b406
+     - -47.8
+     - -84
+     - +15.2
+     - 0.0987
+     - not routed
+     - 24,290 cells, 65.3%
+     - :doc:`tpf_top_place`

@@ -1,6 +1,8 @@
 # SYNTHESIS
 set clock_period_ps 1000
 set synth_blackboxes {}
+# Yosys's own carry logic: a Kogge-Stone map cost the bank 16 ps at placement.
+set carry_map ""
 
 # FLOORPLAN
 set core_utilisation 0.54    ;# cells, taps and SRAMs over the core, after scan swap and repair
@@ -37,3 +39,26 @@ set place_density 0.60
 set scan_exclude {*first_stage_reg*}
 set scan_chains {clk 3}        ;# clock port and chain count
 set scan_bands 12              ;# horizontal bands of the serpentine walk that orders each chain
+set setup_margin_ps 10
+set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
+set hold_margin_ps 5
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set cts_setup_margin_ps 10
+set cts_hold_margin_ps 10     ;# block hold reads 4 to 6 ps worse in flat timing
+set cts_slvt_threshold_ps -5
+
+# ROUTING
+set signal_layers M2-M6       ;# M1 carries only cell pins and rails
+set clock_layers M4-M6
+set layer_adjustment 0.15
+set route_setup_margin_ps 5
+set route_hold_margin_ps 8
+set route_end_iteration 64
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

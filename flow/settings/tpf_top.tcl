@@ -2,3 +2,65 @@
 # The partitions are hardened apart and stay black boxes here.
 set clock_period_ps 1000
 set synth_blackboxes {tpf_seq tpf_bank}
+set carry_map ""
+
+# FLOORPLAN
+# The spine width is derived in Plan of the tile, Spine width. The strips carry the top's
+# horizontal wiring and bring the outline to 1.4:1. The core margin is a multiple of 0.432 um,
+# so the sequencer's pins at the west edge of the core sit on tracks.
+set core_margin_um 2.16
+set channel_um 10.0
+set spine_um 50.0
+set south_strip_um 30.0      ;# slice requests from the sequencer run east here
+set north_strip_um 24.0      ;# read lines run from the spine to the north pins here
+set macro_halo_um 1.0
+set tap_distance_um 25
+set top_routing_layer M7
+set repair_allowance 0.06
+
+# North pins over the spine and the inner halves of the north banks. On the south edge the
+# request, credit and hit pins of slices 0 and 1 lie under the west banks, those of slices 2
+# and 3 under the east banks, and every fill pin under the spine. The west edge carries the
+# descriptor and probe pins beside the sequencer, in the sequencer's own order, and clock,
+# reset, scan and APB above it.
+set pin_plan {
+    top north_pins_west north_pins_east {M5 M3} {
+        mu0_* mu_* mu1_*
+    }
+    bottom west_banks_west spine_west {M5 M3} {
+        sl0_req* sl0_crd* sl0_hit* sl0_link* sl1_req* sl1_crd* sl1_hit* sl1_link*
+    }
+    bottom spine_west spine_east {M5 M3} {
+        sl0_fill* sl1_fill* sl2_fill* sl3_fill*
+    }
+    bottom spine_east east_banks_east {M5 M3} {
+        sl2_req* sl2_crd* sl2_hit* sl2_link* sl3_req* sl3_crd* sl3_hit* sl3_link*
+    }
+    left seq_south seq_north {M4 M6} {
+        dsc_valid dsc_ready dsc_data* prb_valid prb_ready prb_addr*
+    }
+    left seq_north core_north {M4 M6} {
+        clk rst_n scan_en scan_in* scan_out* apb_*
+    }
+}
+
+# POWER GRID
+set supply_pin_layer M6
+set m5_strap_pitch_um 2.16
+set m5_strap_offset_um 1.0
+set m6_strap_pitch_um 4.32
+set m6_strap_offset_um 1.0
+# Supply wires on M7 start on track 36 from the die origin, so that VDD on track 0 of every twelve
+# and VSS on track 6 both fall on free tracks. pdngen counts the offset from the core edge to
+# the centre of the first wire.
+set m7_supply_offset_um 0.160
+
+# PLACEMENT
+set place_density 0.60
+set scan_exclude {*first_stage_reg*}
+set scan_chains {clk 7 apb_pclk 1}
+set scan_bands 12
+set setup_margin_ps 10
+set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
+set hold_margin_ps 5
+set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
