@@ -15,23 +15,29 @@ The tile is built in ASAP7 for 1.0 GHz at the slow corner. It holds about 108,00
      - instances
      - memories
      - planned cells
+     - synthesised cells
    * - top
      - ``tpf_top``
      - 1
      - none of its own
      - 14,000
+     - 19,742
    * - sequencer partition
      - ``tpf_seq``
      - ``u_seq``
      - 3 x ``fakeregfile_64x64``
      - 22,000 at 8 contexts
+     - 54,207 at 12 contexts
    * - staging-bank partition
      - ``tpf_bank``
      - ``u_bank0`` to ``u_bank3``
      - 4 x ``fakeram_256x128`` each
      - 18,000 each
+     - 5,739 each
 
-The sequencer and the four banks are hardened partitions. The top holds the crossbars, the read ports, the APB registers and the reset logic. The number of active descriptor contexts is the parameter ``NUM_CTX`` of ``tpf_seq``. It is 8 by default, and it will be set between 4 and 12 after the first synthesis so that the total comes nearest to 108,000 cells. Issue must stay at one line per cycle with two or more contexts active, whatever ``NUM_CTX`` is chosen.
+The sequencer and the four banks are hardened partitions. The top holds the crossbars, the read ports, the APB registers and the reset logic. The number of active descriptor contexts is the parameter ``NUM_CTX`` of ``tpf_seq``. It may be set from 4 to 12. The first synthesis gave the sequencer 26,538 cells at 4 contexts and 34,992 at 8, against 5,141 for a bank and 18,273 for the top's own logic, so we set it to 12, the value that brings the tile nearest to 108,000 cells. Issue must stay at one line per cycle with two or more contexts active, whatever ``NUM_CTX`` is chosen.
+
+The synthesised cell counts above come from the flow's synthesis of the committed RTL, with scan-ready flops and the sequencer's parallel-prefix adders. The tile holds 96,905 synthesised cells and 104,989 after placement, scan and repair. The bank is a third of its estimate, because its data path is the fill queue, the rotation and the read register, with little control. The sequencer is two and a half times its estimate, because each of its 12 contexts carries its own request and probe walks with prepared next addresses (about 370 flops each), and its per-slot completion counters, arrival queue and 16 status counters add about 3,000 flops more. We did not pad the bank or cut the sequencer to reach the estimates.
 
 The ports, registers and every outcome where requests meet are specified in the interface note (Interface of the tile). This plan does not repeat its tables.
 
@@ -428,7 +434,7 @@ Sizes and margins
 Area
 ~~~~
 
-These are first estimates, and they are replaced by measured figures after the first synthesis. The cell areas assume about 0.145 um2 per cell.
+The first estimates assumed about 0.145 um2 per cell. The measured sizes come from the placed databases of the flow (run records "Timing repair at placement" and "Top level, first placement").
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +442,21 @@ These are first estimates, and they are replaced by measured figures after the f
    * - item
      - derivation
      - first estimate
+     - placed
    * - bank
-     - (4 x 1,404 um2 SRAM + 2,600 um2 cells) / 0.54
+     - (4 x 1,404 um2 SRAM + cells) / 0.54
      - 15,200 um2
+     - 118.04 x 107.46 um, 54.7%
    * - sequencer
-     - (3 x 234 um2 SRAM + 3,200 um2 cells) / 0.56
+     - (3 x 234 um2 register file + cells) / 0.56
      - 7,000 um2
+     - 98.33 x 177.93 um, 55.1%
    * - die
-     - west column, two banks, spine and channels wide, two banks and the edge strips high
+     - west column, two banks, the 50 um spine and two 10 um channels wide; two banks, one channel and the 30 um south and 24 um north strips high
      - about 370 x 265 um
+     - 398.84 x 283.50 um (1.41:1)
+
+The sequencer is taller than the south half of the west column, so the top's APB and reset logic sit in the rest of the column above it.
 
 Read latency
 ~~~~~~~~~~~~
