@@ -23,7 +23,10 @@ if {[llength $typical_only]} {
 # gate, and OpenSTA passes no clock edge through a gate whose SE is held at 1, which would
 # leave every gated flop unclocked. The gates stay open through their free SE instead.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+# A synthesised netlist has no scan flop yet, so the hold starts with the scan swap.
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]

@@ -18,6 +18,7 @@ set failed 0
 
 proc verdict {name good detail} {
     global passed failed
+    set detail [string trim $detail]
     if {$good} {
         incr passed
         puts "check $name: pass ($detail)"
@@ -40,9 +41,9 @@ proc layer_number {name} {
 # A repaired database lies within the tolerance of it. One from before repair may lie lower
 # by the flow's repair allowance, which the core was sized to leave.
 set targets {
-    tpf_bank {utilisation 0.54 chains 3 pin_sides {right *} top_layer M6}
-    tpf_seq  {utilisation 0.56 chains 4 pin_sides {left {dsc_* prb_*} bottom {sl0_* sl1_* sl2_* sl3_*}} top_layer M6}
-    tpf_top  {utilisation {} chains 24 pin_sides {top {mu0_* mu1_* mu_*} bottom {sl0_* sl1_* sl2_* sl3_*} left {dsc_* prb_* apb_* scan_*}} top_layer M7}
+    tpf_bank {utilisation 0.54 pin_sides {right *} top_layer M6}
+    tpf_seq  {utilisation 0.56 pin_sides {left {dsc_* prb_*} bottom {sl0_* sl1_* sl2_* sl3_*}} top_layer M6}
+    tpf_top  {utilisation {} pin_sides {top {mu0_* mu1_* mu_*} bottom {sl0_* sl1_* sl2_* sl3_*} left {dsc_* prb_* apb_* scan_* clk rst_n}} top_layer M7 aspect 1.4}
 }
 set target [dict get $targets $level]
 set utilisation_tolerance 0.03
@@ -69,7 +70,8 @@ if {$wanted ne ""} {
 }
 
 # MACRO KEEP-OUTS
-# No standard cell may lie within the halo of a macro.
+# The rows stop short of every macro's halo at any stage. Cells are judged only once they
+# stand on rows: global placement leaves some inside a halo, and legalisation moves them out.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -77,6 +79,17 @@ foreach inst [$block getInsts] {
     }
 }
 set halo [expr {round($macro_halo_um * $dbu)}]
+set row_origins [dict create]
+foreach row [$block getRows] {
+    dict set row_origins [[$row getBBox] yMin] 1
+}
+set off_row 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {![dict exists $row_origins [[$inst getBBox] yMin]]} {
+        incr off_row
+    }
+}
 set intruders {}
 foreach macro $macros {
     set box [$macro getBBox]
@@ -84,6 +97,13 @@ foreach macro $macros {
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} {
+            lappend intruders "row [$row getName] at [$macro getName]"
+        }
+    }
+    if {$off_row} continue
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         set cell [$inst getBBox]
@@ -92,8 +112,13 @@ foreach macro $macros {
         }
     }
 }
+if {$off_row} {
+    set judged "rows only, $off_row cells not yet legalised"
+} else {
+    set judged "rows and cells"
+}
 verdict keepout_setting [expr {$macro_halo_um > 0}] "halo [format %.2f $macro_halo_um] um"
-verdict keepout [expr {[llength $intruders] == 0}] "[llength $macros] macros, [llength $intruders] cells inside a halo [lrange $intruders 0 2]"
+verdict keepout [expr {[llength $intruders] == 0}] "[llength $macros] macros, $judged, [llength $intruders] inside a halo [lrange $intruders 0 2]"
 
 # MACRO ORIENTATION
 # A macro's pin edge is the side of its box nearest the mean of its signal pins. Every pin edge
@@ -145,6 +170,106 @@ if {$level eq "tpf_bank"} {
         }
     }
     verdict facing_pairs [expr {[llength $row] == 4 && $facing == 2}] "$facing of 2 pairs face each other, orientations [lmap inst $row {$inst getOrient}]"
+}
+
+# PARTITIONS
+# The top's partitions are its black boxes. The spine is the gap between the two bank
+# columns. Every other gap where two partitions face each other with none between is a plain
+# channel, held to the specification's 12 um.
+if {$level eq "tpf_top"} {
+    set partitions {}
+    set banks {}
+    foreach inst $macros {
+        set master_name [[$inst getMaster] getName]
+        if {$master_name ni $synth_blackboxes} continue
+        lappend partitions $inst
+        if {$master_name eq "tpf_bank"} {
+            lappend banks $inst
+        }
+    }
+
+    set centre_sum 0.0
+    foreach bank $banks {
+        set centre_sum [expr {$centre_sum + ([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2.0}]
+    }
+    set bank_centre [expr {$centre_sum / [llength $banks]}]
+    set die [$block getDieArea]
+    set spine_west [$die xMin]
+    set spine_east [$die xMax]
+    set wrong_orientation {}
+    foreach bank $banks {
+        set box [$bank getBBox]
+        if {([$box xMin] + [$box xMax]) / 2.0 < $bank_centre} {
+            set spine_west [expr {max($spine_west, [$box xMax])}]
+            set wanted_orientation R0
+        } else {
+            set spine_east [expr {min($spine_east, [$box xMin])}]
+            set wanted_orientation MY
+        }
+        if {[$bank getOrient] ne $wanted_orientation} {
+            lappend wrong_orientation "[$bank getName] [$bank getOrient], not $wanted_orientation"
+        }
+    }
+    verdict bank_orientation [expr {[llength $banks] == 4 && [llength $wrong_orientation] == 0}] \
+        "[llength $banks] banks, west R0 and east MY [lrange $wrong_orientation 0 3]"
+    set spine [microns [expr {$spine_east - $spine_west}]]
+    verdict spine [expr {$spine >= $spine_um}] "[format %.2f $spine] um between the bank columns, the settings [format %.2f $spine_um]"
+
+    set channel_limit_um 12.0
+    set channels {}
+    set wide {}
+    foreach a $partitions {
+        set box_a [$a getBBox]
+        foreach b $partitions {
+            set box_b [$b getBBox]
+            foreach axis {x y} {
+                if {$axis eq "x"} {
+                    set near [$box_a xMax]
+                    set far [$box_b xMin]
+                    set overlap [expr {min([$box_a yMax], [$box_b yMax]) - max([$box_a yMin], [$box_b yMin])}]
+                } else {
+                    set near [$box_a yMax]
+                    set far [$box_b yMin]
+                    set overlap [expr {min([$box_a xMax], [$box_b xMax]) - max([$box_a xMin], [$box_b xMin])}]
+                }
+                if {$far < $near || $overlap <= 0} continue
+
+                # The spine is no channel.
+                if {$axis eq "x" && $near <= $spine_west && $far >= $spine_east} continue
+
+                # Only neighbours form a channel.
+                set between 0
+                foreach c $partitions {
+                    set box_c [$c getBBox]
+                    if {$axis eq "x"} {
+                        set inside [expr {[$box_c xMin] >= $near && [$box_c xMax] <= $far}]
+                        set facing [expr {[$box_c yMax] > max([$box_a yMin], [$box_b yMin]) && [$box_c yMin] < min([$box_a yMax], [$box_b yMax])}]
+                    } else {
+                        set inside [expr {[$box_c yMin] >= $near && [$box_c yMax] <= $far}]
+                        set facing [expr {[$box_c xMax] > max([$box_a xMin], [$box_b xMin]) && [$box_c xMin] < min([$box_a xMax], [$box_b xMax])}]
+                    }
+                    if {$inside && $facing} {
+                        set between 1
+                    }
+                }
+                if {$between} continue
+                set gap [microns [expr {$far - $near}]]
+                lappend channels "[$a getName]-[$b getName] [format %.2f $gap]"
+                if {$gap > $channel_limit_um} {
+                    lappend wide "[$a getName]-[$b getName] [format %.2f $gap] um"
+                }
+            }
+        }
+    }
+    verdict channels [expr {[llength $channels] > 0 && [llength $wide] == 0}] \
+        "[llength $channels] channels of at most $channel_limit_um um: [join $channels {, }] [lrange $wide 0 3]"
+
+    # Outline width over height, wide east-west.
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    set wanted_aspect [dict get $target aspect]
+    set aspect_tolerance 0.05
+    verdict aspect [expr {abs($aspect - $wanted_aspect) <= $aspect_tolerance}] \
+        "die [format %.2f [microns [$die dx]]] x [format %.2f [microns [$die dy]]] um, [format %.3f $aspect]:1, the plan $wanted_aspect:1"
 }
 
 # PIN SIDES
@@ -200,28 +325,70 @@ verdict layer_setting [expr {[layer_number $top_routing_layer] <= [layer_number 
 verdict layers [expr {$highest <= [layer_number $top_layer]}] "highest signal layer M$highest, at most $top_layer"
 
 # SCAN CHAINS
-# A chain runs from scan_in[N] through SI and QN of each scan flop, across buffers and
-# inverters that repair may add, to scan_out[N]. At the top, chains 0 to 15 run through
-# the partitions, which count as one stage each.
-proc single_input {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} { return "" }
-    set inputs {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-            lappend inputs $mterm
+# A chain runs from scan_in[N] through SI and QN of each scan flop to scan_out[N]. Buffers and
+# inverters from stitching and repair may sit anywhere on it, and a flop's QN net also feeds
+# functional logic, so every branch of a buffer and inverter tree is searched for the next
+# stage. At the top a partition's scan_in pin to its scan_out pin is one stage.
+proc repeater {master} {
+    global repeaters
+    set name [$master getName]
+    if {![info exists repeaters($name)]} {
+        set inputs 0
+        set outputs 0
+        if {![$master isBlock] && ![$master isSequential]} {
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL"} continue
+                switch [$mterm getIoType] {
+                    INPUT { incr inputs }
+                    OUTPUT { incr outputs }
+                }
+            }
         }
+        set repeaters($name) [expr {$inputs == 1 && $outputs == 1}]
     }
-    return [expr {[llength $inputs] == 1}]
+    return $repeaters($name)
 }
 
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             return [$iterm getNet]
         }
     }
     return NULL
+}
+
+# The scan stages that a net reaches through buffers and inverters.
+proc scan_loads {net} {
+    set stages {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend stages [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                if {[string match scan_in* $pin]} {
+                    lappend stages [list partition $inst $pin]
+                }
+            } elseif {$pin eq "SI"} {
+                lappend stages [list flop $inst]
+            } elseif {[repeater $master]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $stages
 }
 
 # The clock port that a clock pin traces back to, through buffers and clock gates.
@@ -261,68 +428,141 @@ proc scan_clock {inst} {
     return ""
 }
 
+# Flops, partition stages, clocks, the scan output reached and the fault that stopped the walk.
 proc follow_chain {bterm} {
-    set net [$bterm getNet]
     set flops {}
+    set segments {}
     set clocks {}
     set end ""
-    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-        set next NULL
-        foreach bterm_out [$net getBTerms] {
-            if {[$bterm_out getIoType] eq "OUTPUT"} {
-                set end [$bterm_out getName]
-            }
+    set fault ""
+    set visited [dict create]
+    set last [$bterm getName]
+    set net [$bterm getNet]
+    while {$fault eq ""} {
+        set stages [scan_loads $net]
+        if {[llength $stages] == 0} {
+            set fault "breaks after $last"
+            break
         }
-        if {$end ne ""} break
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                lappend flops [$inst getName]
-                lappend clocks [scan_clock $inst]
-                set next [output_net $inst]
+        if {[llength $stages] > 1} {
+            set fault "forks after $last into [llength $stages] stages"
+            break
+        }
+        lassign [lindex $stages 0] kind object pin
+        if {$kind eq "port"} {
+            set end [$object getName]
+            break
+        }
+        if {[dict exists $visited $object,$pin]} {
+            set fault "loops at [$object getName]"
+            break
+        }
+        dict set visited $object,$pin 1
+        lappend clocks [scan_clock $object]
+        if {$kind eq "flop"} {
+            lappend flops [$object getName]
+            set last [$object getName]
+            set net [output_net $object]
+        } else {
+            set partner [string map {scan_in scan_out} $pin]
+            lappend segments "[$object getName]/$pin"
+            set last "[$object getName]/$partner"
+            set iterm [$object findITerm $partner]
+            if {$iterm eq "NULL"} {
+                set fault "has no $last"
                 break
             }
-            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-                lappend flops [$inst getName]
-                lappend clocks [scan_clock $inst]
-                set partner [string map {scan_in scan_out} $pin]
-                set next [[$inst findITerm $partner] getNet]
-                break
-            }
-            if {[single_input $inst]} {
-                set next [output_net $inst]
-            }
+            set net [$iterm getNet]
         }
-        set net $next
     }
-    return [list $flops [lsort -unique $clocks] $end]
+    return [list $flops $segments [lsort -unique $clocks] $end $fault]
 }
 
-set chains 0
+proc port_index {bterm} {
+    regexp {\[(\d+)\]$} [$bterm getName] -> index
+    return $index
+}
+
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        lappend scan_inputs [list [port_index $bterm] $bterm]
+    }
+}
+
+set own_chains [dict create]
+set partition_chains 0
 set chained {}
 set chain_faults {}
-foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    lassign [follow_chain $bterm] flops clocks end
-    set expected [string map {scan_in scan_out} [$bterm getName]]
-    if {$end ne $expected || ![llength $flops]} {
-        lappend chain_faults "[$bterm getName] ends at '$end' after [llength $flops] stages"
+foreach entry [lsort -integer -index 0 $scan_inputs] {
+    set bterm [lindex $entry 1]
+    set name [$bterm getName]
+    lassign [follow_chain $bterm] flops segments clocks end fault
+    set expected [string map {scan_in scan_out} $name]
+    if {$fault ne ""} {
+        lappend chain_faults "$name $fault (flop [llength $flops])"
+        continue
+    }
+    if {$end ne $expected} {
+        lappend chain_faults "$name ends at $end"
         continue
     }
     if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
-        lappend chain_faults "[$bterm getName] has clocks {$clocks}"
+        lappend chain_faults "$name mixes clocks {$clocks}"
+        continue
     }
-    incr chains
     lappend chained {*}$flops
-    puts "chain [$bterm getName]: [llength $flops] stages on [join $clocks ,]"
+    if {[llength $segments]} {
+        incr partition_chains
+        puts "chain $name: [llength $flops] flops and partition stage [join $segments ,] on $clocks"
+    } else {
+        dict incr own_chains $clocks
+        puts "chain $name: [llength $flops] flops on $clocks"
+    }
 }
-set wanted_chains [dict get $target chains]
-verdict scan_chains [expr {$chains == $wanted_chains && [llength $chain_faults] == 0}] "$chains of $wanted_chains chains [lrange $chain_faults 0 2]"
 
-# Every flop is on a chain but the first stages of synchronisers, which must stay plain flops.
-set chained [lsort -unique $chained]
+# Chain counts come from the settings: the level's own chains by clock, and at the top also
+# each partition instance's chains from that partition's settings.
+set wanted_partition_chains 0
+if {$level eq "tpf_top"} {
+    foreach inst $partitions {
+        set reader [interp create]
+        $reader eval [list source flow/settings/[[$inst getMaster] getName].tcl]
+        foreach {domain count} [$reader eval {set scan_chains}] {
+            incr wanted_partition_chains $count
+        }
+        interp delete $reader
+    }
+}
+set count_faults {}
+foreach {domain count} $scan_chains {
+    set found [expr {[dict exists $own_chains $domain] ? [dict get $own_chains $domain] : 0}]
+    if {$found != $count} {
+        lappend count_faults "$found chains on $domain, the settings $count"
+    }
+}
+dict for {domain found} $own_chains {
+    if {![dict exists $scan_chains $domain]} {
+        lappend count_faults "$found chains on $domain, the settings none"
+    }
+}
+if {$partition_chains != $wanted_partition_chains} {
+    lappend count_faults "$partition_chains chains through partitions, their settings $wanted_partition_chains"
+}
+set chain_count [expr {$partition_chains + [tcl::mathop::+ 0 {*}[dict values $own_chains]]}]
+verdict scan_chains [expr {[llength $chain_faults] == 0 && [llength $count_faults] == 0}] \
+    [join [list "$chain_count good chains of [llength $scan_inputs] scan inputs" {*}[lrange $count_faults 0 2] {*}[lrange $chain_faults 0 2]] ", "]
+
+# Every flop is on exactly one chain but the synchroniser first stages that the settings
+# exclude, which must stay plain flops on none.
+set on_chain [dict create]
+set repeated {}
+foreach name $chained {
+    if {[dict exists $on_chain $name]} {
+        lappend repeated $name
+    }
+    dict set on_chain $name 1
+}
 set loose {}
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -331,13 +571,18 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [$master getName]]} continue
     incr flop_count
     set name [$inst getName]
-    set on_chain [expr {[lsearch -sorted $chained $name] >= 0}]
-    set first_stage [string match *first_stage* $name]
-    if {$on_chain == $first_stage} {
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern $name]} {
+            set excluded 1
+        }
+    }
+    if {[dict exists $on_chain $name] == $excluded} {
         lappend loose $name
     }
 }
-verdict scan_coverage [expr {[llength $loose] == 0}] "$flop_count flops, [llength $loose] misplaced [lrange $loose 0 2]"
+verdict scan_coverage [expr {[llength $loose] == 0 && [llength $repeated] == 0}] \
+    "$flop_count flops, [llength $loose] misplaced, [llength $repeated] on two chains [lrange [concat $loose $repeated] 0 2]"
 
 puts "floorplan check $level: $passed passed, $failed failed"
 if {$failed} {
