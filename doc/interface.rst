@@ -173,7 +173,7 @@ Descriptor and probe ports
 
 ``dsc_ready`` is high when a queue slot is free, the ``clk`` logic is out of reset, the configuration set has arrived from the APB side since the last ``clk`` reset, and ``CTRL.RUN`` is set in it.
 
-Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request.
+Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once, and the repeats are counted in neither ``PROBES`` nor ``PROBES_SKIPPED``. Outside resets, every probe candidate is counted exactly once, in ``PROBES`` when it is sent or in ``PROBES_SKIPPED`` when it is dropped. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request. When a context takes its next descriptor, the probes of the old descriptor that it has not yet offered are dropped and counted in ``PROBES_SKIPPED``, even if the last request of the old descriptor has not yet left. Candidates held while ``RUN`` falls are dropped and counted too.
 
 Queue, issue and throttling
 ---------------------------
@@ -260,7 +260,7 @@ Status registers live in the ``clk`` domain. A read of one holds ``apb_pready`` 
      - probes sent
    * - 0x10C
      - PROBES_SKIPPED
-     - probes dropped because their line was already requested
+     - probes dropped without being sent, because their request left first, their descriptor left its context, or ``RUN`` was cleared
    * - 0x110
      - COMPLETIONS
      - completions sent

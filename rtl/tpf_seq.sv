@@ -231,6 +231,7 @@ module tpf_seq #(
     logic [NUM_CTX-1:0]       probe_generation;
     logic [NUM_CTX-1:0]       probe_issue;
     logic [NUM_CTX-1:0]       probe_take;
+    logic [NUM_CTX-1:0][9:0]  probe_flush;
 
     tpf_seq_load #(.NUM_CTX(NUM_CTX)) u_load (
         .clk            (clk),
@@ -280,7 +281,8 @@ module tpf_seq #(
             .probe_lead           (probe_lead[index]),
             .probe_generation     (probe_generation[index]),
             .probe_issue          (probe_issue[index]),
-            .probe_take           (probe_take[index])
+            .probe_take           (probe_take[index]),
+            .probe_flush          (probe_flush[index])
         );
     end
 
@@ -391,7 +393,7 @@ module tpf_seq #(
     // ------------------------------------------------------------------
 
     logic       probe_sent;
-    logic [4:0] probe_skipped;
+    logic [9:0] probe_skipped;
 
     tpf_seq_probe #(.NUM_CTX(NUM_CTX)) u_probe (
         .clk                  (clk),
@@ -403,6 +405,7 @@ module tpf_seq #(
         .candidate_lead       (probe_lead),
         .candidate_generation (probe_generation),
         .candidate_issue      (probe_issue),
+        .candidate_flush      (probe_flush),
         .take                 (probe_take),
         .issued               (issued_context),
         .request_generation   (request_generation),
@@ -500,7 +503,7 @@ module tpf_seq #(
         .count   (sts_probes)
     );
 
-    tpf_seq_counter #(.STEP_WIDTH(5)) u_probes_skipped (
+    tpf_seq_counter #(.STEP_WIDTH(10)) u_probes_skipped (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),

@@ -34,15 +34,16 @@ module tpf_seq_counter #(
     );
 
     // SUM
-    // The low byte adds the step. The high part only selects between itself
+    // The low part adds the step. The high part only selects between itself
     // and a registered copy plus one, which is prepared in the cycle after
-    // each change, because the low byte cannot wrap in two cycles in a row.
-    // A plain adder maps to a ripple chain that misses the cycle.
-    localparam int LOW_WIDTH = 8;
+    // each change, because the low part cannot wrap in two cycles in a row.
+    // A plain adder maps to a ripple chain that misses the cycle. The low
+    // part is a byte, or two bits wider than a wider step.
+    localparam int LOW_WIDTH = (STEP_WIDTH + 2 > 8) ? STEP_WIDTH + 2 : 8;
     localparam int HIGH_WIDTH = WIDTH - LOW_WIDTH;
 
     if (STEP_WIDTH >= LOW_WIDTH - 1) begin : g_step_check
-        $error("tpf_seq_counter: a step of %0d bits could wrap the low byte twice in a row", STEP_WIDTH);
+        $error("tpf_seq_counter: a step of %0d bits could wrap the low part twice in a row", STEP_WIDTH);
     end
 
     logic [LOW_WIDTH:0]    low_sum;

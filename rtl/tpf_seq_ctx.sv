@@ -41,7 +41,8 @@ module tpf_seq_ctx #(
     output logic [4:0]    probe_lead,
     output logic          probe_generation,
     output logic          probe_issue,      // a request of the probe's descriptor was granted
-    input  logic          probe_take
+    input  logic          probe_take,
+    output logic [9:0]    probe_flush       // candidates of the old descriptor dropped at a load
 );
 
     // ------------------------------------------------------------------
@@ -60,6 +61,7 @@ module tpf_seq_ctx #(
     logic        generation;
     logic [7:0]  rows_walked;
     logic [8:0]  lines_walked;
+    logic        repeats;                   // the next request is to the line of the request before
 
     logic        buffer_valid;
     logic        fill;
@@ -84,6 +86,23 @@ module tpf_seq_ctx #(
     assign straddle = end_quarter[2];
     assign row_end = second | ~straddle;
     assign last = row_end & (rows_left == 8'd0);
+
+    // Line repeat
+    // The next row starts on the last line of this row when the stride adds
+    // no line to the row start, or exactly one after a straddling row.
+    logic [1:0]  stride_lines;              // 0, 1, or 2 for two lines or more
+    logic        quarter_carry;
+    logic        row_repeats;
+
+    assign stride_lines = (stride[31:7] != '0) ? 2'd2 : {1'b0, stride[6]};
+    assign quarter_carry = ({1'b0, first_quarter} + {1'b0, stride[5:4]}) >= 3'd4;
+    always_comb begin
+        if (straddle) begin
+            row_repeats = (stride_lines == 2'd0) ? quarter_carry : (stride_lines == 2'd1) & ~quarter_carry;
+        end else begin
+            row_repeats = (stride_lines == 2'd0) & ~quarter_carry;
+        end
+    end
 
     always_comb begin
         for (int quarter = 0; quarter < 4; quarter++) begin
@@ -145,10 +164,12 @@ module tpf_seq_ctx #(
             slot <= load_slot;
             rows_walked <= '0;
             lines_walked <= '0;
+            repeats <= 1'b0;
         end else if (straddle & ~second) begin
             cursor_line <= next_line;
             second <= 1'b1;
             lines_walked <= lines_walked + 9'd1;
+            repeats <= 1'b0;
         end else begin
             row_address <= next_row_address;
             cursor_line <= next_row_address[47:6];
@@ -157,6 +178,7 @@ module tpf_seq_ctx #(
             rows_left <= rows_left - 8'd1;
             rows_walked <= rows_walked + 8'd1;
             lines_walked <= lines_walked + 9'd1;
+            repeats <= row_repeats;
         end
     end
 
@@ -234,15 +256,12 @@ module tpf_seq_ctx #(
     // ------------------------------------------------------------------
 
     logic [47:4] probe_row_address;
-    logic [47:6] previous_line;             // line of the candidate before
     logic        probe_second;
     logic [7:0]  probe_rows_left;
     logic        probe_more;
-    logic        settled;                   // duplicate flag is known
-    logic        duplicate;                 // same line as the candidate before
+    logic        probe_repeats;             // same line as the request before
     logic [5:0]  index_lead;                // signed: probe index minus next request index
-    logic [5:0]  run_lead;                  // signed: the same for the first request of the line
-    logic [5:0]  lead;
+    logic        probe_pass;
     logic        probe_advance;
     logic        probe_walk_clk;
 
@@ -250,22 +269,34 @@ module tpf_seq_ctx #(
     logic        probe_last;
     logic        probe_prepare;             // the probe walk moved at the last edge
     logic        probe_ready;
+    logic        probe_in_lead;
 
     assign probe_straddle = ({1'b0, probe_row_address[5:4]} + {1'b0, quarters_m1}) >= 3'd4;
     assign probe_last = (probe_second | ~probe_straddle) & (probe_rows_left == 8'd0);
 
-    // Rows closer than a line apart repeat a line. A repeated line counts as
-    // requested once the first request for it has left, so its lead is taken
-    // from the first candidate of the run.
-    assign lead = duplicate ? run_lead : index_lead;
+    logic probe_quarter_carry;
+    logic probe_row_repeats;
 
+    assign probe_quarter_carry = ({1'b0, probe_row_address[5:4]} + {1'b0, stride[5:4]}) >= 3'd4;
+    always_comb begin
+        if (probe_straddle) begin
+            probe_row_repeats = (stride_lines == 2'd0) ? probe_quarter_carry : (stride_lines == 2'd1) & ~probe_quarter_carry;
+        end else begin
+            probe_row_repeats = (stride_lines == 2'd0) & ~probe_quarter_carry;
+        end
+    end
+
+    // A repeated line is no candidate. The walk passes it without a probe
+    // or a count, but only inside the lead, so index_lead cannot overflow.
     assign probe_generation = generation;
     assign probe_issue = issued & (request_generation == generation);
-    assign probe_ready = probe_more & settled & ~probe_prepare;
-    assign probe_skip = probe_ready & lead[5];
-    assign probe_valid = probe_ready & ~lead[5] & (index_lead < 6'(PROBE_LEAD));
-    assign probe_lead = lead[4:0];
-    assign probe_advance = probe_take | probe_skip;
+    assign probe_ready = probe_more & ~probe_prepare;
+    assign probe_in_lead = index_lead < 6'(PROBE_LEAD);
+    assign probe_pass = probe_ready & probe_repeats & (index_lead[5] | probe_in_lead);
+    assign probe_skip = probe_ready & ~probe_repeats & index_lead[5];
+    assign probe_valid = probe_ready & ~probe_repeats & ~index_lead[5] & probe_in_lead;
+    assign probe_lead = index_lead[4:0];
+    assign probe_advance = probe_take | probe_skip | probe_pass;
 
     tpf_clock_gate u_probe_gate (
         .clk       (clk),
@@ -275,9 +306,8 @@ module tpf_seq_ctx #(
         .gated_clk (probe_walk_clk)
     );
 
-    // The probe walk also moves at most every other cycle, because a candidate
-    // settles for one cycle after each move, and it prepares its next
-    // addresses as the request walk does.
+    // The probe walk also moves at most every other cycle and prepares its
+    // next addresses as the request walk does.
     logic [47:4] probe_next_row_address;
     logic [47:6] probe_next_line;
     logic        probe_prepare_clk;
@@ -305,50 +335,74 @@ module tpf_seq_ctx #(
 
     // The probe walk repeats the request walk on its own registers.
     always_ff @(posedge probe_walk_clk) begin
-        previous_line <= probe_address;
         if (load) begin
             probe_row_address <= load_base;
             probe_address <= load_base[47:6];
             probe_second <= 1'b0;
             probe_rows_left <= load_rows_m1;
+            probe_repeats <= 1'b0;
         end else if (probe_straddle & ~probe_second) begin
             probe_address <= probe_next_line;
             probe_second <= 1'b1;
+            probe_repeats <= 1'b0;
         end else begin
             probe_row_address <= probe_next_row_address;
             probe_address <= probe_next_row_address[47:6];
             probe_second <= 1'b0;
             probe_rows_left <= probe_rows_left - 8'd1;
+            probe_repeats <= probe_row_repeats;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             probe_more <= 1'b0;
-            settled <= 1'b0;
-            duplicate <= 1'b0;
             index_lead <= '0;
-            run_lead <= '0;
         end else if (load) begin
             probe_more <= 1'b1;
-            settled <= 1'b1;
-            duplicate <= 1'b0;
             index_lead <= '0;
-            run_lead <= '0;
         end else if (probe_advance) begin
             probe_more <= ~probe_last;
-            settled <= 1'b0;
-            duplicate <= 1'b0;
             index_lead <= index_lead + 6'd1 - 6'(probe_issue);
-            run_lead <= lead - 6'(probe_issue);
         end else begin
-            settled <= 1'b1;
-            if (!settled) begin
-                duplicate <= probe_address == previous_line;
-            end
             index_lead <= index_lead - 6'(probe_issue);
-            run_lead <= run_lead - 6'(probe_issue);
         end
     end
+
+    // ------------------------------------------------------------------
+    // CANDIDATE ACCOUNT
+    // ------------------------------------------------------------------
+
+    // A load can come while the probe walk still has candidates of the old
+    // descriptor, because a stalled probe port never holds back the request
+    // walk. The request walk counts the candidates and the probe walk counts
+    // those it ends, so the rest are counted as dropped in the cycle after the
+    // load. The probe walk can run ahead, so the difference is signed.
+    logic [10:0] unprobed;
+    logic        counted;
+    logic        ended;
+    logic [9:0]  flush_count;
+    logic        flush_ended;
+
+    assign counted = fill & ~repeats;
+    assign ended = probe_take | probe_skip;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            unprobed <= '0;
+            flush_count <= '0;
+            flush_ended <= 1'b0;
+        end else begin
+            if (load) begin
+                unprobed <= '0;
+            end else begin
+                unprobed <= unprobed + 11'(counted) - 11'(ended);
+            end
+            flush_count <= load ? unprobed[9:0] : '0;
+            flush_ended <= load & ended;
+        end
+    end
+
+    assign probe_flush = flush_count - 10'(flush_ended);
 
 endmodule

@@ -13,6 +13,7 @@ module tpf_seq_probe #(
     input  logic [NUM_CTX-1:0][4:0]   candidate_lead,
     input  logic [NUM_CTX-1:0]        candidate_generation,
     input  logic [NUM_CTX-1:0]        candidate_issue,
+    input  logic [NUM_CTX-1:0][9:0]   candidate_flush,      // nonzero for one context at most
     output logic [NUM_CTX-1:0]        take,
 
     // ISSUE OF EACH CONTEXT, ONE CYCLE AFTER THE GRANT
@@ -26,7 +27,7 @@ module tpf_seq_probe #(
 
     // STATUS
     output logic                      sent,
-    output logic [4:0]                skipped
+    output logic [9:0]                skipped
 );
 
     // An entry tracks how many requests of its descriptor are still ahead of
@@ -148,22 +149,38 @@ module tpf_seq_probe #(
     assign prb_addr = output_entry.address;
 
     // STATUS
+    // Entries that a falling run clears are counted as dropped too.
     logic [NUM_CTX+2:0] dropped;
+    logic [9:0]         flushed;
+    logic               output_cleared;
+    logic               spare_cleared;
+    logic [9:0]         flush_any;
 
     assign sent = output_taken;
+    assign output_cleared = ~run & output_valid & ~output_taken & ~output_stale;
+    assign spare_cleared = ~run & spare_valid & ~spare_stale;
+
+    always_comb begin
+        flush_any = '0;
+        for (int context_index = 0; context_index < NUM_CTX; context_index++) begin
+            flush_any = flush_any | candidate_flush[context_index];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             dropped <= '0;
+            flushed <= '0;
         end else begin
-            dropped <= {candidate_skip, picked_drop, output_stale & ~output_taken, spare_stale};
+            dropped <= {candidate_skip, picked_drop, (output_stale & ~output_taken) | output_cleared, spare_stale | spare_cleared};
+            flushed <= flush_any;
         end
     end
 
     always_comb begin
-        skipped = '0;
+        skipped = flushed;
         for (int index = 0; index < NUM_CTX + 3; index++) begin
-            skipped = skipped + 5'(dropped[index]);
+            skipped = skipped + 10'(dropped[index]);
         end
     end
 
