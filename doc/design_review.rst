@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan of the tile was reviewed by working concrete cases through it and recomputing its budgets. Each finding below has the case that fails without its fix. Findings DR-1 to DR-10 come from the first review of the plan. Findings F-1 to F-4 come from a second review of the plan with those fixes in place, and their fixes changed the architecture.
+The plan of the tile was reviewed by working concrete cases through it and recomputing its budgets. Each finding below has the case that fails without its fix. Findings DR-1 to DR-10 come from the first review of the plan. Findings F-1 to F-4 come from a second review of the plan with those fixes in place, and their fixes changed the architecture. Findings F-5 to F-9 were found by our own runs and checks while building the design.
 
-Every finding names the bench run or the flow run that covers it. Bench runs are selected with ``+test=NAME``. The status column says where each one stands, and it is updated as runs land. At the time of writing no bench or flow run has been recorded, so every row is still open.
+Every finding names the bench run or the flow run that covers it. Bench runs are selected with ``+test=NAME``. The status column says where each one stands, from the bench and checks at the commit named in the README.
 
 Findings
 --------
@@ -23,85 +23,115 @@ Findings
      - Both ports read bank 0 on back-to-back cycles. Port 1 loses in cycle 0 with its ready still high, so it accepts a second read behind the held one. In cycle 2 that read and port 0's held read both want bank 0, and one of them is sampled 7 cycles after acceptance.
      - ``muN_rd_ready`` is low in the cycle in which its port loses and while its hold is full. A held request beats every new one, and each port sends at most one read per cycle, hold first. The worst case is 6 cycles.
      - test=collision, and the per-bank latency figures of the bench
-     - not yet run
+     - passes: 571 collisions, latency 6 at most to every bank
    * - DR-2
      - high
      - The internal reset lags ``rst_n`` by a few cycles. Credit pulses sent in that time are lost for good, fills of requests issued after ``rst_n`` falls come back tagged with the slot of a later descriptor, and the matrix unit is never told that its descriptors were dropped.
      - Registered ``slN_link_up`` and ``mu_link_up``, low from the internal reset to the cycle after it ends. A slice drops its held requests and unaccepted fills when ``link_up`` falls and returns credits only after it rises. Credit pulses during reset are not counted.
      - test=clk_reset, with a slice model that obeys ``link_up`` and an access in the first cycle after reset ends
-     - not yet run
+     - passes
    * - DR-3
      - high
      - With a toggle handshake whose sides reset apart, an APB reset after one write flips the request, so the ``clk`` side loads a default set in mid-traffic. A ``clk`` reset after two writes leaves defaults in the shadows while APB reads back the programmed masks, so requests go to the wrong slices.
      - A four-phase level handshake from a transfer register that no reset clears, captured on a rising synchronised request. After either reset the APB side sends its whole set again, and after a ``clk`` reset ``dsc_ready`` stays low until the set has arrived.
      - test=apb_reset, with ``apb_presetn`` in the middle of a transfer, and ``rst_n`` after one and after two writes, checking the slice of known addresses
-     - not yet run
+     - passes
    * - DR-4
      - medium
      - A credit counter behind a clock gate that opens on return or issue sees no edge during reset. It keeps its power-up or post-shift value (all ones in a gate-level run) and the tile over-issues.
      - ``tpf_clock_gate`` ORs its domain's synchronous reset into the enable.
      - gate-level runs from all ones (signoff gatesim), and a four-state Icarus run in which no control output is unknown after reset
-     - gatesim not yet run, Icarus script not yet written
+     - four-state run passes after F-5; gatesim not yet run
    * - DR-5
      - medium
      - Each fill beat took a whole bank cycle. With reads on both ports every bank is busy in every cycle, fills back up, and issue falls below one line per cycle. A port that reads one bank without a break also blocks every slice whose head beat targets that bank.
      - The bank writes both beats of one line in the same SRAM cycle when both are queued, so a line costs one SRAM cycle. The unbounded block is closed by F-3.
      - test=workload for issue and read rate together, test=starve for one bank read without a break
-     - not yet run
+     - passes: issue 100%, read 167%; starve run passes
    * - DR-6
      - medium
      - Completion compared the written quarters with the expected count kept in SRAM 2, which has one read port. Fill events for four slots in one cycle need four reads.
      - A down-counter per slot in flops, loaded with rows x quarters at intake. A slot completes at zero with no SRAM read.
      - test=events, with writes for four slots in one cycle and completions checked against the model
-     - not yet run
+     - passes
    * - DR-7
      - high
      - With the fill crossbar in the middle of the spine, the cut below it carries 4 x 281 slice beats north, 2 x 512 south-bank lines north, 2 x 281 crossbar outputs south and the read requests. That is about 2,730 wires against about 2,950 tracks in 50 um, 123% after the global-route adjustment.
      - The skid buffers and the fill crossbar sit at the south end of the spine, so the centre cut carries about 1,600 wires. The spine width is derived from that count.
      - overflow report and congestion map of the top-level global route, kept in the runs record
-     - not yet run
+     - open: the top is placed, not yet globally routed
    * - DR-8
      - medium
      - The reserved M7 tracks are 0.192 um apart and a wide wire needs 0.072 um of space, so the planned wide M7 straps cannot be drawn.
      - The top's M7 supply is minimum-width wires on a stated share of free tracks, taken from the routing budget. The IR split is checked with that grid and the chip's M8 crossings as sources.
      - top power-grid script and the IR run of the top
-     - not yet run
+     - open: 1,027 M7 supply wires drawn, none on a reserved track; IR not yet run
    * - DR-9
      - medium
      - Each 64x64 register file has two clock pins at 1.345 pJ per edge, about 5.5 mW at 1 GHz from its model alone, against the 1.5 mW assumed for IR.
      - ``rclk`` and ``wclk`` are gated by their port enables. IR is judged on the model's power plus the specified assumption.
      - power and IR run of the sequencer
-     - not yet run
+     - open: gating in the RTL; power and IR not yet run
    * - DR-10
      - medium
      - The top's ``clk`` flops (about 3,300) in three chains give about 1,100 flops a chain against about 410 in a bank chain.
      - Three chains in each bank, four in the sequencer, seven top ``clk`` chains and one ``apb_pclk`` chain, 24 in all and about 550 flops each.
      - scan shift simulation through every chain, reporting each chain's length
-     - script not yet written
+     - passes on all 24 top chains; see F-7
    * - F-1
      - high
      - A one-row tile of one aligned 64-byte row. Both beats of its line are written in one SRAM cycle, which is 4 quarters, but ``evt_count`` on two bits carried only 0 to 2. The slot's counter never reaches zero and the tile never completes.
      - ``evt_count`` is three bits and carries 0 to 4 quarters at the bank and at the sequencer. The completion logic subtracts up to 16 quarters per cycle (four banks of 4).
      - test=events
-     - not yet run
+     - passes
    * - F-2
      - high
      - Software changes HASH0 under traffic. Each 42-bit mask takes two 32-bit writes and every write transfers the whole set, so between the two writes requests go out with a half-changed mask. An APB reset in mid-traffic sends the default masks the same way. A context's precomputed slice can also keep the old mask for its next request.
      - ``CTRL.RUN`` (reset 0) holds intake and issue while its shadow copy is 0. Every context recomputes its slice after every shadow update before it issues again. Software clears ``RUN`` before it changes the masks.
      - test=apb_reset
-     - not yet run
+     - passes
    * - F-3
      - high
      - Both ports read bank 0 in every cycle. Reads always win the SRAMs, so bank 0 never writes, its queue stays full and the skid buffers of every slice whose head beat targets bank 0 stop. Once all four slices have such a head beat, no fill reaches any bank and no tile completes.
      - Each bank drives ``fill_urgent`` from a register, high while its oldest queued beat has waited 16 or more cycles without a write cycle. While any bank's ``fill_urgent`` is high the top holds both ``muN_rd_ready`` low. Reads already accepted keep their latency.
      - test=starve
-     - not yet run
+     - passes
    * - F-4
      - medium
      - Intake wrote the initial progress record and every issue wrote an update, both through SRAM 2's single write port. Aligned 16-row tiles need 17 writes for 16 requests (94% issue), and one-row tiles need two writes for each request (50% issue).
      - Intake does not write SRAM 2. A flop per slot, set at intake, makes the slot's first progress update start from a zero record, so the write port serves the issue pipeline alone.
      - test=workload, one-row tile phase
-     - not yet run
+     - passes: 2,373 of 2,373 cycles issue with one-row tiles
+   * - F-5
+     - medium
+     - From an unknown start, ``mu_cpl_id`` and ``mu_cpl_err`` stay unknown from reset until the first completion, because their registers load only with a completion.
+     - Both registers are reset. Every control output of the top is then known at every edge after reset.
+     - four-state run (run record "Four-state reset simulation")
+     - passes: 24 outputs known at 672 samples
+   * - F-6
+     - medium
+     - A context that takes its next descriptor restarts its probe walk, so candidates of the old descriptor are neither sent nor counted. Lines repeated by small strides are offered or counted again, and a falling ``RUN`` empties the probe queue uncounted. ``PROBES`` and ``PROBES_SKIPPED`` then do not add up to the candidates (55 short of 4,068 in one run).
+     - Each context counts its unprobed candidates and flushes the remainder into ``PROBES_SKIPPED`` when it loads. Repeats are flagged as the walk steps and never counted. Cleared queue entries count as dropped.
+     - test=backpressure, with the exact sum
+     - passes: 2,921 sent and 1,147 dropped for 4,068 candidates
+   * - F-7
+     - low
+     - The sequencer holds 11,241 flops against the plan's estimate of about 2,200, and the top's 24 scan ports give it four chains, so each sequencer chain is 2,811 flops long against about 550 elsewhere. Shift time is set by the sequencer.
+     - None in this round. More sequencer chains need more top scan ports or compression, which changes the scan interface with the chip.
+     - scan shift run (chain lengths)
+     - open
+   * - F-8
+     - medium
+     - The status word held in the ``clk`` domain drove ``apb_prdata`` through the read mux. That crossing path must meet both the 1 ns bound on crossings and the 4 ns APB output budget, which leaves it no time.
+     - The APB side takes the word into its own register when the acknowledge is seen, one ``apb_pclk`` cycle before the read completes.
+     - early sign-off of the top (constrained and exceptions) and placed timing of the top
+     - passes
+   * - F-9
+     - medium
+     - Nothing read the progress record in SRAM 2, so synthesis removed the register file, and the record was invisible at every port.
+     - The issuing context writes the whole record, and ``PROGRESS_SLOT`` selects a slot whose record ``PROGRESS`` returns over APB.
+     - test=backpressure, progress records of long tiles
+     - passes
 
 Cases with no fault
 -------------------
@@ -132,7 +162,7 @@ The bench has these runs. Runs that cover no finding above check the rest of the
    * - test=illegal
      -
    * - test=backpressure
-     -
+     - F-6, F-9
    * - test=throttle
      -
    * - test=collision

@@ -81,9 +81,9 @@ Power
 
 The partitions route M1 to M6 and the top routes M7. The chip mesh crosses the tile on M7 and feeds it from M8.
 
-- Every third M7 track over the tile is reserved for the chip mesh. These tracks are 0.192 um apart, and the tile draws no top wire, supply wire or pin on them.
-- The tile's M7 supply wires are minimum-width wires on free tracks, one VDD and one VSS in every twelve tracks.
-- The chip's M8 straps must cross the tile's M7 supply wires and connect to them there. These crossings are the only feed points of the tile, and the tile's IR run uses them as its sources at the M8 pitch that the chip grid states.
+- Every third M7 track over the tile is reserved for the chip mesh. These tracks are 0.192 um apart, at x = 0.144 + 0.192k um from the tile's origin, and the tile draws no top wire, supply wire or pin on them. The chip must place its mesh on exactly these tracks, which it has not yet confirmed.
+- The tile's M7 supply wires are minimum-width wires on free tracks, VDD on track 0 and VSS on track 6 of every twelve.
+- The chip's M8 straps must cross the tile's M7 supply wires and connect to them there. These crossings are the only feed points of the tile, and the tile's IR run uses them as its sources at the M8 pitch that the chip grid states. The chip has not stated that pitch yet, so the top's IR run has not been made.
 - The tile's static IR budget of 3% per rail is measured from those crossings down. The drop in the chip grid above M8 is not part of it.
 - The tile's power figures add 4 mW for each of its 16 ``fakeram_256x128`` and 1.5 mW for each of its 3 ``fakeregfile_64x64`` to the models' own power.
 
