@@ -173,14 +173,14 @@ Descriptor and probe ports
 
 ``dsc_ready`` is high when a queue slot is free, the ``clk`` logic is out of reset, the configuration set has arrived from the APB side since the last ``clk`` reset, and ``CTRL.RUN`` is set in it.
 
-Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once, and the repeats are counted in neither ``PROBES`` nor ``PROBES_SKIPPED``. Outside resets, every probe candidate is counted exactly once, in ``PROBES`` when it is sent or in ``PROBES_SKIPPED`` when it is dropped. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request. When a context takes its next descriptor, the probes of the old descriptor that it has not yet offered are dropped and counted in ``PROBES_SKIPPED``, even if the last request of the old descriptor has not yet left. Candidates held while ``RUN`` falls are dropped and counted too.
+Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once, and the repeats are counted in neither ``PROBES`` nor ``PROBES_SKIPPED``. Outside resets, every probe candidate is counted exactly once, in ``PROBES`` when it is sent or in ``PROBES_SKIPPED`` when it is dropped. Probes of different descriptors interleave in a round-robin order over the contexts that have a candidate to offer. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request. When a context takes its next descriptor, the probes of the old descriptor that it has not yet offered are dropped and counted in ``PROBES_SKIPPED``, even if the last request of the old descriptor has not yet left. Candidates held while ``RUN`` falls are dropped and counted too.
 
 Queue, issue and throttling
 ---------------------------
 
 The sequencer holds up to 64 descriptors. ``NUM_CTX`` of them (12 in this build) are active at once, in contexts, and are loaded in arrival order. A slot is freed by its completion. A request to slice N is issued only when slice N has a credit and an allowance. The allowance is a token bucket in sixteenths of a line: each cycle adds ``RATE`` tokens up to ``BURST`` lines, and each request takes 16. The miss window counts cycles up to ``MISS_WINDOW``. When more than ``MISS_THRESHOLD_N`` misses from slice N arrive in one window, slice N uses ``REDUCED_RATE`` in place of ``RATE`` for the whole next window. With two or more contexts active and no slice short of credit or allowance, one request leaves in every cycle.
 
-While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. The bucket is full after reset. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. Rates, bursts and thresholds may change while ``RUN`` is set, and a new value takes effect one cycle after it reaches the shadow registers. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. ``RUN`` takes effect in the sequencer two cycles after the set arrives, and a request decided before that leaves up to three cycles after the set arrives.
+While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. The bucket is full after reset. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. After a ``clk`` reset every cycle is a miss window until the configuration set arrives. Windows then follow one another without gaps, and a new ``MISS_WINDOW`` takes effect when the current window ends. Rates, bursts and thresholds may change while ``RUN`` is set, and a new value takes effect one cycle after it reaches the shadow registers. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. ``RUN`` takes effect in the sequencer two cycles after the set arrives, and a request decided before that leaves up to three cycles after the set arrives.
 
 APB registers
 -------------

@@ -533,23 +533,34 @@ module tpf_model
     // PROBES
 
     // Returns how many requests ahead of issue the line is, at its nearest
-    // in any live descriptor, or -1.
+    // in any live descriptor, or -1. Only candidates count, so a line that
+    // repeats the line of the request before is never a probe's match.
     function automatic int probe_distance(input logic [41:0] address, input int limit);
         int e;
         int row;
         int nearest;
         bit second;
         logic [63:0] request;
+        logic [63:0] previous;
+        bit          first;
         nearest = -1;
         for (int i = oldest; i < next_entry; i++) begin
             e = i % ENTRIES;
             if (entry_live[e] && entry_legal[e]) begin
                 row = entry_row[e];
                 second = entry_second[e];
+                // the request before the next one
+                first = (row == 0) && !second;
+                if (second)
+                    previous = row_request(entry_word[e], row, 1'b0, 6'h0);
+                else if (!first)
+                    previous = row_request(entry_word[e], row - 1, row_straddles(entry_word[e], row - 1), 6'h0);
                 for (int k = 0; k < limit && row < descriptor_rows(entry_word[e]); k++) begin
                     request = row_request(entry_word[e], row, second, 6'h0);
-                    if (request[63:22] == address && (nearest < 0 || k < nearest))
+                    if (request[63:22] == address && (first || request[63:22] != previous[63:22]) && (nearest < 0 || k < nearest))
                         nearest = k;
+                    previous = request;
+                    first = 1'b0;
                     if (!second && row_straddles(entry_word[e], row)) begin
                         second = 1'b1;
                     end else begin
@@ -788,7 +799,7 @@ module tpf_model
             if (!run_possible())
                 fail($sformatf("probe %011h while RUN is clear", prb_addr));
             else if (probe_distance(prb_addr, PROBE_LEAD + 1) < 0)
-                fail($sformatf("probe %011h is no line of the next %0d requests of a live descriptor (nearest %0d ahead)",
+                fail($sformatf("probe %011h is no candidate of the next %0d requests of a live descriptor (nearest %0d ahead)",
                                prb_addr, PROBE_LEAD, probe_distance(prb_addr, 512)));
         end
 

@@ -603,17 +603,8 @@ module tpf_tb;
         expect_probes(what);
     endtask
 
-    // Every line to probe is sent once or skipped once, so the two counters
-    // add up to the lines to probe. The RTL leaves lines out when a context
-    // takes a new tile before its probe walk has reached the end of the old
-    // one, and counts more than the lines in the random runs, so each test
-    // says how far the sum is checked.
-    localparam int PROBE_SUM_NONE = 0;
-    localparam int PROBE_SUM_BOUND = 1;
-    localparam int PROBE_SUM_EXACT = 2;
-
-    int probe_sum = PROBE_SUM_BOUND;
-
+    // Every candidate is sent once or skipped once, so outside resets the
+    // two counters add up to the model's lines to probe.
     task automatic expect_probes(input string what);
         logic [31:0] sent;
         logic [31:0] skipped;
@@ -625,12 +616,9 @@ module tpf_tb;
                  what, sent, skipped, u_model.probe_lines);
         if (sent !== 32'(u_model.probe_count))
             fail($sformatf("%s: PROBES reads %0d, expected %0d", what, sent, u_model.probe_count));
-        if (probe_sum >= PROBE_SUM_BOUND && sum > longint'(u_model.probe_lines))
+        if (sum != longint'(u_model.probe_lines))
             fail($sformatf("%s: %0d probes sent and %0d skipped for %0d lines to probe",
                            what, sent, skipped, u_model.probe_lines));
-        else if (probe_sum == PROBE_SUM_EXACT && sum != longint'(u_model.probe_lines))
-            fail($sformatf("%s: %0d lines to probe were neither sent nor skipped",
-                           what, longint'(u_model.probe_lines) - sum));
     endtask
 
     // START
@@ -712,18 +700,40 @@ module tpf_tb;
 
     // PROBE ORDER AND FAIRNESS
     // With every BURST at 0 nothing issues, so each of the twelve contexts
-    // offers the first 16 lines of its tile and all of them are sent. The
-    // probes of one tile leave in line order, and a tile with lines left to
-    // probe waits for at most two probes of every other context. The
-    // contract leaves the order between tiles free; the bound follows from
-    // the round-robin pick.
+    // offers the candidates of the first 16 requests of its tile and all of
+    // them are sent. Every tile repeats lines, so the walk must pass repeats
+    // without a probe and still reach the end of the lead. The probes of one
+    // tile leave in line order, and a tile with lines left to probe waits for
+    // at most two probes of every other context. The contract leaves the
+    // order between tiles free; the bound follows from the round-robin pick.
     localparam int PROBE_WAIT_LIMIT = 2 * NUM_CTX;
 
     bit          probe_watch = 1'b0;
     logic [15:0] watch_region [NUM_CTX];
     logic [41:0] watch_line [NUM_CTX];
     int          watch_sent [NUM_CTX];
+    int          watch_expected [NUM_CTX];
     int          watch_waited [NUM_CTX];
+
+    // Candidates among the first requests of a descriptor.
+    function automatic int lead_candidates(input logic [127:0] word, input int requests);
+        int count;
+        int position;
+        logic [63:0] request;
+        logic [41:0] previous;
+        count = 0;
+        position = 0;
+        for (int row = 0; row < descriptor_rows(word) && position < requests; row++) begin
+            for (int second = 0; second < (row_straddles(word, row) ? 2 : 1) && position < requests; second++) begin
+                request = row_request(word, row, second[0], 6'h0);
+                if (position == 0 || request[63:22] != previous)
+                    count++;
+                previous = request[63:22];
+                position++;
+            end
+        end
+        return count;
+    endfunction
 
     always @(posedge clk) begin
         int owner;
@@ -742,7 +752,7 @@ module tpf_tb;
                 watch_sent[owner]++;
                 watch_waited[owner] = 0;
                 for (int d = 0; d < NUM_CTX; d++) begin
-                    if (d != owner && watch_sent[d] > 0 && watch_sent[d] < PROBE_LEAD) begin
+                    if (d != owner && watch_sent[d] > 0 && watch_sent[d] < watch_expected[d]) begin
                         watch_waited[d]++;
                         if (watch_waited[d] == PROBE_WAIT_LIMIT + 1)
                             fail($sformatf("tile %0d waited for more than %0d probes of other tiles",
@@ -753,41 +763,79 @@ module tpf_tb;
         end
     end
 
+    // Each shape has rows less than a line apart, so lines repeat, and rows
+    // that cross into the next line without straddling. Their lines follow
+    // each other, as the order check needs.
     task automatic test_probe_order();
         logic [47:0] base;
+        logic [31:0] stride;
+        int quarters;
         for (int n = 0; n < 4; n++)
             set_rate(n, 16, 4, 0);
         wait_settle();
         for (int d = 0; d < NUM_CTX; d++) begin
-            base = fresh_base(0) & ~48'h000F_FFC0;
+            case (d % 3)
+                0: begin
+                    base = fresh_base(2 * (d % 2));
+                    stride = 32'h20;
+                    quarters = 2;
+                end
+                1: begin
+                    base = fresh_base(1 + (d % 2));
+                    stride = 32'h10;
+                    quarters = 1;
+                end
+                default: begin
+                    base = fresh_base(d % 4);
+                    stride = 32'h30;
+                    quarters = 1;
+                end
+            endcase
+            base[19:6] = '0;
             watch_region[d] = base[35:20];
             watch_line[d] = base[47:6];
             watch_sent[d] = 0;
+            watch_expected[d] = lead_candidates(make_descriptor(base, stride, 64, quarters, 0, 0), PROBE_LEAD);
             watch_waited[d] = 0;
-            send(base, 32'h40, 40, 4, take_lines(40));
+            send(base, stride, 64, quarters, take_lines(64));
         end
-        probe_sum = PROBE_SUM_EXACT;
         probe_percent = 70;
         probe_watch = 1'b1;
-        wait_cycles(600);
+        wait_cycles(800);
         probe_watch = 1'b0;
         probe_percent = 100;
         for (int d = 0; d < NUM_CTX; d++) begin
-            if (watch_sent[d] != PROBE_LEAD)
+            if (watch_sent[d] != watch_expected[d])
                 fail($sformatf("tile %0d sent %0d probes with nothing issued, expected %0d",
-                               d, watch_sent[d], PROBE_LEAD));
+                               d, watch_sent[d], watch_expected[d]));
         end
         for (int n = 0; n < 4; n++)
             set_rate(n, 16, 4, 16);
         wait_quiet(20000, "probe order");
         expect_probes("probe order");
-        probe_sum = PROBE_SUM_BOUND;
+    endtask
+
+    // REPEATED LINES
+    // Rows less than a line apart, and rows one line apart that straddle,
+    // from every start quarter and row length. Each context takes further
+    // tiles afterwards, so a candidate that its request walk counted wrongly
+    // is seen in PROBES_SKIPPED when the context loads again.
+    task automatic send_repeat_tiles();
+        for (int step = 0; step < 8; step++)
+            for (int quarter = 0; quarter < 4; quarter++)
+                for (int quarters = 1; quarters <= 4; quarters++)
+                    send_tile(5, quarters, quarter, 32'(16 * step));
     endtask
 
     task automatic test_geometry();
         start_up();
         test_probe_order();
         next_line = 64;
+        probe_percent = 60;
+        send_repeat_tiles();
+        wait_tiles(20000, "repeated lines");
+        expect_probes("repeated lines");
+        probe_percent = 100;
         for (int quarter = 0; quarter < 4; quarter++)
             for (int quarters = 1; quarters <= 4; quarters++)
                 send_tile(4, quarters, quarter, 32'h0000_0200);
@@ -959,7 +1007,6 @@ module tpf_tb;
         $display("NOTE PROBES_SKIPPED = %0d", value);
         if (value == 0)
             fail("no probe skipped although issue overtook a stalled probe port");
-        probe_sum = PROBE_SUM_EXACT;
         expect_probes("backpressure");
         u_mu.mode = READ_IDLE;
         sweep("backpressure");
@@ -1104,6 +1151,38 @@ module tpf_tb;
             $display("NOTE window %0d: THROTTLED_0 rose by %0d", window, throttled_end - throttled_start);
     endtask
 
+    // ONE-CYCLE WINDOWS
+    // A MISS_WINDOW of 0 or 1 makes every cycle a window. With a threshold of
+    // 0 each miss slows the window after it, so THROTTLED_0 must rise by
+    // exactly as much as MISSES_0, whatever the phase of the window grid.
+    task automatic test_short_windows(input int window);
+        logic [31:0] misses_start;
+        logic [31:0] misses_end;
+        logic [31:0] throttled_start;
+        logic [31:0] throttled_end;
+        u_apb.write(MISS_WINDOW, 32'(window));
+        u_apb.write(MISS_THRESHOLD_BASE, 32'd0);
+
+        // the last long window must end first
+        keep_slice0_busy(1100);
+        read_status(MISSES_BASE, misses_start);
+        read_status(THROTTLED_BASE, throttled_start);
+
+        u_slice0.miss_percent = 100;
+        keep_slice0_busy(300);
+        u_slice0.miss_percent = 0;
+        keep_slice0_busy(100);
+        read_status(MISSES_BASE, misses_end);
+        read_status(THROTTLED_BASE, throttled_end);
+        $display("NOTE window %0d: MISSES_0 rose by %0d and THROTTLED_0 by %0d",
+                 window, misses_end - misses_start, throttled_end - throttled_start);
+        if (misses_end == misses_start)
+            fail($sformatf("window %0d: no miss was reported", window));
+        if (throttled_end - throttled_start !== misses_end - misses_start)
+            fail($sformatf("window %0d: THROTTLED_0 rose by %0d for %0d one-cycle windows with a miss",
+                           window, throttled_end - throttled_start, misses_end - misses_start));
+    endtask
+
     task automatic test_throttle();
         logic [31:0] value;
         longint held_count;
@@ -1186,6 +1265,8 @@ module tpf_tb;
         // windows of 600 cycles and the default 1024
         test_windows(600, 900, 500);
         test_windows(1024, 1500, 700);
+        test_short_windows(0);
+        test_short_windows(1);
         wait_quiet(20000, "throttle windows");
 
         // status registers and the register map
@@ -1317,6 +1398,41 @@ module tpf_tb;
         u_slice2.mix = 1'b1;
     endtask
 
+    // TWO COMPLETIONS IN ONE GROUP AFTER ITS FIRST MEMBER
+    // With the queue empty, nineteen one-line tiles take slots 0 to 18.
+    // Slots 0 to 15 come from slice 0 and complete first, then slot 16 from
+    // slice 1, which leaves the round-robin pointer of slots 16 to 23 on its
+    // first member. Slots 17 and 18 come from slices 2 and 3, released in one
+    // cycle, so they complete together and both wait above that pointer.
+    task automatic test_completion_group();
+        int slice;
+        set_serve_hold(1'b1);
+        for (int i = 0; i < 19; i++) begin
+            slice = (i < 16) ? 0 : i - 15;
+            send(base_in_slice(slice), 32'h40, 1, 4, 704 + i);
+        end
+        for (int waited = 0; waited < 200 && u_source.waiting() > 0; waited++)
+            wait_cycles(1);
+        wait_cycles(20);
+        u_slice2.mix = 1'b0;
+        u_slice3.mix = 1'b0;
+        set_fill_hold(1'b1);
+        set_serve_hold(1'b0);
+        for (int waited = 0; waited < 300 && !(u_slice2.beat_count == 2 && u_slice3.beat_count == 2); waited++)
+            wait_cycles(1);
+        if (u_slice2.beat_count != 2 || u_slice3.beat_count != 2)
+            fail("the beats of slots 17 and 18 did not gather");
+        u_slice0.fill_hold = 1'b0;
+        wait_cycles(100);
+        u_slice1.fill_hold = 1'b0;
+        wait_cycles(50);
+        u_slice2.fill_hold = 1'b0;
+        u_slice3.fill_hold = 1'b0;
+        wait_quiet(2000, "two completions in one group");
+        u_slice2.mix = 1'b1;
+        u_slice3.mix = 1'b1;
+    endtask
+
     task automatic test_events();
         int quarters;
         int waited;
@@ -1361,6 +1477,7 @@ module tpf_tb;
         u_slice2.mix = 1'b1;
         u_slice3.mix = 1'b1;
         test_slot_partners();
+        test_completion_group();
         sweep("events");
     endtask
 
@@ -1559,7 +1676,6 @@ module tpf_tb;
 
     task automatic test_random();
         start_up();
-        probe_sum = PROBE_SUM_NONE;
         u_apb.write(MISS_WINDOW, 32'(64 + roll(512)));
         // Slices 1 and 3 have thresholds above any window's misses.
         for (int n = 0; n < 4; n++) begin
@@ -1654,6 +1770,7 @@ module tpf_tb;
             fail($sformatf("unknown test %s", test_name));
 
         wait_quiet(2000, "end of test");
+        expect_probes("end of test");
         if (u_model.requests_total == 0)
             fail("no line request was seen");
         total = errors + u_model.errors + u_reset_check.errors + u_apb.errors
