@@ -198,3 +198,21 @@ against the partitions' views from their placed databases, so its figures are es
      - not routed
      - 24,290 cells, 65.3%
      - :doc:`tpf_top_place`
+   * - tpf_seq
+     - detailed placement, commit a08c17f
+     - +8.5
+     - 0.0
+     - +5.0
+     - 
+     - not routed
+     - 53,963 cells, 54.9%
+     - :doc:`place_repair`
+   * - tpf_top
+     - detailed placement, commit a08c17f
+     - -49.2
+     - -122
+     - +15.3
+     - 
+     - not routed
+     - 24,317 cells, 65.2%
+     - :doc:`tpf_top_place`

@@ -179,3 +179,46 @@ Not checked
 - All figures use ideal clocks and placement parasitics. Hold buffers were added before any
   clock tree, for paths that are short whatever the tree does.
 - The SRAM and register-file models are typical only, so paths through them are estimates.
+
+Final placement of the day
+--------------------------
+
+After the probe-accounting change (commit e5acc78) and the bench round that followed (commit a08c17f), the sequencer and the top were placed again, the top against the sequencer's new placed views. The sequencer synthesised to 53,322 cells with 10,929 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - cells
+     - utilisation
+   * - tpf_seq, commit a43b406
+     - +9.9
+     - 0
+     - +5.1
+     - 55,019
+     - 55.1%
+   * - tpf_seq, commit a08c17f
+     - +8.5
+     - 0
+     - +5.0
+     - 53,963
+     - 54.9%
+   * - tpf_top, commit a08c17f
+     - -49.2
+     - -122
+     - +15.3
+     - 24,317
+     - 65.2%
+
+The top's four failing endpoints are all inputs of the sequencer's view, from ports on the west and south edges::
+
+    Startpoint: prb_ready (input port clocked by clk)
+    Endpoint: u_seq (rising edge-triggered flip-flop clocked by clk)
+                                    -49.21   slack (VIOLATED)
+    Startpoint: sl3_crd_return (input port clocked by clk)
+                                    -23.78   slack (VIOLATED)
+
+The budget split gives the top about 50 ps from ``prb_ready`` to the sequencer's pin, and the port buffer alone takes most of it. The sequencer registers these inputs at its pins, so the fix is in the split of the budget between the levels, which we have not yet changed.
