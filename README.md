@@ -17,7 +17,7 @@ Figures come from commit a08c17f, with the runs named in the last column (record
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
-| utilisation: bank 54%, sequencer 56% | 54.7%, 55.1% | runs/place_repair.rst |
+| utilisation: bank 54%, sequencer 56% | 54.7%, 54.9% | runs/place_repair.rst |
 | channels between partitions at most 12 um | 10.10 um and 10.04 um | runs/tpf_top_place.rst |
 | outline about 1.4:1, wide east-west | 398.84 x 283.50 um (1.41:1) | runs/tpf_top_place.rst |
 | SLVT at most 35% of cells per level | 0% at every level after placement | runs/place_repair.rst |
