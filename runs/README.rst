@@ -216,3 +216,12 @@ against the partitions' views from their placed databases, so its figures are es
      - not routed
      - 24,317 cells, 65.2%
      - :doc:`tpf_top_place`
+   * - all levels
+     - first synthesis, choice of NUM_CTX
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 96,020 cells at commit a08c17f
+     - :doc:`num_ctx`

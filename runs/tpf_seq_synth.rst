@@ -5,7 +5,7 @@ The first synthesis of the sequencer kept two of its three register files::
 
     2  458.648   fakeregfile_64x64
 
-``u_rf2`` holds the progress record, which no output reads yet. The RTL marks the macro
+``u_rf2`` holds the progress record, which no output read at that time (since commit efb6930 the PROGRESS register reads it). The RTL marks the macro
 instance ``keep``, but read_slang does not carry that attribute into Yosys, so the macro and
 its input logic were removed. The synthesis script now sets ``keep`` on every instance of an
 SRAM master before flattening, and all three register files stand in the netlist.
