@@ -55,4 +55,4 @@ Not checked
 -----------
 
 - Timing is with ideal clocks and placement parasitics.
-- No timing repair ran: the brief of this stage is repair_design alone.
+- No timing repair ran: this stage ran repair_design alone.
