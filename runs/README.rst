@@ -225,3 +225,12 @@ against the partitions' views from their placed databases, so its figures are es
      - 
      - 96,020 cells at commit a08c17f
      - :doc:`num_ctx`
+   * - tpf_bank
+     - detailed route, commit a08c17f
+     - -92.9
+     - -12,524
+     - -15.5
+     - 0 (global route)
+     - 0 (router)
+     - 8,041 cells, 0.4% SLVT
+     - :doc:`tpf_bank_cts`

@@ -76,5 +76,21 @@ Not checked
   The cause is not found yet.
 - The SRAM clock should arrive with the registers. A feed chosen by clock arrival rather
   than by distance was not tried.
-- Detailed route, fill, GDS, the routed views and the sign-off run had not ended when this
-  record was written.
+- Fill, GDS, the routed views and the sign-off run were not reached (see below).
+
+Detailed route
+--------------
+
+A second run from the same placement (commit a08c17f, 4 threads beside other jobs) routed the
+bank to the end. The router started its first pass at 5,518 violations, reached 14 after the
+first passes and 0 at the end, in 62 minutes of elapsed time::
+
+    route: global route overflow 0
+    route: 0 violations after detailed route
+    [INFO ANT-0002] Found 0 net violations.
+    route: setup WNS -92.9 ps, TNS -12524.0 ps, hold WNS -15.5 ps, 8041 cells, 0.4% SLVT
+
+The timing line is estimated from global-route parasitics, as the route step reports it, not
+extracted. The OpenROAD session kept running for 14 minutes after it had written
+6_route.odb, and we stopped it, so the finish, stream and view stages did not run and no
+check of signoff judged the routed bank.

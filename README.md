@@ -37,7 +37,7 @@ Closed in this repository:
 
 Open:
 
-- Nothing is routed and no level has had a full sign-off run. The clock tree, routing, fill, GDS and routed-view stages exist (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `stream.py`, `views.tcl`) and have run on the bank only as far as detailed routing (runs/tpf_bank_cts.rst). Repair at global route made the bank's setup worse (-53 to -93 ps) and the SRAM clock pins are clocked about 100 ps before the registers; both are open.
+- Nothing is routed and no level has had a full sign-off run. The clock tree, routing, fill, GDS and routed-view stages exist (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `stream.py`, `views.tcl`) and have run on the bank only as far as detailed routing, which ended with no router violation (runs/tpf_bank_cts.rst). Repair at global route made the bank's setup worse (-53 to -93 ps) and the SRAM clock pins are clocked about 100 ps before the registers; both are open.
 - So power, static IR drop, DRC, LVS, gate-level simulation, equivalence, crossings, flat timing across both levels and the port-register skew have not been judged. Coverage (99.9% of lines and 99.1% of branches in the last bench run) joins CI at RTL freeze, which has not been declared.
 - The top misses setup by up to 49.2 ps at placement on four inputs of the sequencer's view (`prb_ready`, `sl3_crd_return`, `sl3_hit_valid`, `sl3_hit_miss`). The sequencer registers them at its pins, so the split of the port budget between the levels has to move.
 - The top's grid and IR checks stand in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
