@@ -21,18 +21,37 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # SRAM CLOCK PINS
 # The tree builder would put every SRAM on a macro tree of its own, clocked well before
-# the registers around it. The SRAM clock pins are taken off their nets for the build and
-# hung on the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend sram_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+# the registers around it. The SRAM clock pins on the ungated clock are taken off their nets
+# for the build and hung on the register tree afterwards. Pins behind a clock gate of their
+# own stay, since the gate is a sink of the register tree.
+proc sram_clock_iterms {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match fake* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            lappend found $iterm
+        }
     }
+    return $found
+}
+
+proc gated_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set sram_clock_pins {}
+foreach iterm [sram_clock_iterms] {
+    set net [$iterm getNet]
+    if {[gated_net $net]} continue
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
@@ -78,6 +97,9 @@ foreach entry $sram_clock_pins {
     lassign $entry iterm net_name
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest [$block findNet $net_name]
+    if {$nearest eq "NULL"} {
+        error "cts: clock net $net_name of [[$iterm getInst] getName] is gone after the build"
+    }
     set best_distance ""
     foreach candidate [dict get $leaves $net_name] {
         foreach driver [$candidate getITerms] {
@@ -111,6 +133,69 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set reports $out/reports
+
+# SRAM CLOCK ARRIVAL
+# Hung on the trunk or behind its own gate, an SRAM clock pin still comes up to 130 ps before
+# the registers, and its write paths lose that as setup. Buffers go in series ahead of each
+# pin until it is within half a buffer's delay of the registers' median arrival at the
+# slow corner. A pin later than the median is left as it is.
+proc register_median_arrival {} {
+    set arrivals {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check]} continue
+        if {[string match fake* [get_property [get_cells -of_objects [$path_end pin]] ref_name]]} continue
+        lappend arrivals [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc sram_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach iterm [sram_clock_iterms] {
+        set inst_name [[$iterm getInst] getName]
+        foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells $inst_name] -group_path_count 1000 -endpoint_path_count 1] {
+            set clock_pin [get_full_name [[$path_end target_clk_path] pin]]
+            dict set arrivals $clock_pin [sta::time_sta_ui [$path_end target_clk_delay]]
+        }
+    }
+    return $arrivals
+}
+
+set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+set target [register_median_arrival]
+puts "cts: register median clock arrival [format %.1f $target] ps at the slow corner"
+for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
+    set arrivals [sram_pin_arrivals]
+    set added 0
+    foreach iterm [sram_clock_iterms] {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $arrivals $pin_name]} {
+            error "cts: no timed path reaches $pin_name"
+        }
+        set early [expr {$target - [dict get $arrivals $pin_name]}]
+        if {$early < $sram_delay_step_ps / 2.0} continue
+        set name "clkdelay_${round}_[string map {. _ / _} $pin_name]"
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block "clknet_$name"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    if {$added == 0} break
+    global_connect
+    estimate_parasitics -placement
+}
+dict for {pin_name arrival} [sram_pin_arrivals] {
+    puts "cts: $pin_name clock at [format %.1f $arrival] ps, [format %+.1f [expr {$arrival - $target}]] ps from the median"
+}
+
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_unrepaired.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_unrepaired.rpt
 puts "cts: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps before repair"

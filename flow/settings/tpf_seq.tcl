@@ -53,6 +53,9 @@ set hold_margin_ps 5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_step_ps 16       ;# one BUFx4 at the slow corner
+set sram_delay_rounds 12
 set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10     ;# block hold reads 4 to 6 ps worse in flat timing
@@ -65,6 +68,10 @@ set layer_adjustment 0.15
 set route_setup_margin_ps 5
 set route_hold_margin_ps 8
 set route_end_iteration 64
+
+# ECO
+set eco_setup_margin_ps 0
+set eco_hold_margin_ps 5
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -64,3 +64,33 @@ set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
 set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
+
+# CLOCK TREE
+# The partitions' clock pins are sinks of the top's tree, which takes their insertion delay
+# from the clock tree paths in their timing views.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_step_ps 16
+set sram_delay_rounds 12
+set clock_wire_layer M5
+set cts_setup_margin_ps 10
+set cts_hold_margin_ps 10
+set cts_slvt_threshold_ps -5
+
+# ROUTING
+# M7 carries the top's long wires on the two tracks in three that the chip mesh leaves free.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.15
+set route_setup_margin_ps 5
+set route_hold_margin_ps 8
+set route_end_iteration 64
+
+# ECO
+set eco_setup_margin_ps 0
+set eco_hold_margin_ps 5
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
