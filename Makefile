@@ -27,9 +27,11 @@ define stamp
 endef
 
 ifeq ($(LEVEL),tpf_top)
-VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
-LEFS += $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
+VIEWS := $(PARTITION_LEFS) $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
+LEFS += $(PARTITION_LEFS)
 else
+PARTITION_LEFS :=
 VIEWS :=
 endif
 
@@ -52,7 +54,7 @@ $(OUT)/1_synth.v: $(OUT)/stamps/synth.sum
 	@cat $(OUT)/reports/synth_cells.rpt
 
 # FLOORPLAN
-$(OUT)/stamps/floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/libraries.tcl $(VIEWS) FORCE
+$(OUT)/stamps/floorplan.sum: $(OUT)/1_synth.v flow/floorplan.tcl flow/libraries.tcl $(PARTITION_LEFS) FORCE
 	$(call stamp,FLOORPLAN)
 
 $(OUT)/2_floorplan.odb: $(OUT)/stamps/floorplan.sum
@@ -82,14 +84,19 @@ $(OUT)/4_place.odb: $(OUT)/stamps/place.sum
 	@cat $(OUT)/reports/place_summary.rpt
 
 # PARTITION VIEWS
-# One session for each corner, so that every view keeps its own clock-to-output.
-$(OUT)/stamps/abstract.sum: $(OUT)/4_place.odb flow/abstract.tcl flow/libraries.tcl $(FUNC_SDC) FORCE
+# One session for each corner, so that every view keeps its own clock-to-output. The placed
+# views let the top start; views from the clock tree and from the final database replace them.
+define write_views
+	for corner in slow fast typical; do \
+	    VIEW_SOURCE=$(1) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/logs/views_$(1)_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/views_$(1)_$$corner.log; exit 1; }; \
+	done
+endef
+
+$(OUT)/stamps/abstract.sum: $(OUT)/4_place.odb flow/views.tcl flow/libraries.tcl $(FUNC_SDC) FORCE
 	$(call stamp,PLACEMENT)
 
 $(OUT)/views/$(LEVEL).lef: $(OUT)/stamps/abstract.sum
-	for corner in slow fast typical; do \
-	    CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/5_abstract_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/5_abstract_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,4_place)
 
 # ALL LEVELS
 # At most two OpenROAD runs at once: the partitions side by side, then the top.
@@ -125,3 +132,6 @@ include mk/bench.mk
 include mk/ci.mk
 include mk/backend.mk
 include mk/checks.mk
+include mk/signoff.mk
+include mk/layout_checks.mk
+include mk/flat_timing.mk

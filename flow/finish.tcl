@@ -9,7 +9,7 @@ file mkdir $reports
 
 # SESSION
 read_libraries {slow fast}
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -30,8 +30,12 @@ write_def $out/final.def
 write_verilog -remove_cells [concat $fill_cells TAPCELL*] $out/final.v
 
 # EXTRACTION
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/final.spef
+}
 
 # REPORTS
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/final_setup.rpt

@@ -37,16 +37,16 @@ foreach line [split $global_route_log \n] {
     }
 }
 if {$overflow eq ""} {
-    error "route: no overflow figure in the global router's report"
+    error "global route: no overflow figure in the global router's report"
 }
-puts "route: global route overflow $overflow"
+puts "global route: overflow $overflow"
 
 # REPAIR AT GLOBAL ROUTE
 # Timing is repaired once more on global-route parasitics, and the cells that move
 # are routed again incrementally.
 estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/route_setup_global.rpt
-puts "route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps at global route"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/global_route_setup_unrepaired.rpt
+puts "global route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps at global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
@@ -56,35 +56,13 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
-estimate_parasitics -global_routing
-puts "route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps after repair"
-
-# ANTENNAS
-# The ASAP7 technology LEF states no antenna rule, so there is nothing to repair.
-check_antennas -report_file $reports/route_antennas.rpt
-
-# DETAILED ROUTE
-detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set handle [open $reports/route_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $handle
-}
-puts "route: $violations violations after detailed route"
-check_antennas -report_file $reports/route_antennas.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/route_hold.rpt
-write_stage_summary route $started $overflow $violations
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/global_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/global_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+write_stage_summary grt $started $overflow
 
-write_db $out/6_route.odb
+write_db $out/5_global_route.odb
+

@@ -34,8 +34,11 @@ top_index = layout.cell(arguments.top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A partition's GDS holds the kit's cells again, which replace the ones already read.
+gds_options = db.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in arguments.gds:
-    layout.read(path)
+    layout.read(path, gds_options)
 
 streamed = db.Layout()
 streamed.dbu = layout.dbu

@@ -3,13 +3,21 @@
 # redone when the content of its inputs or of its settings section changes.
 FILL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_LEFS := $(foreach lef,$(LEFS),--lef $(lef))
-STREAM_GDS := $(foreach gds,$(FILL_GDS),--gds $(gds))
+ifeq ($(LEVEL),tpf_top)
+PARTITION_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+else
+PARTITION_GDS :=
+endif
+STREAM_GDS := $(foreach gds,$(FILL_GDS) $(PARTITION_GDS),--gds $(gds))
 BACKEND_SCRIPTS := flow/libraries.tcl flow/stage_report.tcl
 
-.PHONY: cts route finish gds views backend
+.PHONY: cts cts-views global-route route eco finish gds views backend
 
 cts: $(OUT)/5_cts.odb
+cts-views: $(OUT)/views/cts.sum
+global-route: $(OUT)/5_global_route.odb
 route: $(OUT)/6_route.odb
+eco: $(OUT)/6_eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 views: $(OUT)/views/routed.sum
@@ -24,16 +32,35 @@ $(OUT)/5_cts.odb: $(OUT)/stamps/cts.sum
 	@cat $(OUT)/reports/cts_summary.rpt
 
 # ROUTING
-$(OUT)/stamps/route.sum: $(OUT)/5_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
+# Global route and its repair end in a database of their own, where placement and timing
+# are judged before the long detailed route starts.
+$(OUT)/stamps/global_route.sum: $(OUT)/5_cts.odb flow/global_route.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,ROUTING)
+
+$(OUT)/5_global_route.odb: $(OUT)/stamps/global_route.sum
+	$(OPENROAD) flow/global_route.tcl > $(OUT)/logs/5_global_route.log 2>&1 || (tail -20 $(OUT)/logs/5_global_route.log; exit 1)
+	@cat $(OUT)/reports/grt_summary.rpt
+
+$(OUT)/stamps/route.sum: $(OUT)/5_global_route.odb flow/detail_route.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
 	$(call stamp,ROUTING)
 
 $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
-	$(OPENROAD) flow/route.tcl > $(OUT)/logs/6_route.log 2>&1 || (tail -20 $(OUT)/logs/6_route.log; exit 1)
+	$(OPENROAD) flow/detail_route.tcl > $(OUT)/logs/6_route.log 2>&1 || (tail -20 $(OUT)/logs/6_route.log; exit 1)
 	@cat $(OUT)/reports/route_summary.rpt
+
+# ECO
+# Timing is repaired once more on the extracted routed database, and only the nets that
+# change are routed again.
+$(OUT)/stamps/eco.sum: $(OUT)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
+	$(call stamp,ECO)
+
+$(OUT)/6_eco.odb: $(OUT)/stamps/eco.sum
+	$(OPENROAD) flow/eco.tcl > $(OUT)/logs/6_eco.log 2>&1 || (tail -20 $(OUT)/logs/6_eco.log; exit 1)
+	@cat $(OUT)/reports/eco_summary.rpt
 
 # FINISH
 # Fill, the final database, DEF, netlist and parasitics in one session.
-$(OUT)/stamps/finish.sum: $(OUT)/6_route.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
+$(OUT)/stamps/finish.sum: $(OUT)/6_eco.odb flow/finish.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
 	$(call stamp,FINISH)
 
 $(OUT)/final.odb: $(OUT)/stamps/finish.sum
@@ -41,7 +68,7 @@ $(OUT)/final.odb: $(OUT)/stamps/finish.sum
 	@cat $(OUT)/reports/final_summary.rpt
 
 # The SRAM and register-file macros have no layout in the kit and stand as black boxes.
-$(OUT)/stamps/gds.sum: $(OUT)/final.odb flow/stream.py FORCE
+$(OUT)/stamps/gds.sum: $(OUT)/final.odb flow/stream.py $(PARTITION_GDS) FORCE
 	$(call stamp,FINISH)
 
 $(OUT)/final.gds: $(OUT)/stamps/gds.sum
@@ -49,14 +76,19 @@ $(OUT)/final.gds: $(OUT)/stamps/gds.sum
 	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(STREAM_LEFS) $(STREAM_GDS) \
 	    --allow-empty '^fake(ram|regfile)_' --out $@ > $(OUT)/logs/8_stream.log 2>&1 || (tail -20 $(OUT)/logs/8_stream.log; exit 1)
 
-# ROUTED VIEWS
-# They replace the placed views of the same names. routed.sum records the database that
-# they come from; 'make abstract' writes placed views again only when placement changes.
+# VIEWS AFTER THE TREE AND AT THE END
+# They replace the placed views of the same names, and the sum file records the database
+# that they come from.
+$(OUT)/stamps/cts_views.sum: $(OUT)/5_cts.odb flow/views.tcl flow/libraries.tcl $(FUNC_SDC) FORCE
+	$(call stamp,CLOCK TREE)
+
+$(OUT)/views/cts.sum: $(OUT)/stamps/cts_views.sum
+	$(call write_views,5_cts)
+	cp $< $@
+
 $(OUT)/stamps/views.sum: $(OUT)/final.odb flow/views.tcl flow/libraries.tcl $(FUNC_SDC) FORCE
 	$(call stamp,FINISH)
 
 $(OUT)/views/routed.sum: $(OUT)/stamps/views.sum
-	for corner in slow fast typical; do \
-	    CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/logs/9_views_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/9_views_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,final)
 	cp $< $@
