@@ -73,7 +73,9 @@ set_output_delay {*}$outside -max 350 [get_ports {sts_*}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_*}]
 
 # RESET FROM THE TOP
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# The top's reset register for the sequencer stands at this pin, since rst_n reaches every
+# clock gate's enable and the gates are clocked ahead of their registers.
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN

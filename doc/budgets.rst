@@ -169,10 +169,10 @@ Sequencer
      - 620
    * - ``rst_n``
      - in
-     - reset register 90, wire 260
-     - 350
-     - 400
-     - 570
+     - reset register at the pin 90, wire 60
+     - 150
+     - 200
+     - 770
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - top scan budget 100, port buffer 20, wire 50
@@ -188,6 +188,8 @@ Most ports leave the partition half a cycle or more. A few do not, and their log
 - The slice ports of slices 2 and 3 leave the sequencer 150 ps. Each input must go straight into a flop at the pin, and each output must come straight from one.
 - ``mu_cpl_*`` and ``fill_urgent`` leave 270 ps, so they too must be register outputs placed at the pin.
 - The top's fill pick and ``fill_ready`` loop depends on the skid buffers sitting at the south end of the spine, next to the fill pins of the south banks.
+
+- The sequencer's ``rst_n`` reaches every clock gate's enable, and a gate's clock comes about 165 ps before its registers' once the tree is built. The top's copy of the reset register for the sequencer therefore sits at the sequencer's pin, and the budget is 200 ps rather than the 400 ps of the first estimate, which left the gates 215 ps short after the tree (run record Sequencer clock tree).
 
 If the placed top shows longer wires, we move the budget, not the specification's limits.
 

@@ -70,7 +70,7 @@ output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
