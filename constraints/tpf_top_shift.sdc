@@ -22,7 +22,7 @@ if {[llength $typical_only]} {
 # pins, not on the scan_en port: from the port it would also reach the SE pin of every clock
 # gate, and OpenSTA passes no clock edge through a gate whose SE is held at 1, which would
 # leave every gated flop unclocked. The gates stay open through their free SE instead.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
 # A synthesised netlist has no scan flop yet, so the hold starts with the scan swap.
 if {[llength $scan_flops]} {
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
@@ -82,6 +82,12 @@ set_input_delay {*}$outside -max 2000 $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max 2000 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
+# scan_en also reaches the SE pins of the apb_pclk clock gates, so it has the tester's share
+# against apb_pclk as well. Its clk copy is not bounded into apb_pclk: the two scan clocks are
+# unrelated, and the apb_pclk copy times those pins.
+set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
 set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[23]}]

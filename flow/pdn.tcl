@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "tpf_top"} {
     # Minimum-width M7 wires, one VDD and one VSS in every twelve tracks, on free tracks only.
     # Track 0 of each group of twelve carries VDD and track 6 VSS, both off the mesh positions.
-    add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.352 -pitch 0.768 -offset $m7_supply_offset_um
+    add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.352 -pitch 0.768 -offset $m7_supply_offset_um -starts_with POWER
     # Cuts between M6 and M7 stand 80 nm apart, as the deck's V6 spacing needs.
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }

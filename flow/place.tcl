@@ -222,6 +222,10 @@ if {$step eq "global"} {
                     odb::dbInst_destroy $inst
                 }
                 odb::dbNet_destroy $old_net
+            } else {
+                # A tie shared with other loads keeps its net, which must not keep the port's
+                # name: the netlist would join it to the port.
+                $old_net rename "[$scan_out getName]_tie"
             }
             set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[lindex [split [$scan_out getName] {[]}] 1]"]
             [$buffer findITerm A] connect $previous
