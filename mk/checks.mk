@@ -18,8 +18,10 @@ four-state-bad:
 	test $$status -ne 0 && \
 	grep -q "^four-state: FAIL, .*mu0_rd_ready mu0_rsp_valid mu1_rd_ready" $(CHECKS_OUT)/four_state_bad.out
 
+SCAN_STAGE ?= 4_place
+
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --out $(CHECKS_OUT)/scan_shift
+	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --stage $(SCAN_STAGE) --out $(CHECKS_OUT)/scan_shift
 
 # A scan flop whose SI is tied low must break its chain.
 scan-shift-bad:

@@ -48,9 +48,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# LOCK, DESIGN, BENCH AND MUTANTS
+# LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
+# Coverage holds every level to 90% of lines and branches, with no exclusion.
 $(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml -j $(CI_BENCH_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bench_$*
+	$(SIGNOFF) signoff/$*.toml -j $(CI_BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_$*
 
 # EARLY SIGN-OFF
 # The sequencer is judged on its placed database, the other levels on their netlists.

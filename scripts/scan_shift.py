@@ -128,6 +128,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--stage", default="4_place", help="database of each level, 4_place or final")
     parser.add_argument("--cut", action="store_true", help="tie low the scan input of the middle scan flop")
     arguments = parser.parse_args()
 
@@ -143,7 +144,7 @@ def main():
     levels = [level] + (PARTITIONS if level == "tpf_top" else [])
     netlists = []
     for name in levels:
-        database = Path(f"build/{name}/4_place.odb")
+        database = Path(f"build/{name}/{arguments.stage}.odb")
         if not database.exists():
             fail(f"{database} is missing")
         netlist = work / f"{name}.v"
