@@ -134,25 +134,59 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set reports $out/reports
 
-# SRAM CLOCK ARRIVAL
+# MACRO CLOCK ARRIVAL
 # Hung on the trunk or behind its own gate, an SRAM clock pin still comes up to 130 ps before
-# the registers, and its write paths lose that as setup. Buffers go in series ahead of each
-# pin until it is within half a buffer's delay of the registers' median arrival at the
-# slow corner. A pin later than the median is left as it is.
+# the registers, and its write paths lose that as setup. At the top, the tree gives every
+# partition's clock pin about the same arrival, although the sequencer's insertion is about
+# 180 ps longer than a bank's. Buffers go in series ahead of each macro clock pin until the
+# macro's registers, its pin arrival plus the insertion in its slow view, are within half a
+# buffer's delay of the level's register median at the slow corner. A later pin stays.
+proc macro_clock_iterms {} {
+    set found [sram_clock_iterms]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fake* [$master getName]]} continue
+        lappend found [$inst findITerm clk]
+    }
+    return $found
+}
+
+# The mean of the view's shortest and longest clock tree paths, for a rising clock.
+proc view_insertion {master_name} {
+    set handle [open build/$master_name/views/${master_name}_slow.lib]
+    set text [read $handle]
+    close $handle
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $kind;" $text]
+        if {$start < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $text $start end] -> value]} {
+            error "cts: no $kind in the slow view of $master_name"
+        }
+        lappend paths $value
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
 proc register_median_arrival {} {
+    set macro_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_masters [[$inst getMaster] getName]
+        }
+    }
     set arrivals {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
         if {![$path_end is_check]} continue
-        if {[string match fake* [get_property [get_cells -of_objects [$path_end pin]] ref_name]]} continue
+        if {[get_property [get_cells -of_objects [$path_end pin]] ref_name] in $macro_masters} continue
         lappend arrivals [sta::time_sta_ui [$path_end target_clk_delay]]
     }
     set arrivals [lsort -real $arrivals]
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-proc sram_pin_arrivals {} {
+proc macro_pin_arrivals {} {
     set arrivals [dict create]
-    foreach iterm [sram_clock_iterms] {
+    foreach iterm [macro_clock_iterms] {
         set inst_name [[$iterm getInst] getName]
         foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells $inst_name] -group_path_count 1000 -endpoint_path_count 1] {
             set clock_pin [get_full_name [[$path_end target_clk_path] pin]]
@@ -162,18 +196,29 @@ proc sram_pin_arrivals {} {
     return $arrivals
 }
 
+set insertion [dict create]
+foreach iterm [macro_clock_iterms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match fake* $master_name]} {
+        dict set insertion [[$iterm getInst] getName] 0.0
+    } else {
+        dict set insertion [[$iterm getInst] getName] [view_insertion $master_name]
+    }
+}
+
 set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
 set target [register_median_arrival]
 puts "cts: register median clock arrival [format %.1f $target] ps at the slow corner"
 for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
-    set arrivals [sram_pin_arrivals]
+    set arrivals [macro_pin_arrivals]
     set added 0
-    foreach iterm [sram_clock_iterms] {
+    foreach iterm [macro_clock_iterms] {
         set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {![dict exists $arrivals $pin_name]} {
             error "cts: no timed path reaches $pin_name"
         }
-        set early [expr {$target - [dict get $arrivals $pin_name]}]
+        set registers [expr {[dict get $arrivals $pin_name] + [dict get $insertion [[$iterm getInst] getName]]}]
+        set early [expr {$target - $registers}]
         if {$early < $sram_delay_step_ps / 2.0} continue
         set name "clkdelay_${round}_[string map {. _ / _} $pin_name]"
         set buffer [odb::dbInst_create $block $delay_master $name]
@@ -192,8 +237,9 @@ for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
     global_connect
     estimate_parasitics -placement
 }
-dict for {pin_name arrival} [sram_pin_arrivals] {
-    puts "cts: $pin_name clock at [format %.1f $arrival] ps, [format %+.1f [expr {$arrival - $target}]] ps from the median"
+dict for {pin_name arrival} [macro_pin_arrivals] {
+    set registers [expr {$arrival + [dict get $insertion [lindex [split $pin_name /] 0]]}]
+    puts "cts: $pin_name clock at [format %.1f $arrival] ps, registers [format %+.1f [expr {$registers - $target}]] ps from the median"
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_unrepaired.rpt

@@ -18,7 +18,8 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
 # FILL
-# Every gap in every row gets a filler, so each n-well reaches a tap.
+# Every gap in every row gets a filler, so each n-well reaches a tap. The fillers come in
+# each Vt, since a gap takes the implant of the cells beside it.
 filler_placement $fill_cells
 check_placement
 global_connect

@@ -6,7 +6,12 @@ SIGNOFF_THREADS := 4
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks backend-partition-%
 
-signoff: signoff-build signoff-runs signoff-checks
+# The runs and the checks go on after a failure, so that every miss is known.
+signoff: signoff-build
+	@failed=0; \
+	$(MAKE) signoff-runs || failed=1; \
+	$(MAKE) signoff-checks || failed=1; \
+	test $$failed -eq 0
 
 backend-partition-%:
 	$(MAKE) backend LEVEL=$*
@@ -16,14 +21,23 @@ signoff-build:
 	$(MAKE) backend LEVEL=tpf_top
 
 signoff-runs:
-	-signoff run signoff/tpf_bank.toml -j $(SIGNOFF_THREADS) > build/signoff_tpf_bank.log 2>&1
-	-signoff run signoff/tpf_seq.toml -j $(SIGNOFF_THREADS) > build/signoff_tpf_seq.log 2>&1
-	-signoff run signoff/tpf_top.toml -j $(SIGNOFF_THREADS) > build/signoff_tpf_top.log 2>&1
-	@tail -n 1 build/signoff_tpf_bank.log build/signoff_tpf_seq.log build/signoff_tpf_top.log
-
-signoff-checks:
-	$(MAKE) four-state
+	@failed=0; \
 	for level in tpf_bank tpf_seq tpf_top; do \
-	    $(MAKE) scan-shift LEVEL=$$level SCAN_STAGE=final || exit 1; \
-	    $(MAKE) check-floorplan LEVEL=$$level DATABASE=build/$$level/final.odb || exit 1; \
-	done
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > build/signoff_$$level.log 2>&1 || failed=1; \
+	    tail -n 1 build/signoff_$$level.log; \
+	    grep -q "^SIGNOFF PASS" build/signoff_$$level.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Every check runs, and the target fails at the end if any failed. The partitions' layout
+# checks come before the top's, which reads their figures.
+signoff-checks:
+	@failed=0; \
+	$(MAKE) four-state || failed=1; \
+	for level in tpf_bank tpf_seq tpf_top; do \
+	    $(MAKE) scan-shift LEVEL=$$level SCAN_STAGE=final || failed=1; \
+	    $(MAKE) check-floorplan LEVEL=$$level DATABASE=build/$$level/final.odb || failed=1; \
+	    $(MAKE) check-layout LEVEL=$$level || failed=1; \
+	done; \
+	$(MAKE) flat-timing || failed=1; \
+	test $$failed -eq 0
