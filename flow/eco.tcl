@@ -50,11 +50,40 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK SLEW
+# A clock buffer whose sinks see a slow edge at SS is swapped for the next size up. The
+# limit at SS stands for the 60 ps that sign-off allows at TT.
+set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach vertex [$pin vertices] {
+            set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew rise max]])}]
+        }
+    }
+    if {$driver eq "" || $worst <= $eco_clock_slew_ps} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $stronger $master]} continue
+    replace_cell [get_cells [$driver getName]] [dict get $stronger $master]
+    incr upsized
+}
+puts "eco: $upsized clock buffers upsized for slew"
+
 # REPAIR
-# Setup first at the slow corner, then hold at the fast one with scan_en freed, as at
-# the earlier stages. Unchanged cells are locked for the legaliser, so that only new and
-# resized cells move.
+# Slew, capacitance and fanout first, then setup at the slow corner, then hold at the fast
+# one with scan_en freed, as at the earlier stages. Unchanged cells are locked for the
+# legaliser, so that only new and resized cells move.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps

@@ -61,9 +61,41 @@ if {$step eq "global"} {
     puts "scan: $swapped flops swapped, [llength $kept] synchroniser first stages kept: $kept"
 
     # PORT BUFFERS
-    # Synthesis buffers go, and every used port gets its own buffer.
+    # Synthesis buffers go, and every used port gets its own buffer, except a port wired
+    # only to a partition pin beside it. The sequencer fills the west column up to the core
+    # edge, so a buffer for its descriptor and probe pins would stand east of it, and the
+    # wire would cross it twice where the top has no horizontal layer.
     remove_buffers
+    set direct_nets {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$port getBBox]
+        set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+        if {$distance <= [expr {$direct_port_um * [$block getDbUnitsPerMicron]}]} {
+            lappend direct_nets [$net getName]
+        }
+    }
     buffer_ports
+    set direct_buffers {}
+    foreach name $direct_nets {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend direct_buffers [$inst getName]
+            }
+        }
+    }
+    if {[llength $direct_buffers]} {
+        remove_buffers {*}$direct_buffers
+    }
+    foreach name $direct_nets {
+        set_dont_touch [get_nets $name]
+    }
+    puts "place: [llength $direct_nets] ports wired straight to a partition pin"
 
     # GLOBAL PLACEMENT
     global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

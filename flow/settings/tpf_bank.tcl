@@ -64,7 +64,8 @@ set route_hold_margin_ps 8
 set route_end_iteration 64
 
 # ECO
-set eco_setup_margin_ps 0
+set eco_setup_margin_ps 10     ;# the bank lost 14 ps between repair and its routed result
+set eco_clock_slew_ps 85
 set eco_hold_margin_ps 5
 
 # FINISH

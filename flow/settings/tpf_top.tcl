@@ -64,6 +64,7 @@ set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
 set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
+set direct_port_um 20         ;# a port this close to its partition pin gets no buffer
 
 # CLOCK TREE
 # The partitions' clock pins are sinks of the top's tree, which takes their insertion delay
@@ -89,7 +90,8 @@ set route_hold_margin_ps 8
 set route_end_iteration 64
 
 # ECO
-set eco_setup_margin_ps 0
+set eco_setup_margin_ps 10     ;# the bank lost 14 ps between repair and its routed result
+set eco_clock_slew_ps 85
 set eco_hold_margin_ps 5
 
 # FINISH
