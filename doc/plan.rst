@@ -458,6 +458,28 @@ The first estimates assumed about 0.145 um2 per cell. The measured sizes come fr
 
 The sequencer is taller than the south half of the west column, so the top's APB and reset logic sit in the rest of the column above it.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as it stands at commit e5acc78, the last change to ``rtl/`` and ``models/``. The first pass of every level through routing called for no RTL change. The sequencer's clock gates missed their enable setup from ``rst_n``, and we moved that port's budget rather than the logic (Port budgets, Sequencer). Later fixes are ECOs on the frozen design.
+
+Each partition's outline follows from its synthesised cells, scan and repair allowance and its memories at the specification's utilisation (bank 54%, sequencer 56%). The die adds the planned channels, spine, strips and core margin to those outlines. Both sums use the floorplan of the top as the flow builds it from the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - um
+   * - width
+     - core margin 2 x 2.16, sequencer 97.52, channel 10.04, two banks 2 x 118.04, spine 50.00
+     - 397.98
+   * - height
+     - core margin 2 x 2.16, south strip 30.10, two banks 2 x 107.46, channel 10.04, north strip 24.12
+     - 283.50
+
+The outline is therefore 397.98 x 283.50 um, or 112,827 um2, at 1.40:1. The bank is 118.04 x 107.46 um (12,685 um2) and the sequencer 97.52 x 176.58 um (17,221 um2). We propose the die area of 112,827 um2 as the die-area goal of the top.
+
 Read latency
 ~~~~~~~~~~~~
 

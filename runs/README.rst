@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is a run that decided something. Setup is at SS and hold at FF with ideal clocks,
-so both are placement figures before the clock tree. Overflow is the global placer's final
-density overflow. No level has been routed yet, so DRC is not counted. The top is timed
-against the partitions' views from their placed databases, so its figures are estimates.
+Each row is a run that decided something. Setup is at SS and hold at FF. Rows up to detailed
+placement use ideal clocks, and rows from the clock tree on use propagated clocks. Overflow is
+the global placer's final density overflow at placement, and the global router's overflow
+after it. DRC counts the router's violations. Rows before detailed route use estimated wires,
+later ones the flow's own extraction. The top is timed against the partitions' views, so its
+figures are estimates of the flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,48 @@ against the partitions' views from their placed databases, so its figures are es
      - 0 (router)
      - 8,041 cells, 0.4% SLVT
      - :doc:`tpf_bank_cts`
+   * - tpf_bank
+     - clock tree, SRAM pins at the register median
+     - +16.7
+     - 0.0
+     - +3.1
+     - 
+     - 
+     - 8,364 cells, 0.3% SLVT
+     - :doc:`tpf_bank_route`
+   * - tpf_bank, tpf_seq
+     - clock tree with clock gate clones (dropped)
+     - -12.4 (bank)
+     - -68.7 (bank)
+     - +8.4 (bank)
+     - 
+     - 
+     - 64 and 242 clones
+     - :doc:`clock_gate_clones`
+   * - tpf_bank
+     - ECO on the routed database, then fill and GDS
+     - -12.0
+     - -13.6
+     - +4.3
+     - 0 (global route)
+     - 0 (router)
+     - 8,620 cells, 0.3% SLVT
+     - :doc:`tpf_bank_route`
+   * - tpf_seq
+     - clock tree, rst_n budget 200 ps
+     - -24.9
+     - -72.8
+     - -51.1
+     - 
+     - 
+     - 63,023 cells, 0.4% SLVT
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - global route and repair
+     - -27.0
+     - -114.0
+     - -48.4
+     - 0 (global route)
+     - 
+     - 65,370 cells, 0.4% SLVT
+     - :doc:`tpf_seq_route`
