@@ -17,12 +17,13 @@ YOSYS := yosys
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage has a
-# stamp holding the hashes of its inputs, and of its own section of the level's settings; the
-# stamp is rewritten only when a hash differs.
+# stamp holding the hashes of its inputs, of its own section of the level's settings and of any
+# option given on the command line; the stamp is rewritten only when one of them differs.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); \
-	   awk '/^# [A-Z ]+$$/ {keep = ($$0 == "# $(1)")} keep' $(LEVEL_SETTINGS) | sha256sum | sed 's|-$$|$(LEVEL_SETTINGS) $(1)|'; } > $@.new
+	   awk '/^# [A-Z ]+$$/ {keep = ($$0 == "# $(1)")} keep' $(LEVEL_SETTINGS) | sha256sum | sed 's|-$$|$(LEVEL_SETTINGS) $(1)|'; \
+	   $(if $(2),echo '$(2)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 

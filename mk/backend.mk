@@ -50,13 +50,20 @@ $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
 
 # ECO
 # Timing is repaired once more on the extracted routed database, and only the nets that
-# change are routed again.
+# change are routed again. SKIP_ECO=1 passes the routed database on unchanged, and says so.
+SKIP_ECO ?=
+
 $(OUT)/stamps/eco.sum: $(OUT)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
-	$(call stamp,ECO)
+	$(call stamp,ECO,$(if $(SKIP_ECO),eco skipped))
 
 $(OUT)/6_eco.odb: $(OUT)/stamps/eco.sum
+ifeq ($(SKIP_ECO),)
 	$(OPENROAD) flow/eco.tcl > $(OUT)/logs/6_eco.log 2>&1 || (tail -20 $(OUT)/logs/6_eco.log; exit 1)
 	@cat $(OUT)/reports/eco_summary.rpt
+else
+	cp $(OUT)/6_route.odb $@
+	echo "eco: skipped, the routed database passes on unchanged" | tee $(OUT)/reports/eco_summary.rpt
+endif
 
 # FINISH
 # Fill, the final database, DEF, netlist and parasitics in one session.
