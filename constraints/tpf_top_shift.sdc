@@ -83,11 +83,12 @@ set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max 2000 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
 # scan_en also reaches the SE pins of the apb_pclk clock gates, so it has the tester's share
-# against apb_pclk as well. Its clk copy is not bounded into apb_pclk: the two scan clocks are
-# unrelated, and the apb_pclk copy times those pins.
+# against apb_pclk as well. It holds through each shift and changes only between shift and
+# capture, so its path into apb_pclk is bounded by one shift cycle rather than by the 1 ns of
+# the functional crossings below.
 set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
 set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[23]}]
