@@ -103,7 +103,14 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["apb_*", "scan_en", "scan_in*", "scan_out*"]
+name = ["apb_*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# scan_en holds through each shift; its 400 ps lets the path into the apb_pclk gates meet the
+# 1 ns crossing bound.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
