@@ -59,19 +59,19 @@ Findings
      - With the fill crossbar in the middle of the spine, the cut below it carries 4 x 281 slice beats north, 2 x 512 south-bank lines north, 2 x 281 crossbar outputs south and the read requests. That is about 2,730 wires against about 2,950 tracks in 50 um, 123% after the global-route adjustment.
      - The skid buffers and the fill crossbar sit at the south end of the spine, so the centre cut carries about 1,600 wires. The spine width is derived from that count.
      - overflow report and congestion map of the top-level global route, kept in the runs record
-     - open: the top is placed, not yet globally routed
+     - open: the first global route overflowed over the sequencer, none in the spine; the second had not finished
    * - DR-8
      - medium
      - The reserved M7 tracks are 0.192 um apart and a wide wire needs 0.072 um of space, so the planned wide M7 straps cannot be drawn.
      - The top's M7 supply is minimum-width wires on a stated share of free tracks, taken from the routing budget. The IR split is checked with that grid and the chip's M8 crossings as sources.
      - top power-grid script and the IR run of the top
-     - open: 1,027 M7 supply wires drawn, none on a reserved track; IR not yet run
+     - open: 1,025 M7 supply wires drawn, none on a reserved track; IR not yet run
    * - DR-9
      - medium
      - Each 64x64 register file has two clock pins at 1.345 pJ per edge, about 5.5 mW at 1 GHz from its model alone, against the 1.5 mW assumed for IR.
      - ``rclk`` and ``wclk`` are gated by their port enables. IR is judged on the model's power plus the specified assumption.
      - power and IR run of the sequencer
-     - open: gating in the RTL; power and IR not yet run
+     - open: gating in the RTL; the sequencer's power and IR not yet run
    * - DR-10
      - medium
      - The top's ``clk`` flops (about 3,300) in three chains give about 1,100 flops a chain against about 410 in a bank chain.
@@ -132,6 +132,16 @@ Findings
      - The issuing context writes the whole record, and ``PROGRESS_SLOT`` selects a slot whose record ``PROGRESS`` returns over APB.
      - test=backpressure, progress records of long tiles
      - passes
+
+What the first full pass showed
+-------------------------------
+
+The bank went to GDS and through a full sign-off run. The sequencer reached detailed route and the top global route (run records Staging bank, routed to GDS, Sequencer, clock tree and routing, and Top level, clock tree and routing).
+
+- DR-7. The top's first global route overflowed in 19,218 places, and none of them lay in the spine. 13,719 of the congestion markers lay over the sequencer, on the nets of ``dsc_data``, ``prb_addr`` and their port buffers. The placer had put those buffers east of the sequencer, so each wire crossed it twice where the top has no horizontal layer. Ports within 20 um of their only partition pin now keep no buffer.
+  The second global route, with those ports wired straight, was still clearing overflow when this pass ended, so the spine's share of the top's routing is not yet measured.
+- DR-8. The top's grid check and its IR run stay open. The grid has 1,025 M7 supply wires on free tracks with VDD on the first track of every twelve and VSS on the seventh, and the layout check finds no wire on a reserved track. The feed points need the chip's M8 pitch, which has not been stated.
+- DR-9. The sequencer has not reached its sign-off run, so its power and IR are not yet measured. The bank's run reads 31.0 mW, 27.6 mW of it in the SRAM models, and 0.19% of drop.
 
 Cases with no fault
 -------------------

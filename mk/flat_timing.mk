@@ -67,6 +67,29 @@ flat-timing-placed:
 	@$(MAKE) --no-print-directory flat-timing FLAT_PARASITICS=estimated FLAT_TOP_OUT=$(FLAT_PLACED)/tpf_top \
 	    FLAT_SEQ_OUT=$(FLAT_PLACED)/tpf_seq FLAT_BANK_OUT=$(FLAT_PLACED)/tpf_bank
 
+# FLOW EXTRACTION
+# The same sessions on each level's final netlist and the flow's own extraction, for a level
+# that has no sign-off run yet. The flow extracts with the kit's one set of RC rules, so every
+# corner reads the same file, as sign-off's own parasitics do.
+FLAT_FLOW := $(FLAT_OUT)/flow
+FLAT_FLOW_LEVELS := $(addprefix flat-flow-,tpf_top tpf_seq tpf_bank)
+
+.PHONY: flat-timing-flow $(FLAT_FLOW_LEVELS)
+
+$(FLAT_FLOW_LEVELS): flat-flow-%:
+	@for file in build/$*/final.v build/$*/final.spef; do \
+	    [ -r $$file ] || { echo "flat-timing: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(FLAT_FLOW)/$*/layout $(FLAT_FLOW)/$*/parasitics
+	@ln -sfn $(CURDIR)/build/$*/final.v $(FLAT_FLOW)/$*/layout/final.v
+	@for corner in SS TT FF; do \
+	    ln -sfn $(CURDIR)/build/$*/final.spef $(FLAT_FLOW)/$*/parasitics/$$corner.spef; \
+	done
+
+flat-timing-flow: $(FLAT_FLOW_LEVELS)
+	@$(MAKE) --no-print-directory flat-timing FLAT_REPORTS=$(FLAT_OUT)/flow_reports FLAT_TOP_OUT=$(FLAT_FLOW)/tpf_top \
+	    FLAT_SEQ_OUT=$(FLAT_FLOW)/tpf_seq FLAT_BANK_OUT=$(FLAT_FLOW)/tpf_bank
+
 # BAD INPUTS
 # Each fault goes into a copy of the placed levels' folders and must fail for its own reason:
 # the bank's parasitics missing at one corner, seen by the target and by the script; the

@@ -281,3 +281,39 @@ figures are estimates of the flat timing.
      - 
      - 65,370 cells, 0.4% SLVT
      - :doc:`tpf_seq_route`
+   * - tpf_bank
+     - full sign-off run, flow at commit e1198dc
+     - -11.2
+     - -11.2
+     - +5.0
+     - 
+     - 0 (drc)
+     - 8,643 cells, 56.5%, 31.0 mW, IR 0.19%
+     - :doc:`tpf_bank_route`
+   * - tpf_top
+     - first global route, west ports buffered
+     - -1,118.4
+     - 
+     - -115.3
+     - 19,218 (global route)
+     - 
+     - 
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - detailed placement, west ports wired straight
+     - +3.5
+     - 0.0
+     - +5.0
+     - 
+     - 
+     - 23,473 cells, 65.1%
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - clock tree
+     - -128.4
+     - -39,602.5
+     - -95.1
+     - 
+     - 
+     - 32,748 cells, 1.1% SLVT
+     - :doc:`tpf_top_route`

@@ -73,8 +73,28 @@ The worst setup paths at global route are the inputs of slice 3 (``sl3_hit_miss`
 ``sl3_crd_return``, -27.0 and -23.4 ps), whose budget leaves 150 ps inside the sequencer
 for a flop at the pin, and ``rst_n`` into a walk gate (-11.8 ps).
 
+Detailed route
+--------------
+
+Detailed route ran on eight threads beside the top's runs and needed about 20 GB. Its
+iterations ended with 18,304, 4,487 and 3,317 violations, each taking 45 to 50 minutes, and
+the third was down to about 1,000 at 80%. Most violations were metal spacing on M3 and
+end-of-line keep-outs on M2. After the second iteration M3 held 194,594 um of the 400,080 um
+of signal wire and M6 only 3,110 um, as at global route. The layer adjustment of 0.15 is the
+same on every layer, so global route fills the lowest vertical layer first. Larger adjustments
+on M2 and M3 are the next change to judge at global route.
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    Metal Spacing       21     52      0   1453      0     27      0     28      0
+    Short                0     80      4    385      0     14      0      0      0
+    eolKeepOut           0    666      0    194      0     45      0     16      0
+
 What is open
 ------------
+
+- DETAIL_ROUTE_END
 
 - The placement was run twice from the same inputs at eight threads and gave two different
   databases. The clock tree and routes above come from the first one.
