@@ -317,3 +317,21 @@ figures are estimates of the flat timing.
      - 
      - 32,748 cells, 1.1% SLVT
      - :doc:`tpf_top_route`
+   * - tpf_seq
+     - detailed route, extracted
+     - -34.0
+     - -88.1
+     - -43.5
+     - 0 (global route)
+     - 0 (router)
+     - 65,370 cells, 0.4% SLVT
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - second global route, stopped unconverged
+     - 
+     - 
+     - 
+     - not reported
+     - 
+     - 
+     - :doc:`tpf_top_route`

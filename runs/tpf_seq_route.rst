@@ -68,6 +68,13 @@ usage. M6 carries only 1.6% of the demand.
      - 65,370
      - overflow 0
      - 44.6
+   * - detailed route, extracted
+     - -34.0 ps
+     - -88.1 ps
+     - -43.5 ps
+     - 65,370
+     - 0 violations
+     - 196.9
 
 The worst setup paths at global route are the inputs of slice 3 (``sl3_hit_miss`` and
 ``sl3_crd_return``, -27.0 and -23.4 ps), whose budget leaves 150 ps inside the sequencer
@@ -82,7 +89,8 @@ the third was down to about 1,000 at 80%. Most violations were metal spacing on 
 end-of-line keep-outs on M2. After the second iteration M3 held 194,594 um of the 400,080 um
 of signal wire and M6 only 3,110 um, as at global route. The layer adjustment of 0.15 is the
 same on every layer, so global route fills the lowest vertical layer first. Larger adjustments
-on M2 and M3 are the next change to judge at global route.
+on M2 and M3 are the next change to judge at global route. The router reached no violation
+after about 197 minutes, the route stage's own figure.
 
 ::
 
@@ -90,11 +98,14 @@ on M2 and M3 are the next change to judge at global route.
     Metal Spacing       21     52      0   1453      0     27      0     28      0
     Short                0     80      4    385      0     14      0      0      0
     eolKeepOut           0    666      0    194      0     45      0     16      0
+    route: 0 violations after detailed route
+    route: setup WNS -34.0 ps, TNS -88.1 ps, hold WNS -43.5 ps, 65370 cells, 0.4% SLVT
 
 What is open
 ------------
 
-- DETAIL_ROUTE_END
-
+- The ECO round was passed over (``SKIP_ECO=1``) to reach GDS within the session, so the
+  routed misses stand: setup -34.0 ps (TNS -88.1 ps) and hold -43.5 ps on the flow's own
+  extraction. The sign-off run of the sequencer has not been made.
 - The placement was run twice from the same inputs at eight threads and gave two different
   databases. The clock tree and routes above come from the first one.

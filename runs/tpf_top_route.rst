@@ -84,9 +84,28 @@ crossbar (-128.4 ps), and from the skid registers into the crossbar's bank regis
 
 Placement figures use ideal clocks.
 
+Second global route
+-------------------
+
+The second global route, from the tree above, did not converge. It ran three rounds of 30
+extra iterations over about 85 minutes, and in the second round the router took the
+non-default rule off the clock nets of two skid buffers of the fill crossbar to make room.
+We stopped it before its final congestion report, so its overflow is not known. The skid
+buffers sit at the south end of the spine, where the fill buses of all four slices meet, so
+that end of the spine is where the next run must look (review finding DR-7).
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fill_xbar.g_slice\[2\].u_skid.skid_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fill_xbar.g_slice\[3\].u_skid.skid_clk
+
 What is open
 ------------
 
+- The top is not routed, so it has no GDS and no sign-off run, and flat timing across both
+  levels has not run on routed data.
+- The layout check on the top's tree fails clock_skew: the top's registers arrive between
+  659.5 and 830.1 ps at SS, a spread of 170.5 ps against a window of 50 ps.
 - The top's tree: a step that takes delay buffers out of the ungated register chain until
   those registers meet the median was written, and its first trial stopped on an error before
   it measured anything. The flow does not use it.

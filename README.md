@@ -4,44 +4,58 @@ This repository holds one block of a server CPU: the tile prefetch sequencer and
 
 The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with our own Yosys and OpenROAD Tcl flow. The top level `tpf_top` holds five hardened partitions: one sequencer `tpf_seq` (three 64x64 register files) and four staging banks `tpf_bank` (four 256x128 SRAMs each).
 
-![Top level after placement](runs/tpf_top_place.png)
+![Staging bank after routing, M3 and above](runs/tpf_bank_final.png)
 
 ## Status
 
-Figures come from commit a08c17f, with the runs named in the last column (records in `runs/`). Placed figures use ideal clocks and placement parasitics, and the top is placed against the partitions' placed views, so they are estimates until the levels are routed. Nothing is routed yet and nothing is signed off.
+Figures come from the runs named in the last column (records in `runs/`), made on 20 and 21 December 2026 with the flow of commits 4208029 to 4d6637d. The bank's are from its full sign-off run (`signoff run signoff/tpf_bank.toml`, recorded in `runs/signoff.csv`) on the database that the flow at commit e1198dc built. The sequencer's come from the flow's own extraction after detailed route, and the top's from its clock-tree stage with estimated wires. Nothing is signed off: the bank's run ends `SIGNOFF FAIL` on three checks, which stand in `signoff/pending`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | placed WNS: bank +91.6 ps, sequencer +8.5 ps, top -49.2 ps (not met: four sequencer inputs) | runs/place_repair.rst, runs/tpf_top_place.rst |
-| hold at FF with 8 ps | placed, ideal clocks: bank +5.5 ps, sequencer +5.0 ps, top +15.3 ps | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank -11.2 ps (one endpoint, sign-off run); sequencer -34.0 ps routed; top -128.4 ps after its clock tree | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +5.0 ps (sign-off run); sequencer -43.5 ps routed; top -95.1 ps after its clock tree | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
-| utilisation: bank 54%, sequencer 56% | 54.7%, 54.9% | runs/place_repair.rst |
-| channels between partitions at most 12 um | 10.10 um and 10.04 um | runs/tpf_top_place.rst |
-| outline about 1.4:1, wide east-west | 398.84 x 283.50 um (1.41:1) | runs/tpf_top_place.rst |
-| SLVT at most 35% of cells per level | 0% at every level after placement | runs/place_repair.rst |
-| about 108,000 cells | 96,020 synthesised, 103,960 placed (NUM_CTX = 12) | runs/place_repair.rst |
-| static IR drop at most 3% (1% per partition, 2% top) | not run | |
-| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain | runs/scan_shift.rst |
-| mutants caught (bars 26 of 30 and 14 of 20) | bank, sequencer and top pass in CI; sequencer 28 of 30 and 17 of 20 | CI, `make ci` |
+| utilisation: bank 54%, sequencer 56% | bank 54.7% placed and 56.5% routed (with the tree and repair); sequencer 54.9% placed | runs/place_repair.rst, bank sign-off run |
+| channels between partitions at most 12 um | 10.04 um | runs/tpf_top_place.rst |
+| outline about 1.4:1, wide east-west | 397.98 x 283.50 um (1.40:1) | doc/plan.rst, Outline at RTL freeze |
+| SLVT at most 35% of cells per level | bank 0.3% and sequencer 0.4% routed, top 1.1% after the tree | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| about 108,000 cells | 96,020 synthesised; routed 8,643 per bank and 65,370 sequencer, 32,748 top after its tree | runs/num_ctx.rst and the records above |
+| static IR drop at most 3% (1% per partition, 2% top) | bank 0.19% (sign-off run); sequencer and top not run | bank sign-off run |
+| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the placed levels and of the bank's final database | runs/scan_shift.rst |
+| mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20 | CI, `make ci` |
+| coverage 90% of lines and branches | every level in CI; bank 100% and 100% in its sign-off run | CI, bank sign-off run |
 | no control output unknown after reset | four-state run passes, 24 outputs | runs/four_state.rst |
+
+
+## RTL freeze and outline
+
+The RTL is frozen as it stands at commit e5acc78, the last change to `rtl/` and `models/`. The first pass of every level through routing called for no RTL change: the sequencer's clock gates missed their enable setup from `rst_n`, and we moved that port's budget instead (doc/budgets.rst, Sequencer). Later changes are ECOs on the frozen design.
+
+The specification's utilisation (bank 54%, sequencer 56%) gives a bank of 118.04 x 107.46 um and a sequencer of 97.52 x 176.58 um. With the planned channels, spine, strips and core margin the die is 397.98 x 283.50 um, 112,827 um2 at 1.40:1 (doc/plan.rst, Outline at RTL freeze). We propose 112,827 um2 as the top's die-area goal.
 
 ## What is closed and what is open
 
 Closed in this repository:
 
-- RTL of every unit at full size, with the second review's four fixes (write events of 0 to 4 quarters, `CTRL.RUN`, the `fill_urgent` read hold, no intake write to the progress record).
-- A reference model and a self-checking bench of twelve runs, with mutants caught above the bars at every level.
-- Constraints for both modes at every level, sign-off configurations, and the flow through placement with scan stitched by location.
+- RTL of every unit at full size, frozen at commit e5acc78.
+- A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree with SRAM and partition clock pins aligned to the registers' median, global route with repair, detailed route, an ECO round on the extracted database, fill, GDS and per-corner views.
+- The staging bank is routed to GDS with no router violation and has had a full sign-off run: 24 checks pass, among them LVS, DRC, equivalence, gate simulation, crossings, routing, grid, power (31.0 mW) and IR drop (0.19%).
+- The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs.
 
 Open:
 
-- Nothing is routed and no level has had a full sign-off run. The clock tree, routing, fill, GDS and routed-view stages exist (`flow/cts.tcl`, `route.tcl`, `finish.tcl`, `stream.py`, `views.tcl`) and have run on the bank only as far as detailed routing, which ended with no router violation (runs/tpf_bank_cts.rst). Repair at global route made the bank's setup worse (-53 to -93 ps) and the SRAM clock pins are clocked about 100 ps before the registers; both are open.
-- So power, static IR drop, DRC, LVS, gate-level simulation, equivalence, crossings, flat timing across both levels and the port-register skew have not been judged. Coverage (99.9% of lines and 99.1% of branches in the last bench run) joins CI at RTL freeze, which has not been declared.
-- The top misses setup by up to 49.2 ps at placement on four inputs of the sequencer's view (`prb_ready`, `sl3_crd_return`, `sl3_hit_valid`, `sl3_hit_miss`). The sequencer registers them at its pins, so the split of the port budget between the levels has to move.
+- The bank's sign-off fails three checks, listed in `signoff/pending`: setup by 11.2 ps on one SRAM write path, slew on 19 pins (a repeater and a port buffer far from its port), and clock slew at TT on 48 line registers (113 ps against 60 ps).
+- The sequencer is routed to GDS with no router violation, but its ECO round was passed over to reach GDS in time (`SKIP_ECO=1`), so its routed misses stand: setup -34.0 ps and hold -43.5 ps on the flow's extraction. Its full sign-off run had started but not finished when this was written. Detailed route took about 197 minutes at eight threads, mostly on M3, which global route fills first (runs/tpf_seq_route.rst).
+- The sequencer's final database holds 61.9% of its core against the specification's 56%: the tree, its hold buffers and repair grew it by about 7 points, more than the 6% repair allowance that sized the core (floorplan and scan check on the final database). The bank ends at 56.5% against 54%, inside the check's window.
+- The top is not routed. Its first global route overflowed over the sequencer, which wiring the west ports straight cured; the second did not converge in about 85 minutes around the fill crossbar's skid buffers at the south end of the spine, and was stopped (review finding DR-7). After its tree the top misses setup by 128.4 ps and hold by 95.1 ps, and its registers spread over 170.5 ps at SS: the tree leaves its ungated registers about 170 ps after the median (runs/tpf_top_route.rst). It has no GDS and no sign-off run.
+- Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top is not routed; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (170.5 ps). The floorplan and scan check and the scan shift pass on the bank's final database.
+- Repair at global route makes hold worse on every level: the legaliser moves the hold buffers and the clock nets are routed again. The ECO on the extracted database closes hold on the bank.
 - The top's grid and IR checks stand in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- The levels are far from their cell estimates: a bank synthesises to 5,739 cells against 18,000, the sequencer to 53,322 against 22,000 and the top's logic to 19,742 against 14,000 (doc/plan.rst, Sizes and margins). We neither padded nor cut function.
+- The sequencer's placement gave two different databases from the same inputs at eight threads, so its runs do not repeat exactly.
+- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, this session's runs took about 14 minutes for the sequencer's clock tree, 45 for its global route and more than 100 for its detailed route at eight threads, and 43 for the bank's detailed route at six.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
@@ -54,18 +68,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the functional sign-off (lock, design, bench and mutants) on every level, the flow of the sequencer through global placement with its checks, the early sign-off on every level, and the floorplan and scan check with its bad case. Other targets:
+It runs the functional sign-off (lock, design, bench, coverage and mutants) on every level, the flow of the sequencer through global placement with its checks, the early sign-off on every level, and the floorplan and scan check with its bad cases. Other targets:
 
 | command | what it does |
 |---|---|
 | `make place LEVEL=tpf_bank` | synthesis, floorplan, grid and placement of one level into `build/tpf_bank/` |
-| `make place-all` | both partitions, their views, then the top |
+| `make gds views LEVEL=tpf_bank` | clock tree, global and detailed route, ECO, fill, GDS and the routed views of one level |
+| `make signoff` | every level from RTL to GDS (partitions first, then the top), `signoff run` on each, and the project's own checks |
 | `make bench` | the bench on the RTL through `signoff run --only design,bench` |
-| `make -f mk/checks.mk four-state` | the four-state reset run in Icarus |
-| `make -f mk/checks.mk scan-shift LEVEL=tpf_bank` | scan shift through every chain of a placed level |
-| `signoff run signoff/tpf_top.toml` | the full sign-off of a level (needs routed databases and GDS) |
+| `make four-state` | the four-state reset run in Icarus |
+| `make scan-shift LEVEL=tpf_bank SCAN_STAGE=final` | scan shift through every chain of a level's final database |
+| `make check-layout LEVEL=tpf_bank` | SLVT share, clock insertion and skew, and at the top the M7 mesh tracks and the partitions' clock arrival |
+| `make flat-timing` | the top and its five partitions timed flat from the levels' sign-off netlists and parasitics |
+| `signoff run signoff/tpf_top.toml` | the full sign-off of one level |
 
-`build/` is where every result goes; make it a link to a cache folder so that a checkout starts empty. A stage is redone when the content of its inputs changes.
+`build/` is where every result goes; make it a link to a cache folder so that a checkout starts empty. A stage is redone when the content of its inputs changes. `SKIP_ECO=1` passes a level's routed database to fill without the ECO round.
 
 ## Layout of the repository
 
@@ -77,7 +94,7 @@ It runs the functional sign-off (lock, design, bench and mutants) on every level
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and per-level settings |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan, four-state, scan shift) |
+| `scripts/` | the project's own checks (floorplan and scan, layout, flat timing, four-state, scan shift) |
 | `doc/` | plan, interface, port budgets, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
 | `tests/cases/` | bad inputs that the project's checks must reject |
