@@ -71,7 +71,7 @@ Findings
      - Each 64x64 register file has two clock pins at 1.345 pJ per edge, about 5.5 mW at 1 GHz from its model alone, against the 1.5 mW assumed for IR.
      - ``rclk`` and ``wclk`` are gated by their port enables. IR is judged on the model's power plus the specified assumption.
      - power and IR run of the sequencer
-     - open: gating in the RTL; the sequencer's power and IR not yet run
+     - closed: 20.6 mW and 0.29% drop in the sequencer's sign-off run
    * - DR-10
      - medium
      - The top's ``clk`` flops (about 3,300) in three chains give about 1,100 flops a chain against about 410 in a bank chain.
@@ -136,12 +136,12 @@ Findings
 What the first full pass showed
 -------------------------------
 
-The bank went to GDS and through a full sign-off run. The sequencer reached detailed route and the top global route (run records Staging bank, routed to GDS, Sequencer, clock tree and routing, and Top level, clock tree and routing).
+Both partitions went to GDS and through a full sign-off run. The top reached global route (run records Staging bank, routed to GDS, Sequencer, clock tree and routing, and Top level, clock tree and routing).
 
 - DR-7. The top's first global route overflowed in 19,218 places, and none of them lay in the spine. 13,719 of the congestion markers lay over the sequencer, on the nets of ``dsc_data``, ``prb_addr`` and their port buffers. The placer had put those buffers east of the sequencer, so each wire crossed it twice where the top has no horizontal layer. Ports within 20 um of their only partition pin now keep no buffer.
   The second global route, with those ports wired straight, was still clearing overflow when this pass ended, so the spine's share of the top's routing is not yet measured.
 - DR-8. The top's grid check and its IR run stay open. The grid has 1,025 M7 supply wires on free tracks with VDD on the first track of every twelve and VSS on the seventh, and the layout check finds no wire on a reserved track. The feed points need the chip's M8 pitch, which has not been stated.
-- DR-9. The sequencer has not reached its sign-off run, so its power and IR are not yet measured. The bank's run reads 31.0 mW, 27.6 mW of it in the SRAM models, and 0.19% of drop.
+- DR-9. The sequencer's sign-off run reads 20.6 mW on the bench's workload, 9.0 mW of it in the three register files with the specified 1.5 mW each added, and a static drop of 0.29% against its 1% share. The bank's run reads 31.0 mW, 27.6 mW of it in the SRAMs, and 0.19%.
 
 Cases with no fault
 -------------------

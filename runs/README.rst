@@ -335,3 +335,12 @@ figures are estimates of the flat timing.
      - 
      - 
      - :doc:`tpf_top_route`
+   * - tpf_seq
+     - full sign-off run, flow at commit 1838e8f
+     - -32.7
+     - -79.9
+     - -42.4
+     - 
+     - 0 (drc)
+     - 65,370 cells, 61.9%, 20.6 mW, IR 0.29%
+     - :doc:`tpf_seq_route`

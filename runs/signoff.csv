@@ -17,3 +17,21 @@ tpf_bank,setup_slack_ns,-0.011237
 tpf_bank,synth_cells,5739
 tpf_bank,timed_endpoints,8862
 tpf_bank,wire_length_um,149342
+tpf_seq,bench_issue_pct,100
+tpf_seq,bench_read_latency_bank0,6
+tpf_seq,bench_read_latency_bank1,6
+tpf_seq,bench_read_latency_bank2,6
+tpf_seq,bench_read_latency_bank3,6
+tpf_seq,bench_read_pct,167
+tpf_seq,cell_area_um2,9693.79
+tpf_seq,core_area_um2,16925.9
+tpf_seq,die_area_um2,17220.8
+tpf_seq,excepted_endpoints,0
+tpf_seq,exceptions,2
+tpf_seq,hold_slack_ns,-0.043799
+tpf_seq,period_ns,1
+tpf_seq,power_mw,20.6483
+tpf_seq,setup_slack_ns,-0.032708
+tpf_seq,synth_cells,53322
+tpf_seq,timed_endpoints,46295
+tpf_seq,wire_length_um,400186

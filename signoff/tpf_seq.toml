@@ -83,3 +83,9 @@ name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.1]
 output_ns = [0.0, 2.1]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sts_progress[19]", "sts_progress[20]", "sts_progress[21]", "sts_progress[22]", "sts_progress[23]", "sts_progress[24]", "sts_progress[25]", "sts_progress[26]", "sts_progress[27]", "sts_progress[28]", "sts_progress[29]", "sts_progress[30]"]
+reason = "bits 30 to 19 of the progress record are reserved and read zero (Interface of the tile, PROGRESS register)"
