@@ -50,12 +50,13 @@ Open:
 - The bank's sign-off fails three checks, listed in `signoff/pending`: setup by 11.2 ps on one SRAM write path, slew on 19 pins (a repeater and a port buffer far from its port), and clock slew at TT on 48 line registers (113 ps against 60 ps).
 - The sequencer is routed to GDS with no router violation and has had a full sign-off run: 24 checks pass, among them LVS, DRC, equivalence, gate simulation, crossings, clocks, power (20.6 mW) and IR drop (0.29%). Its ECO round was passed over to reach GDS in time (`SKIP_ECO=1`), and the run fails three checks. Setup misses by 32.7 ps and hold by 42.4 ps on the slice inputs, and 15 pins break the slew limit (both in `signoff/pending`). Structure failed on twelve reserved bits of `sts_progress` that read zero by the interface; they are now allowed in `signoff/tpf_seq.toml` with that reason, after the run. Detailed route took about 197 minutes at eight threads, mostly on M3, which global route fills first (runs/tpf_seq_route.rst).
 - The sequencer's final database holds 61.9% of its core against the specification's 56%: the tree, its hold buffers and repair grew it by about 7 points, more than the 6% repair allowance that sized the core (floorplan and scan check on the final database). The bank ends at 56.5% against 54%, inside the check's window.
-- The top is not routed. Its first global route overflowed over the sequencer, which wiring the west ports straight cured; the second did not converge in about 85 minutes around the fill crossbar's skid buffers at the south end of the spine, and was stopped (review finding DR-7). After its tree the top misses setup by 128.4 ps and hold by 95.1 ps, and its registers spread over 170.5 ps at SS: the tree leaves its ungated registers about 170 ps after the median (runs/tpf_top_route.rst). It has no GDS and no sign-off run.
-- Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top is not routed; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (170.5 ps). The layout check and the scan shift also pass on the sequencer's final database (spread 68.8 ps). The floorplan and scan check passes on the bank's final database, and on the sequencer's fails only its utilisation, as below.
+- The top is not routed. Its first global route overflowed over the sequencer, which wiring the west ports straight cured; the second did not converge in about 85 minutes around the fill crossbar's skid buffers at the south end of the spine, and was stopped (review finding DR-7). After its tree the top misses setup by 128.4 ps and hold by 95.1 ps, and its registers spread over 170.5 ps at SS: the tree leaves its ungated registers about 170 ps after the median (runs/tpf_top_route.rst). The layout check's partition skew fails on that tree too: the south banks' registers come 22 ps before the top's, against 16.5 ps of input slack in the bank. It has no GDS and no sign-off run.
+- The sequencer's `rst_n` budget of 200 ps counts on the top's reset register for the sequencer standing at its pin, which only the top's routed timing can confirm.
+- Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top is not routed; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (170.5 ps). The layout check and the scan shift also pass on the sequencer's final database (spread 68.8 ps). The floorplan and scan check passes on the bank's final database, and on the sequencer's fails only its utilisation, as above.
 - Repair at global route makes hold worse on every level: the legaliser moves the hold buffers and the clock nets are routed again. The ECO on the extracted database closes hold on the bank.
 - The top's grid and IR checks stand in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
 - The sequencer's placement gave two different databases from the same inputs at eight threads, so its runs do not repeat exactly.
-- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, this session's runs took about 14 minutes for the sequencer's clock tree, 45 for its global route and more than 100 for its detailed route at eight threads, and 43 for the bank's detailed route at six.
+- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, this session's runs took about 14 minutes for the sequencer's clock tree, 45 for its global route and 197 for its detailed route at eight threads, and 43 for the bank's detailed route at six.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
