@@ -352,11 +352,12 @@ Data flows from the south edge, where the fills come in, to the north edge, wher
        | dsc  | bank2  (R0)  | spine  | bank3  (MY)  |
        |      |   SRAM row   |        |   SRAM row   |
        +------+--------------+--------+--------------+
-                south: sl0 sl1 | fill pins under the spine | sl2 sl3
+                south: sl0 sl1 | fill pins under the spine and the inner halves of the south banks | sl2 sl3
 
 - The four banks are placed around the central crossbar spine. The west banks are placed R0 and the east banks are mirrored copies (MY), so every bank has its pins on the edge that faces the spine.
 - Each bank places its four SRAMs in a row, in two facing pairs with their pin edges across a logic channel.
 - The spine holds the fill skid buffers and the fill crossbar at its south end, the read arbitration in the middle and the read output registers at its north end.
+- The fill pins take the same stretch of the south edge as the read pins take of the north edge, so the 1,124 fill pins stand about 0.15 um apart rather than 0.045 um. Under the spine alone they overflowed the top's global route at the spine's south end (review finding DR-7).
 - The sequencer sits in the south half of the west column, next to the south strip that carries the slice requests east. The APB slave and the reset logic sit in the west column as well, near the west pins.
 - Channels between partitions are plain and at most 12 um wide.
 

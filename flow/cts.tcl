@@ -134,6 +134,123 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set reports $out/reports
 
+# CLOCK GATE ARRIVAL
+# The tree builder balances the branches behind clock gates against the ungated registers
+# only coarsely. At the top, the registers behind the fill skid gates came up to 120 ps before
+# the ungated registers. Where a level sets gate_delay_rounds, buffers go in series ahead of
+# each early gate's clock pin until its registers' median is within half a buffer's delay of
+# the median of the ungated registers on the same clock. A later gate stays. In a chain a
+# buffer drives only the next one's input, so its step is set apart from the SRAM pins' step.
+proc gated_sinks {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [$inst getName]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Clock and arrival at each register, clock gates and macros left out.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        dict set arrivals [$inst getName] [list [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]]
+    }
+    return $arrivals
+}
+
+proc gate_arrivals {gate_sinks} {
+    set arrivals [register_arrivals]
+    set gated [dict create]
+    dict for {gate_name sinks} $gate_sinks {
+        foreach sink $sinks {
+            dict set gated $sink $gate_name
+        }
+    }
+    set free [dict create]
+    set groups [dict create]
+    dict for {name entry} $arrivals {
+        lassign $entry clock arrival
+        if {[dict exists $gated $name]} {
+            dict lappend groups [dict get $gated $name] $clock $arrival
+        } else {
+            dict lappend free $clock $arrival
+        }
+    }
+    set result [dict create]
+    dict for {gate_name entries} $groups {
+        set clock [lindex $entries 0]
+        set values {}
+        foreach {entry_clock arrival} $entries {
+            lappend values $arrival
+        }
+        if {![dict exists $free $clock]} continue
+        dict set result $gate_name [list [median $values] [median [dict get $free $clock]]]
+    }
+    return $result
+}
+
+if {[info exists gate_delay_rounds]} {
+    set gate_sinks [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict set gate_sinks [$inst getName] [gated_sinks $inst]
+        }
+    }
+    set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+    for {set round 1} {$round <= $gate_delay_rounds} {incr round} {
+        set added 0
+        dict for {gate_name medians} [gate_arrivals $gate_sinks] {
+            lassign $medians gated free
+            set count [expr {int(round(($free - $gated) / $gate_delay_step_ps))}]
+            if {$count < 1} continue
+            set iterm [[$block findInst $gate_name] findITerm CLK]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            for {set index 0} {$index < $count} {incr index} {
+                set name "clkdelay_gate_${round}_${index}_[regsub -all {[^A-Za-z0-9_]+} $gate_name _]"
+                set buffer [odb::dbInst_create $block $delay_master $name]
+                set net [odb::dbNet_create $block "clknet_$name"]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$iterm getNet]
+                [$buffer findITerm Y] connect $net
+                $iterm disconnect
+                $iterm connect $net
+                $buffer setLocation $pin_x $pin_y
+                $buffer setPlacementStatus PLACED
+            }
+            incr added $count
+        }
+        puts "cts: round $round, $added buffers ahead of clock gates"
+        if {$added == 0} break
+        global_connect
+        estimate_parasitics -placement
+    }
+    dict for {gate_name medians} [gate_arrivals $gate_sinks] {
+        lassign $medians gated free
+        puts "cts: registers behind $gate_name at [format %.1f $gated] ps, [format %+.1f [expr {$gated - $free}]] ps from the ungated ones"
+    }
+}
+
 # MACRO CLOCK ARRIVAL
 # Hung on the trunk or behind its own gate, an SRAM clock pin still comes up to 130 ps before
 # the registers, and its write paths lose that as setup. At the top, the tree gives every

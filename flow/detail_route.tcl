@@ -21,21 +21,7 @@ set_propagated_clock [all_clocks]
 check_antennas -report_file $reports/route_antennas.rpt
 
 # DETAILED ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set handle [open $reports/route_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $handle
-}
+set violations [route_detailed $reports/route_drc.rpt]
 puts "route: $violations violations after detailed route"
 check_antennas -report_file $reports/route_antennas.rpt
 

@@ -119,21 +119,7 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set handle [open $reports/eco_drc.rpt]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $handle
-}
+set violations [route_detailed $reports/eco_drc.rpt]
 puts "eco: $violations violations after detailed route"
 write_db $out/6_eco.odb
 

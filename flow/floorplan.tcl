@@ -245,8 +245,8 @@ if {$level eq "tpf_top"} {
     set anchors [dict create \
         spine_west $spine_west \
         spine_east $spine_east \
-        north_pins_west [expr {$spine_west - $bank_width / 2}] \
-        north_pins_east [expr {$spine_east + $bank_width / 2}] \
+        west_banks_centre [expr {$spine_west - $bank_width / 2}] \
+        east_banks_centre [expr {$spine_east + $bank_width / 2}] \
         west_banks_west $west_bank_x \
         east_banks_east [expr {$east_bank_x + $bank_width}] \
         seq_south $seq_y \

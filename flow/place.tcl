@@ -100,6 +100,44 @@ if {$step eq "global"} {
     # GLOBAL PLACEMENT
     global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+    # CHANNEL BUFFERS
+    # The top has no horizontal layer over a partition. A net between two partitions whose
+    # pins face across one has its shortest path over it, and the global router then runs it
+    # there and overflows rather than take a channel outside the net's bounding box. Each net
+    # that a waypoint names gets a buffer at the waypoint, where two channels meet, so that
+    # both halves find a free path. A waypoint lies between the first pair of partitions in x
+    # and the second pair in y.
+    if {[info exists channel_waypoints]} {
+        set buffer_master [[ord::get_db] findMaster $channel_buffer]
+        foreach {inst_name pin_pattern west_east south_north} $channel_waypoints {
+            set boxes {}
+            foreach name [concat $west_east $south_north] {
+                lappend boxes [[$block findInst $name] getBBox]
+            }
+            lassign $boxes west east south north
+            set x [expr {([$west xMax] + [$east xMin]) / 2}]
+            set y [expr {([$south yMax] + [$north yMin]) / 2}]
+            set count 0
+            foreach iterm [[$block findInst $inst_name] getITerms] {
+                if {![string match $pin_pattern [[$iterm getMTerm] getName]]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set name "channel_[regsub -all {[^A-Za-z0-9_]+} [[$iterm getMTerm] getName] _]"
+                set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+                set half [odb::dbNet_create $block "${name}_net"]
+                $iterm disconnect
+                $iterm connect $half
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $half
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr count
+            }
+            puts "place: $count nets of $inst_name/$pin_pattern buffered at ([format %.1f [microns $x]], [format %.1f [microns $y]]) um"
+        }
+        global_connect
+    }
+
     # SCAN STITCHING
     # Chains are cut from one serpentine walk over the placed flops of a clock domain, so each
     # chain covers one stretch of the block. SDFHx1 has only QN, so every link inverts.

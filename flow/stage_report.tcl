@@ -28,3 +28,30 @@ proc write_stage_summary {stage started {overflow ""} {violations ""}} {
     close $handle
     puts "$stage: setup WNS [format %.1f $setup_wns] ps, TNS [format %.1f $setup_tns] ps, hold WNS [format %.1f $hold_wns] ps, $cell_count cells, [format %.1f [expr {100.0 * $slvt_count / $cell_count}]]% SLVT"
 }
+
+# Detailed route with its violation report. The router's own count is taken, and the report
+# must agree with it, so that a missing or unread report is never counted as clean.
+proc route_detailed {drc_report} {
+    global signal_layers clock_layers route_end_iteration
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    file delete $drc_report
+    detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter $route_end_iteration \
+        -verbose 1
+    set violations [detailed_route_num_drvs]
+    set listed 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        foreach line [split [read $handle] \n] {
+            if {[string match "violation type*" $line]} {
+                incr listed
+            }
+        }
+        close $handle
+    }
+    if {$listed != $violations} {
+        error "route: the router counts $violations violations and its report lists $listed"
+    }
+    return $violations
+}

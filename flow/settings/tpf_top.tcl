@@ -19,21 +19,22 @@ set top_routing_layer M7
 set repair_allowance 0.06
 
 # North pins over the spine and the inner halves of the north banks. On the south edge the
-# request, credit and hit pins of slices 0 and 1 lie under the west banks, those of slices 2
-# and 3 under the east banks, and every fill pin under the spine. The west edge carries the
-# descriptor and probe pins beside the sequencer, in the sequencer's own order, and clock,
-# reset, scan and APB above it.
+# fill pins take the same stretch, and the request, credit and hit pins of slices 0 and 1 lie
+# under the outer half of the west banks, those of slices 2 and 3 under the outer half of the
+# east banks. With the 1,124 fill pins under the spine alone, the first global route of the
+# top overflowed there. The west edge carries the descriptor and probe pins beside the
+# sequencer, in the sequencer's own order, and clock, reset, scan and APB above it.
 set pin_plan {
-    top north_pins_west north_pins_east {M5 M3} {
+    top west_banks_centre east_banks_centre {M5 M3} {
         mu0_* mu_* mu1_*
     }
-    bottom west_banks_west spine_west {M5 M3} {
+    bottom west_banks_west west_banks_centre {M5 M3} {
         sl0_req* sl0_crd* sl0_hit* sl0_link* sl1_req* sl1_crd* sl1_hit* sl1_link*
     }
-    bottom spine_west spine_east {M5 M3} {
+    bottom west_banks_centre east_banks_centre {M5 M3} {
         sl0_fill* sl1_fill* sl2_fill* sl3_fill*
     }
-    bottom spine_east east_banks_east {M5 M3} {
+    bottom east_banks_centre east_banks_east {M5 M3} {
         sl2_req* sl2_crd* sl2_hit* sl2_link* sl3_req* sl3_crd* sl3_hit* sl3_link*
     }
     left seq_south seq_north {M4 M6} {
@@ -66,6 +67,11 @@ set hold_margin_ps 5
 set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
 set direct_port_um 20         ;# a port this close to its partition pin gets no buffer
 
+# The banks' event pins face the spine and the sequencer's face the west channel, beside the
+# south-west bank. Their nets are buffered where the west channel meets the bank channel.
+set channel_buffer BUFx4_ASAP7_75t_L
+set channel_waypoints {u_seq bank*_evt_* {u_seq u_bank2} {u_bank2 u_bank0}}
+
 # CLOCK TREE
 # The partitions' clock pins are sinks of the top's tree, which takes their insertion delay
 # from the clock tree paths in their timing views.
@@ -79,6 +85,8 @@ set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 set cts_slvt_threshold_ps -5
+set gate_delay_rounds 4
+set gate_delay_step_ps 24      ;# one BUFx4 driving the next in a chain at the slow corner
 
 # ROUTING
 # M7 carries the top's long wires on the two tracks in three that the chip mesh leaves free.
