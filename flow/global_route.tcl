@@ -50,6 +50,13 @@ puts "global route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
+# Hold repair on global-route parasitics routes the design again after each batch of buffers.
+# At the top, with 2,700 endpoints, that ran over 50 minutes, so a level may set
+# route_hold_parasitics to placement and repair hold on placement estimates. The ECO on the
+# extracted database catches what remains.
+if {[info exists route_hold_parasitics] && $route_hold_parasitics eq "placement"} {
+    estimate_parasitics -placement
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]

@@ -1,10 +1,10 @@
 Top level, clock tree and routing
 =================================
 
-The top was placed against the partitions' views, its tree built, and it went through global
-route towards detailed route. Its partitions' views came from their clock-tree databases,
-except the bank's final views, which were written while the top was being placed. A clean
-``make signoff`` places the top against the partitions' final views from the start.
+The top went through placement, clock tree and global route three times in this pass. The
+first two runs were placed against the partitions' clock-tree views and the bank's final
+views. The third, from floorplan to GDS, was placed against both partitions' final views, the
+ones that their sign-off runs read.
 
 West ports and the sequencer
 ----------------------------
@@ -34,70 +34,84 @@ repair. 174 ports are wired so. Placement then ended at +3.5 ps with ideal clock
 Clock tree
 ----------
 
-The tree builder took the partitions' insertion from their views and brought every
-partition's registers within 11.1 ps of the top's register median (745.6 ps at SS), so the
-macro clock step added no buffer. The top's own registers are spread much wider. The tree
-balances the 87 sinks of its ungated register tree against the gated trees and the partitions
-with a chain of 31 delay buffers, and those registers came about 170 ps after the median.
+The first tree took the partitions' insertion from their views and brought every partition's
+registers within 11.1 ps of the top's register median (745.6 ps at SS). The top's own
+registers spread much wider, from 659.5 to 830.1 ps. The tree builder balances the branches
+behind its 36 clock gates (20 on ``clk``, 16 on ``apb_pclk``) against the ungated registers only coarsely: the registers behind
+the fill skid gates came at 663 to 768 ps, those behind the read crossbar's quarter gates at
+711 to 766 ps, and the ungated ones at 788 ps.
 
 ::
 
     cts: setup WNS -194.8 ps, hold WNS -129.7 ps before repair
     cts: setup WNS -128.4 ps, TNS -39602.5 ps, hold WNS -95.1 ps, 32748 cells, 1.1% SLVT
 
-The worst setup paths run from the slice fill inputs into the skid registers of the fill
-crossbar (-128.4 ps), and from the skid registers into the crossbar's bank registers.
+A new step of the tree stage puts buffers in series ahead of each early gate's clock pin until
+its registers' median is within half a buffer's delay of the ungated registers' median on the
+same clock. One BUFx4 driving the next adds about 24 ps at SS, so that is the step. On the
+third placement it put 50 buffers ahead of 33 of the 36 gates in two rounds, and every gated
+group then lay within 12 ps of the ungated registers. The macro clock step then brought each partition's
+registers within 6.1 ps of the median (742.2 ps).
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - stage
-     - setup WNS
-     - setup TNS
-     - hold WNS
-     - cells
-     - overflow
-   * - placement, buffered west ports
-     - -15.9 ps
-     - -17.5 ps
-     - +5.0 ps
-     - 24,177
-     -
-   * - first global route
-     - -1,118.4 ps
-     -
-     - -115.3 ps
-     -
-     - 19,218
-   * - placement, west ports wired straight
-     - +3.5 ps
-     - 0.0
-     - +5.0 ps
-     - 23,473
-     -
-   * - clock tree
-     - -128.4 ps
-     - -39,602.5 ps
-     - -95.1 ps
-     - 32,748
-     -
+    cts: registers behind u_fill_xbar.g_slice\[0\].u_skid.u_head_gate.u_icg at 752.5 ps, +5.5 ps from the ungated ones
+    cts: registers behind u_rsp_xbar.g_port\[1\].g_quarter\[2\].u_quarter_gate.u_icg at 735.1 ps, -11.9 ps from the ungated ones
+    cts: u_seq/clk clock at 388.2 ps, registers -6.1 ps from the median
+    cts: setup WNS -148.1 ps, TNS -12954.8 ps, hold WNS -56.0 ps, 31353 cells, 0.8% SLVT
 
-Placement figures use ideal clocks.
+The layout check on this tree reads a register spread of 100.9 ps at SS, against 170.5 ps
+before. It still fails its 50 ps window, now on the spread inside the skid buffers' own
+branches. Setup TNS fell to a third. The worst setup paths are still the enables of the fill
+skid gates, from ``slN_fill_valid`` through four gates. The gate's clock comes about 140 ps
+before its registers', and the input's 550 ps budget leaves the path about 130 ps for its
+port buffer and logic.
 
 Second global route
 -------------------
 
-The second global route, from the tree above, did not converge. It ran three rounds of 30
+The second global route, from the first tree, did not converge. It ran three rounds of 30
 extra iterations over about 85 minutes, and in the second round the router took the
 non-default rule off the clock nets of two skid buffers of the fill crossbar to make room.
-We stopped it before its final congestion report, so its overflow is not known. The skid
-buffers sit at the south end of the spine, where the fill buses of all four slices meet, so
-that end of the spine is where the next run must look (review finding DR-7).
+We stopped it before its final congestion report.
+
+A short global route of three congestion iterations on the same database showed where the
+overflow lay (10,470 in all). 3,685 lay in the bottom 20 um of the spine and beside it, where
+all 1,124 fill pins stood within the spine's 50 um, 0.045 um apart, with the skid buffers
+above them. The other 6,575 lay over the north-west bank, where the top has no horizontal
+layer, on 33 nets alone: the banks' event outputs to the sequencer and their repeaters. The
+sequencer's event pins face the west channel and the banks' face the spine, so the bank
+channel, which links them, lies outside each net's bounding box, and the router ran the nets
+straight across the bank.
+
+Fill pins and event nets
+------------------------
+
+The fill pins now span the spine and the inner halves of the south banks, the stretch that
+the read pins take on the north edge, and stand about 0.15 um apart. The request, credit and
+hit pins of each pair of slices take the outer halves. The placer puts a buffer on each of
+the 40 event nets where the west channel meets the bank channel, at (104.7, 144.7) um, so
+that both halves of each net have a free path inside their bounding boxes.
+
+The next global route ended with no overflow after 16 extra iterations.
 
 ::
 
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fill_xbar.g_slice\[2\].u_skid.skid_clk
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fill_xbar.g_slice\[3\].u_skid.skid_clk
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1431426        251779           17.59%             0 /  0 /  0
+    M3             1610677        423213           26.28%             0 /  0 /  0
+    M4             1295670        209107           16.14%             0 /  0 /  0
+    M5             1166862        234889           20.13%             0 /  0 /  0
+    Total          6798661       1204425           17.72%             0 /  0 /  0
+    global route: setup WNS -164.3 ps, hold WNS -71.2 ps at global route
+    grt: setup WNS -71.2 ps, TNS -1903.5 ps, hold WNS -60.3 ps, 34914 cells, 1.4% SLVT
+
+Hold repair on global-route parasitics routes the design again after each batch of buffers.
+At the top, with 2,739 endpoints to repair, it had added about 3,500 buffers after 50 minutes
+and we stopped it. The top now repairs hold at this stage on placement estimates
+(``route_hold_parasitics``). That run found 2,078 endpoints, added 277 buffers, and left the
+inputs ``dsc_data`` into the sequencer at -41.6 ps. Those ports are wired straight to the
+sequencer's pins and kept from repair, so no buffer can go on them.
 
 What is open
 ------------

@@ -95,6 +95,7 @@ set clock_layers M4-M7
 set layer_adjustment 0.15
 set route_setup_margin_ps 5
 set route_hold_margin_ps 8
+set route_hold_parasitics placement
 set route_end_iteration 64
 
 # ECO
