@@ -344,3 +344,30 @@ figures are estimates of the flat timing.
      - 0 (drc)
      - 65,370 cells, 61.9%, 20.6 mW, IR 0.29%
      - :doc:`tpf_seq_route`
+   * - tpf_top
+     - detailed placement, fill pins spread, event nets buffered, final partition views
+     - +16.8
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 23,690 cells, 65.1%
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - clock tree, gated branches aligned
+     - -148.1
+     - -12,954.8
+     - -56.0
+     - 
+     - 
+     - 31,353 cells, 0.8% SLVT
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - global route and repair, hold on placement estimates
+     - -71.2
+     - -1,903.5
+     - -60.3
+     - 0 (global route)
+     - 
+     - 34,914 cells, 1.4% SLVT
+     - :doc:`tpf_top_route`

@@ -106,6 +106,17 @@ What is open
 
 - The ECO round was passed over (``SKIP_ECO=1``) to reach GDS within the session, so the
   routed misses stand: setup -34.0 ps (TNS -88.1 ps) and hold -43.5 ps on the flow's own
-  extraction. The sign-off run of the sequencer has not been made.
+  extraction. The sign-off run of the sequencer reads -32.7 ps and -42.4 ps.
+- A later trial of the ECO round on a copy of the routed database, outside the flow's build
+  folder, resized 17 cells for setup, added 28 hold buffers and routed 125 nets again. Its
+  detailed route stopped after 23 minutes at 21 GB with the router's error on a pin that it
+  had not touched, so the round gave no result. The remedy that we know of is to destroy that
+  net's wires too and route again, which the ECO stage does not yet do.
+
+  ::
+
+      eco: setup WNS -34.0 ps, hold WNS -43.5 ps on the routed database
+      eco: 125 nets to route again
+      [ERROR DRT-1231] Pin g_ctx\[3\].u_ctx.probe_address\[8\]_reg/SE does not have access point
 - The placement was run twice from the same inputs at eight threads and gave two different
   databases. The clock tree and routes above come from the first one.

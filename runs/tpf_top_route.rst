@@ -113,13 +113,85 @@ and we stopped it. The top now repairs hold at this stage on placement estimates
 inputs ``dsc_data`` into the sequencer at -41.6 ps. Those ports are wired straight to the
 sequencer's pins and kept from repair, so no buffer can go on them.
 
+Results
+-------
+
+Placement figures use ideal clocks, and the rest estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells
+     - overflow
+   * - first placement, buffered west ports
+     - -15.9 ps
+     - -17.5 ps
+     - +5.0 ps
+     - 24,177
+     -
+   * - first global route
+     - -1,118.4 ps
+     -
+     - -115.3 ps
+     -
+     - 19,218
+   * - second placement, west ports wired straight
+     - +3.5 ps
+     - 0.0
+     - +5.0 ps
+     - 23,473
+     -
+   * - second clock tree
+     - -128.4 ps
+     - -39,602.5 ps
+     - -95.1 ps
+     - 32,748
+     -
+   * - second global route
+     -
+     -
+     -
+     -
+     - stopped after 85 minutes
+   * - third placement, fill pins spread, event nets buffered
+     - +16.8 ps
+     - 0.0
+     - -3.2 ps
+     - 23,690
+     -
+   * - third clock tree, gated branches aligned
+     - -148.1 ps
+     - -12,954.8 ps
+     - -56.0 ps
+     - 31,353
+     -
+   * - third global route and repair
+     - -71.2 ps
+     - -1,903.5 ps
+     - -60.3 ps
+     - 34,914
+     - 0
+
 What is open
 ------------
 
-- The top is not routed, so it has no GDS and no sign-off run, and flat timing across both
+- The third global route's database went on to detailed route, with setup and hold still
+  missed, so that the top reaches a routed database, GDS and a sign-off run in this pass. Its
+  detailed route had 20,605 violations after the first pass of the router, 6,372 after the
+  third and 2,087 after the fourth, about 2 hours in at eight threads, when this record was
+  written. The top has no final database, GDS or sign-off run yet, and flat timing across both
   levels has not run on routed data.
-- The layout check on the top's tree fails clock_skew: the top's registers arrive between
-  659.5 and 830.1 ps at SS, a spread of 170.5 ps against a window of 50 ps.
-- The top's tree: a step that takes delay buffers out of the ungated register chain until
-  those registers meet the median was written, and its first trial stopped on an error before
-  it measured anything. The flow does not use it.
+- The enables of the fill skid gates miss setup by up to 148 ps after the tree. Each gate's
+  clock comes about 140 ps before its registers', and ``slN_fill_valid`` reaches the enable
+  through four gates inside the 450 ps that its budget leaves.
+- The ``dsc_data`` inputs miss hold by up to 60.3 ps into the sequencer. Their ports are wired
+  straight to the sequencer's pins and kept from repair, so the margin has to come from the
+  sequencer's own inputs or from buffers that stay beside its pins.
+- The layout check on the third tree fails clock_skew: the top's registers arrive between
+  678.1 and 779.0 ps at SS, a spread of 100.9 ps against a window of 50 ps, now inside the
+  branches of the skid buffers. Its partition_skew was read only against the bank's
+  clock-tree figures, not its final ones.

@@ -8,20 +8,20 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-Figures come from the runs named in the last column (records in `runs/`), made on 20 and 21 December 2026 with the flow of commits 4208029 to 4d6637d. The partitions' are from their full sign-off runs (`signoff run signoff/tpf_bank.toml` and `tpf_seq.toml`, recorded in `runs/signoff.csv`), on the databases that the flow built at commits e1198dc (bank) and 1838e8f (sequencer). The top's come from its clock-tree stage with estimated wires. Nothing is signed off: both partition runs end `SIGNOFF FAIL`, and their misses stand in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`), made on 20 and 21 December 2026 with the flow of commits 4208029 to 6bbe91e. The partitions' are from their full sign-off runs (`signoff run signoff/tpf_bank.toml` and `tpf_seq.toml`, recorded in `runs/signoff.csv`), on the databases that the flow built at commits e1198dc (bank) and 1838e8f (sequencer). The top's come from its third pass, placed against both partitions' final views, at global route with estimated wires. Nothing is signed off: both partition runs end `SIGNOFF FAIL`, and their misses stand in `signoff/pending`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank -11.2 ps (one endpoint), sequencer -32.7 ps (10 endpoints), both sign-off runs; top -128.4 ps after its clock tree | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank +5.0 ps, sequencer -41.6 ps (7 endpoints, the slice hit inputs), both sign-off runs; top -95.1 ps after its clock tree | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank -11.2 ps (one endpoint), sequencer -32.7 ps (10 endpoints), both sign-off runs; top -71.2 ps at global route | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +5.0 ps, sequencer -41.6 ps (7 endpoints, the slice hit inputs), both sign-off runs; top -60.3 ps at global route (the `dsc_data` inputs wired straight to the sequencer) | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
 | utilisation: bank 54%, sequencer 56% | bank 54.7% placed and 56.5% routed, sequencer 54.9% placed and 61.9% routed (with the tree and repair) | runs/place_repair.rst, sign-off runs |
 | channels between partitions at most 12 um | 10.04 um | runs/tpf_top_place.rst |
 | outline about 1.4:1, wide east-west | 397.98 x 283.50 um (1.40:1) | doc/plan.rst, Outline at RTL freeze |
-| SLVT at most 35% of cells per level | bank 0.3% and sequencer 0.4% routed, top 1.1% after the tree | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| about 108,000 cells | 96,020 synthesised; routed 8,643 per bank and 65,370 sequencer, 32,748 top after its tree | runs/num_ctx.rst and the records above |
+| SLVT at most 35% of cells per level | bank 0.3% and sequencer 0.4% routed, top 1.4% at global route | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| about 108,000 cells | 96,020 synthesised; routed 8,643 per bank and 65,370 sequencer, 34,914 top at global route | runs/num_ctx.rst and the records above |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.19%, sequencer 0.29% (sign-off runs); top not run | sign-off runs |
 | full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the placed levels and of both partitions' final databases | runs/scan_shift.rst |
 | mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20 | CI, sign-off runs |
@@ -41,7 +41,7 @@ Closed in this repository:
 
 - RTL of every unit at full size, frozen at commit e5acc78.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree with SRAM and partition clock pins aligned to the registers' median, global route with repair, detailed route, an ECO round on the extracted database, fill, GDS and per-corner views.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree with SRAM and partition clock pins and the branches behind clock gates aligned to the registers' median, global route with repair, detailed route, an ECO round on the extracted database, fill, GDS and per-corner views.
 - The staging bank is routed to GDS with no router violation and has had a full sign-off run, whose three failing checks are listed under Open: 24 checks pass, among them LVS, DRC, equivalence, gate simulation, crossings, routing, grid, power (31.0 mW) and IR drop (0.19%).
 - The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs.
 
@@ -50,13 +50,14 @@ Open:
 - The bank's sign-off fails three checks, listed in `signoff/pending`: setup by 11.2 ps on one SRAM write path, slew on 19 pins (a repeater and a port buffer far from its port), and clock slew at TT on 48 line registers (113 ps against 60 ps).
 - The sequencer is routed to GDS with no router violation and has had a full sign-off run: 24 checks pass, among them LVS, DRC, equivalence, gate simulation, crossings, clocks, power (20.6 mW) and IR drop (0.29%). Its ECO round was passed over to reach GDS in time (`SKIP_ECO=1`), and the run fails three checks. Setup misses by 32.7 ps and hold by 42.4 ps on the slice inputs, and 15 pins break the slew limit (both in `signoff/pending`). Structure failed on twelve reserved bits of `sts_progress` that read zero by the interface; they are now allowed in `signoff/tpf_seq.toml` with that reason, after the run. Detailed route took about 197 minutes at eight threads, mostly on M3, which global route fills first (runs/tpf_seq_route.rst).
 - The sequencer's final database holds 61.9% of its core against the specification's 56%: the tree, its hold buffers and repair grew it by about 7 points, more than the 6% repair allowance that sized the core (floorplan and scan check on the final database). The bank ends at 56.5% against 54%, inside the check's window.
-- The top is not routed. Its first global route overflowed over the sequencer, which wiring the west ports straight cured; the second did not converge in about 85 minutes around the fill crossbar's skid buffers at the south end of the spine, and was stopped (review finding DR-7). After its tree the top misses setup by 128.4 ps and hold by 95.1 ps, and its registers spread over 170.5 ps at SS: the tree leaves its ungated registers about 170 ps after the median (runs/tpf_top_route.rst). The layout check's partition skew fails on that tree too: the south banks' registers come 22 ps before the top's, against 16.5 ps of input slack in the bank. It has no GDS and no sign-off run.
+- The top's third pass, placed against both partitions' final views, ends its global route with no overflow. Two fixes from the earlier runs did that: the 1,124 fill pins now span the spine and the inner halves of the south banks instead of the spine's 50 um alone, and the banks' 40 event nets to the sequencer get a buffer where the west and bank channels meet, since the router had run 33 of them straight over the north-west bank (review finding DR-7). A clock-tree step now aligns the registers behind each clock gate with the ungated ones, and the register spread at SS fell from 170.5 to 100.9 ps. It still fails the layout check's 50 ps window, now inside the skid buffers' own branches. At global route the top misses setup by 71.2 ps, on the enables of the fill skid gates from `slN_fill_valid`, and hold by 60.3 ps on the `dsc_data` inputs, which are wired straight to the sequencer's pins and kept from repair (runs/tpf_top_route.rst).
+- Hold repair at the top's global route runs on placement estimates: on global-route parasitics it had added about 3,500 buffers in 50 minutes and was stopped.
 - The sequencer's `rst_n` budget of 200 ps counts on the top's reset register for the sequencer standing at its pin, which only the top's routed timing can confirm.
-- Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top is not routed; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (170.5 ps). The layout check and the scan shift also pass on the sequencer's final database (spread 68.8 ps). The floorplan and scan check passes on the bank's final database, and on the sequencer's fails only its utilisation, as above.
-- Repair at global route makes hold worse on every level: the legaliser moves the hold buffers and the clock nets are routed again. The ECO on the extracted database closes hold on the bank.
+- Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top has no final database; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (100.9 ps). The layout check and the scan shift also pass on the sequencer's final database (spread 68.8 ps). The floorplan and scan check passes on the bank's final database, and on the sequencer's fails only its utilisation, as above.
+- Repair at global route makes hold worse on every level: the legaliser moves the hold buffers and the clock nets are routed again. The ECO on the extracted database closes hold on the bank. A trial of the ECO on a copy of the sequencer's routed database stopped in its detailed route with the router's error DRT-1231 on a pin it had not touched, so the sequencer's misses stand (runs/tpf_seq_route.rst).
 - The top's grid and IR checks stand in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
 - The sequencer's placement gave two different databases from the same inputs at eight threads, so its runs do not repeat exactly.
-- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, this session's runs took about 14 minutes for the sequencer's clock tree, 45 for its global route and 197 for its detailed route at eight threads, and 43 for the bank's detailed route at six.
+- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, the runs took about 14 minutes for the sequencer's clock tree, 45 for its global route and 197 for its detailed route at eight threads, 43 for the bank's detailed route at six, and 22 for the top's clock tree and 19 for its global route at eight.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
