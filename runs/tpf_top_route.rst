@@ -3,8 +3,8 @@ Top level, clock tree and routing
 
 The top went through placement, clock tree and global route three times in this pass. The
 first two runs were placed against the partitions' clock-tree views and the bank's final
-views. The third, from floorplan to GDS, was placed against both partitions' final views, the
-ones that their sign-off runs read.
+views. The third, from floorplan into detailed route, was placed against both partitions'
+final views, the ones that their sign-off runs read.
 
 West ports and the sequencer
 ----------------------------
@@ -180,11 +180,40 @@ What is open
 ------------
 
 - The third global route's database went on to detailed route, with setup and hold still
-  missed, so that the top reaches a routed database, GDS and a sign-off run in this pass. Its
-  detailed route had 20,605 violations after the first pass of the router, 6,372 after the
-  third and 2,087 after the fourth, about 2 hours in at eight threads, when this record was
-  written. The top has no final database, GDS or sign-off run yet, and flat timing across both
-  levels has not run on routed data.
+  missed, so that the top could reach a routed database, GDS and a sign-off run in this pass.
+  Its detailed route converged slowly and had not ended when the pass closed, about 2 hours
+  20 minutes in at eight threads and 14 to 17 GB. The router's violations after each of its
+  iterations are below. The sequencer's route had 121 left after its fourth iteration and
+  ended clean after 20, so the top's hard spots lie elsewhere, and where they are is not yet
+  known, since the router writes its marker report only at its end. The top therefore has no
+  routed or final database, no GDS and no sign-off run, and flat timing across both levels has
+  not run on routed data.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - iteration
+       - violations
+       - minutes
+     * - 0
+       - 20,605
+       - 30.0
+     * - 1
+       - 8,023
+       - 39.0
+     * - 2
+       - 6,372
+       - 24.1
+     * - 3
+       - 2,087
+       - 22.9
+     * - 4
+       - 1,375
+       - 10.2
+     * - 5
+       - 1,101
+       - 7.1
+
 - The enables of the fill skid gates miss setup by up to 148 ps after the tree. Each gate's
   clock comes about 140 ps before its registers', and ``slN_fill_valid`` reaches the enable
   through four gates inside the 450 ps that its budget leaves.

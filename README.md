@@ -51,6 +51,7 @@ Open:
 - The sequencer is routed to GDS with no router violation and has had a full sign-off run: 24 checks pass, among them LVS, DRC, equivalence, gate simulation, crossings, clocks, power (20.6 mW) and IR drop (0.29%). Its ECO round was passed over to reach GDS in time (`SKIP_ECO=1`), and the run fails three checks. Setup misses by 32.7 ps and hold by 42.4 ps on the slice inputs, and 15 pins break the slew limit (both in `signoff/pending`). Structure failed on twelve reserved bits of `sts_progress` that read zero by the interface; they are now allowed in `signoff/tpf_seq.toml` with that reason, after the run. Detailed route took about 197 minutes at eight threads, mostly on M3, which global route fills first (runs/tpf_seq_route.rst).
 - The sequencer's final database holds 61.9% of its core against the specification's 56%: the tree, its hold buffers and repair grew it by about 7 points, more than the 6% repair allowance that sized the core (floorplan and scan check on the final database). The bank ends at 56.5% against 54%, inside the check's window.
 - The top's third pass, placed against both partitions' final views, ends its global route with no overflow. Two fixes from the earlier runs did that: the 1,124 fill pins now span the spine and the inner halves of the south banks instead of the spine's 50 um alone, and the banks' 40 event nets to the sequencer get a buffer where the west and bank channels meet, since the router had run 33 of them straight over the north-west bank (review finding DR-7). A clock-tree step now aligns the registers behind each clock gate with the ungated ones, and the register spread at SS fell from 170.5 to 100.9 ps. It still fails the layout check's 50 ps window, now inside the skid buffers' own branches. At global route the top misses setup by 71.2 ps, on the enables of the fill skid gates from `slN_fill_valid`, and hold by 60.3 ps on the `dsc_data` inputs, which are wired straight to the sequencer's pins and kept from repair (runs/tpf_top_route.rst).
+- The top's detailed route, started from that global route with its timing still missed, converged slowly and had not ended when this pass closed: 20,605 violations after its first iteration, 1,101 after its sixth, 2 hours 20 minutes in. The top therefore has no final database, no GDS and no sign-off run, and flat timing has not run on routed data. Where the router's remaining violations lie is not yet known.
 - Hold repair at the top's global route runs on placement estimates: on global-route parasitics it had added about 3,500 buffers in 50 minutes and was stopped.
 - The sequencer's `rst_n` budget of 200 ps counts on the top's reset register for the sequencer standing at its pin, which only the top's routed timing can confirm.
 - Flat timing across both levels (`make flat-timing`, or `make flat-timing-flow` from the flow's own extraction) has not run on routed data, since the top has no final database; it has run only on the placed levels with estimated parasitics. The layout check passes on the bank's final database (clock arrival spread 57.6 ps at SS), and fails clock_skew on the top's tree (100.9 ps). The layout check and the scan shift also pass on the sequencer's final database (spread 68.8 ps). The floorplan and scan check passes on the bank's final database, and on the sequencer's fails only its utilisation, as above.
