@@ -169,6 +169,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved cells new, moved or resized, [dict size $neighbour_nets] nets on them and their neighbours"
 
+# NETS WITHOUT ACCESS
+# Nets whose pins the router found without an access point in an earlier attempt on the same
+# routed database, as listed below under DETAILED ROUTE.
+set access_file $reports/eco_access_nets.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    foreach name $names {
+        dict set neighbour_nets $name 1
+    }
+    puts "eco: [llength $names] nets from earlier attempts routed again"
+}
+
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -185,7 +199,28 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-set violations [route_detailed $reports/eco_drc.rpt]
+# The router can stop with DRT-1231, a pin without an access point, on a net whose wires were
+# kept. The pin's net is then listed, and the next attempt takes its wires up as well. The
+# router names the pin as the database does, brackets escaped.
+set route_log $reports/eco_route.log
+utl::teeFileBegin $route_log
+set failed [catch {route_detailed $reports/eco_drc.rpt} violations]
+utl::teeFileEnd
+if {$failed} {
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set listed [open $access_file a]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts $listed [$net getName]
+        puts "eco: [$net getName] listed for the next attempt, from $pin"
+    }
+    close $listed
+    error $violations
+}
 puts "eco: $violations violations after detailed route"
 write_db $out/6_eco.odb
 

@@ -24,6 +24,20 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
+# PORT NET NAMES
+# The netlist joins a net to the port of the same name. After port buffering, scan stitching
+# or the tie step, a net can keep a port's name without driving that port, and the port then
+# has two drivers. Such a net takes another name before the netlist is written.
+set renamed 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq [$port getNet]} continue
+    $net rename "[string map {[ _ ] {}} $name]_inner"
+    incr renamed
+}
+puts "finish: $renamed nets named after a port they do not drive renamed"
+
 # DATABASE, DEF AND NETLIST
 # They are written before extraction, which drops the router's patches.
 write_db $out/final.odb
