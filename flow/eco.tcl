@@ -121,74 +121,41 @@ foreach inst $locked {
 }
 check_placement
 
-# NEIGHBOURS
-# A cell that arrives, moves or changes size can take the access points of a pin beside it.
-# On the sequencer the router then stopped with DRT-1231 on a scan enable pin whose net had
-# not changed. The nets of every cell within half a micron and one row of such a cell are
-# therefore routed again as well.
-set microns [$block getDbUnitsPerMicron]
-set bin_size [expr {5 * $microns}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
-            dict lappend bins "$bx $by" $inst
-        }
-    }
-}
-set reach_x [expr {round(0.5 * $microns)}]
-set reach_y [expr {round(0.27 * $microns)}]
-set neighbour_nets [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $places $name] eq [$inst getLocation]} continue
-    incr moved
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-            if {![dict exists $bins "$bx $by"]} continue
-            foreach other [dict get $bins "$bx $by"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial]} continue
-                    dict set neighbour_nets [$net getName] 1
-                }
-            }
-        }
-    }
-}
-puts "eco: $moved cells new, moved or resized, [dict size $neighbour_nets] nets on them and their neighbours"
-
 # NETS WITHOUT ACCESS
-# Nets whose pins the router found without an access point in an earlier attempt on the same
-# routed database, as listed below under DETAILED ROUTE.
+# A cell that arrives, moves or changes size can take the access points of a pin beside it,
+# and the router then stops with DRT-1231 on a net that did not change. Routing again the nets
+# of every cell within half a micron and one row of a changed cell did not prevent it on the
+# sequencer, and at the top it took up 9,910 nets, clock nets among them, whose global route
+# had not ended after 30 minutes. Only the nets that an earlier attempt on the same routed
+# database named, as listed below under DETAILED ROUTE, are routed again besides the changed ones.
+set access_nets [dict create]
 set access_file $reports/eco_access_nets.txt
 if {[file exists $access_file]} {
     set handle [open $access_file]
     set names [split [string trim [read $handle]] \n]
     close $handle
     foreach name $names {
-        dict set neighbour_nets $name 1
+        dict set access_nets $name 1
     }
     puts "eco: [llength $names] nets from earlier attempts routed again"
 }
+
+# The signal nets on the detailed route's last markers are routed again as well.
+set handle [open $reports/route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set access_nets $name 1
+    }
+}
+close $handle
 
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
-        && ![dict exists $neighbour_nets $name]} continue
+        && ![dict exists $access_nets $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
