@@ -9,8 +9,8 @@ later ones the flow's own extraction. The top is timed against the partitions' v
 figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
-partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. Those of the
-partitions are from this pass's GDS, the top's from the first pass's.
+partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. All three
+are from the second pass's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,57 @@ partitions are from this pass's GDS, the top's from the first pass's.
      - 0 (drc)
      - 66,069 cells, 62.2%
      - :doc:`tpf_seq_route`
+   * - tpf_bank
+     - second pass, trial at global route, gate clocks delayed after setup repair (not taken)
+     - -23.5
+     - -35.6
+     - -25.5
+     - 0 (global route)
+     - not routed
+     - 8,480 cells
+     - :doc:`tpf_bank_route`
+   * - tpf_seq
+     - second pass, full sign-off run again, port net renamed at finish
+     - -57.1
+     - -358.6
+     - -30.9
+     - 
+     - 0 (drc)
+     - 66,069 cells, SIGNOFF OPEN
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - fourth pass, detailed route on fourteen threads
+     - -116.0
+     - -4,025.1
+     - -14.2
+     - 
+     - 1 (router)
+     - 34,018 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - fourth pass, ECO round (not taken)
+     - -960.9
+     - -36,131.2
+     - -18.8
+     - 
+     - 0 (router)
+     - 34,264 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - fourth pass, full sign-off run, routed database without the ECO round
+     - -107.4
+     - -2,538
+     - -15.0 at TT
+     - 
+     - 0 (drc), 1 (routing)
+     - 34,018 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top with all partitions
+     - fourth pass, flat timing from the three sign-off runs
+     - -144.7
+     - -7,900.5
+     - -17.5
+     - 
+     - 
+     - 447 setup and 135 hold endpoints
+     - :doc:`tpf_top_route`

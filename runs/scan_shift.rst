@@ -63,7 +63,8 @@ Second pass
 -----------
 
 On the final databases of this pass (``make scan-shift LEVEL=... SCAN_STAGE=final``) every
-chain of both partitions shifts as reported. The top has no final database in this pass.
+chain of every level shifts as reported. The top's run went through all 24 of its scan ports,
+the partitions' chains included, on the database that the top's sign-off run read.
 
 ::
 
@@ -71,10 +72,12 @@ chain of both partitions shifts as reported. The top has no final database in th
     scan-shift: PASS, tpf_bank, 3 chains of 1670 flops shift as reported (40 s)
     scan-shift: chain  3 clk       report  2730  measured  2730  not inverting
     scan-shift: PASS, tpf_seq, 4 chains of 10929 flops shift as reported (285 s)
+    scan-shift: chain 23 apb_pclk  report   530  measured   530  not inverting
+    scan-shift: PASS, tpf_top, 24 chains of 21775 flops shift as reported (263 s)
 
 What it does not cover
 ----------------------
 
 - The netlists are placed, before the clock tree and hold repair, and the cell models have no delay. Shift timing is left to the shift-mode timing runs.
 - Capture is not simulated, and neither are the clock gates with ``scan_en`` low.
-- The top's Verilog netlist drives ``scan_out[16]`` twice. The tie cell that held the port low in the RTL still drives a net named ``scan_out[16]``, which also feeds partition pins, and ``write_verilog`` writes that net under the port's name beside ``assign scan_out[16] = ...`` from the chain. Verilator took the chain's driver and the chain passed, but a netlist reader that resolves both drivers would see a conflict. The stitching should give the old tie net a name of its own.
+- The first pass's top netlist drove ``scan_out[16]`` twice: the tie cell that held the port low in the RTL still drove a net named ``scan_out[16]``, which also fed partition pins, and ``write_verilog`` wrote that net under the port's name beside ``assign scan_out[16] = ...`` from the chain. The finish stage now renames such a net before the netlist is written (commit fa1074f), and the top's final netlist of the second pass drives the port once.

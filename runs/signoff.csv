@@ -35,3 +35,22 @@ tpf_seq,setup_slack_ns,-0.057075
 tpf_seq,synth_cells,53322
 tpf_seq,timed_endpoints,46295
 tpf_seq,wire_length_um,400649
+tpf_top,bench_issue_pct,100
+tpf_top,bench_read_latency_bank0,6
+tpf_top,bench_read_latency_bank1,6
+tpf_top,bench_read_latency_bank2,6
+tpf_top,bench_read_latency_bank3,6
+tpf_top,bench_read_pct,167
+tpf_top,cell_area_um2,4313.48
+tpf_top,core_area_um2,110746
+tpf_top,die_area_um2,113685
+tpf_top,excepted_endpoints,1328
+tpf_top,exceptions,14
+tpf_top,hold_slack_ns,-0.014958
+tpf_top,max_delays_ns,1
+tpf_top,period_ns,1
+tpf_top,power_mw,167.274
+tpf_top,setup_slack_ns,-0.604199
+tpf_top,synth_cells,19767
+tpf_top,timed_endpoints,22796
+tpf_top,wire_length_um,710718

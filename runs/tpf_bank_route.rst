@@ -146,13 +146,73 @@ second: the extra repair found 15 nets and changed none of them.
 The figures of the second build are the ones in ``runs/signoff.csv``. The database of the
 first build no longer exists, since the second was built in the same folder.
 
+Second pass: trials at global route
+-----------------------------------
+
+We tried two remedies for the entry gates at the tree and judged them at global route. The
+bank was placed again from the flow of commit f9cf1f1, at two threads beside the top's
+detailed route, which gave +87.6 ps of setup, +5.2 ps of hold and 54.7% utilisation with
+ideal clocks. Neither change went into the flow, and the bank's final database and views are
+still those of the second pass.
+
+The first remedy put buffers ahead of a gate's clock pin while its enable missed setup and its
+registers launched with 60 ps to spare. Taken before setup repair, it put four to six buffers
+ahead of three of the four gates, and the later capture at their registers cost 1,681 hold
+buffers. Taken after setup repair, it put one or two buffers on each gate.
+
+The second remedy kept hold buffers off the input ports' own nets, so that they would go
+behind the port buffer on the loads that need them. With it, global route overflowed in 107
+places beside the read outputs of ``u_sram3``, near the spine edge, with 7% more routing
+demand, and we stopped the run. Without it the same tree routed with no overflow.
+
+::
+
+    cts: round 1, 2 buffers ahead of u_fill.g_entry\[2\].u_entry_gate.u_icg, enable -4.5 ps, launch 240.9 ps
+    Total          1125898        283524           25.18%             6 /  4 / 107    (hold buffers off the ports)
+    Total          1125887        264284           23.47%             0 /  0 /  0      (hold repair as before)
+    tpf_bank   grt         -23.5     -35.6     -25.5    -106.4    8480   0.4%         0           10.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - after the tree
+     - hold buffers at the tree
+     - global route
+   * - gate buffers before setup repair
+     - -8.3 ps, hold +6.2 ps, 10,119 cells
+     - 1,681
+     - stopped in its overflow rounds
+   * - gate buffers after setup repair, hold buffers off the ports
+     - +0.7 ps, hold +4.4 ps, 8,387 cells
+     - 1,440
+     - overflow 107
+   * - gate buffers after setup repair
+     - +3.3 ps, hold +4.4 ps, 8,350 cells
+     - 1,403
+     - no overflow, -23.5 ps and hold -25.5 ps after repair
+
+The worst path at global route is still an entry gate's enable, now from ``fill_tag[3]``. The
+gate's buffer moved its clock pin 37 ps later, but the port budget's reference register moved
+with it, since the four entry gates clock 1,150 of the bank's 1,670 registers. The reference
+is now a register behind a delayed gate, at 365 ps, and the gate's clock pin is still 183 ps
+before it. On the same path two hold buffers, 85 ps together, stand in series on the port's
+own net ahead of all ten of its loads.
+
+The cost lies in the inputs' hold budget. Their minimum delay outside the bank is 0 ps from
+the reference, so nearly every input needs hold buffers, and on a port's own net they delay the
+enable paths as well. We expect the remedy to be a minimum input budget for the fill ports that
+the top's skid registers and wire deliver at FF, held by the top's hold repair at the bank's
+pins, and we have not yet tried it.
+
 What is open
 ------------
 
 - Setup misses by 21.9 ps at SS from ``fill_beat`` into the fill entries' clock gate
   enables. A gate's clock pin comes well before its registers', and the input's 400 ps budget
-  leaves too little for the enable logic, as at the top's skid gates. The bank's RTL is frozen,
-  so the remedy is a budget for that input or a later gate clock.
+  leaves too little for the enable logic, as at the top's skid gates. A later gate clock did
+  not help, since the reference register moved with it (Second pass: trials at global route). The remedy left is the
+  fill inputs' minimum budget, which takes the hold buffers off their ports.
 - 25 pins at SS break the slew limit, the worst at the ECO's hold buffers, and a second slew
   repair in the same round changed none of them.
 - Seven line registers of ``u_read`` see 66.8 ps of clock slew at TT against 60 ps.

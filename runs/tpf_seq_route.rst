@@ -204,6 +204,29 @@ the port had a tie of its own. The flow now renames the shared net (commit 938c7
 sequencer's placed database then gives each of the four outputs a net of its own, but the
 database signed off here was placed before that fix.
 
+Second pass: port net names
+---------------------------
+
+The top's global-route database showed the same fault as the sequencer's ``sts_progress[19]``
+on another port: a tie net named ``scan_out[16]`` fed four bank pins, while the port itself
+hung on a net of the port buffer's. The tie step's rename covers only its own case, so the
+finish stage now renames every net that keeps a port's name without driving that port, just
+before the netlist is written (commit fa1074f). On the sequencer's routed database it renamed
+one net, and the structure check then passed.
+
+::
+
+    finish: 1 nets named after a port they do not drive renamed
+
+The sequencer's routed database was taken through fill, GDS and views again with that stage,
+and signed off again with ``--record``. Nothing else in it changed, and its timing views came
+out byte for byte the same as before. The run ends ``SIGNOFF OPEN`` with 25 checks passing,
+and slack and electrical open on the pending list with the figures of the second pass.
+
+::
+
+    SIGNOFF OPEN tpf_seq (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 What is open
 ------------
 

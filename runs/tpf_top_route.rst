@@ -217,10 +217,8 @@ The north-east bank's placement in the GDS, in units of 0.25 nm, before and afte
     tpf_bank m90 1111104,599040
     tpf_bank m90 1583280,599040
 
-The picture shows M4 to M6 only, since the cell outlines and the M7 supply wires fill a top's
-picture at this scale.
-
-.. image:: tpf_top_final.png
+Pictures of the top show M4 to M6 only, since the cell outlines and the M7 supply wires fill
+a top's picture at this scale. The picture in this record is the fourth pass's.
 
 Sign-off
 --------
@@ -375,7 +373,7 @@ top's worst paths ends at a sequencer pin.
      - 34,018
      - 707.5 to 769.1 ps, pass
 
-Two misses of the first sign-off run stay open after this pass:
+Two misses of the first sign-off run stayed open after these three runs:
 
 - In shift mode ``scan_en`` is timed against both clocks. Launched against ``clk``, its path
   into the 16 ``apb_pclk`` gates is a crossing held to 1 ns, and that bound counts the ``clk``
@@ -383,14 +381,143 @@ Two misses of the first sign-off run stay open after this pass:
   ``apb_pclk`` alone, 200 ps after it, the variant passed the early sign-off but moved the
   crossing to the fill skid gates, which the tree reaches about 700 ps after the port (-397
   ps). We kept the constraints as they were.
-- The top was not routed in this pass, so the router's markers, the ECO and the sign-off run
-  of the top wait for the sequencer's routed views.
+- The top was routed only once the sequencer's routed views existed, as the next section
+  records.
+
+Fourth pass: route, ECO and sign-off
+------------------------------------
+
+The third global route of this pass went on to detailed route once the sequencer's routed
+views existed. Its placement and tree had been made against the sequencer's tree views, and
+we carried their stamps over instead of placing the top again: the inputs that had changed
+were the sequencer's views, in timing only, and the tie step's rename, which finds nothing to
+rename at the top. Every stage from detailed route on read the partitions' final views.
+
+Detailed route ran on fourteen threads and stopped at its limit of 20 iterations after 132.8
+minutes, with one violation left. It is an M3 spacing against VDD in the south of the spine
+among the fill skid registers, where the first pass left one too.
+
+::
+
+    violation type: Metal Spacing  srcs: net:_03873_ net:VDD  bbox = (247.3740, 38.5930) - (247.3870, 38.6270) on Layer M3
+    tpf_top    route      -116.0   -4025.1     -14.2    -111.0   34018   0.4%                1   132.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - first pass, strap ends cut
+     - fourth pass
+   * - 0
+     - 23,480
+     - 22,973
+   * - 3
+     - 1,285
+     - 1,180
+   * - 7
+     - 169
+     - 202
+   * - 10
+     - 60
+     - 41
+   * - 13
+     - 16
+     - 7
+   * - 16
+     - 2
+     - 1
+   * - 20
+     - 2
+     - 1
+
+On the flow's extraction the routed top misses setup by 116.0 ps and hold by 14.2 ps. The
+worst path is ``dsc_valid`` into the sequencer, whose view asks for it early because of the
+descriptor gate inside (Sequencer, clock tree and routing, Second pass). The top's own worst
+paths run from the slice 1 skid's ``head_tag`` registers into bank 1 (-69.3 ps) and from
+``sl3_fill_data`` into the slice 3 skid (-58.5 ps).
+
+The ECO round did not help. Its first attempt rerouted the nets of every cell beside a
+changed one, 9,910 nets with clock nets among them, and its incremental global route had not
+ended after 30 minutes, so we stopped it and dropped that rule (commit 4469c36). The second
+attempt resized 1,181 cells, added 117 buffers for slew and 128 for hold, and closed hold on
+the routed wires (+5.1 ps). It routed 2,016 nets with no router violation and cleared the
+route's last marker. But the rerouted nets in the south of the spine found it full, and setup
+fell to -960.9 ps. We compared the two extractions net by net: 27 nets came back more than
+three times their routed capacitance and above 20 fF, up to eleven times. One is the net from
+an AO21 at (267.9, 8.4) um to the slice 3 skid's ``head_data[138]`` register 44 um north of
+it, which grew from 12.0 to 95.6 fF.
+
+::
+
+    eco: 2016 nets to route again
+    eco: 0 violations after detailed route
+    eco: setup WNS -960.9 ps, TNS -36131.2 ps, hold WNS -18.8 ps, 34264 cells, 0.4% SLVT
+
+The top therefore went to fill and GDS from its routed database (``SKIP_ECO=1``), and the
+finish stage renamed the tie net ``scan_out[16]``.
+
+.. image:: tpf_top_final.png
+
+The full sign-off run (``signoff run signoff/tpf_top.toml --record -j 12``) took 36 minutes
+and ends ``SIGNOFF FAIL``. 21 checks pass, among them DRC, equivalence, structure, crossings,
+power (167.3 mW), the bench and the mutants. Gate simulation of the final netlist and LVS
+pass as well, and fail only because their pending rows from the first pass no longer have a
+miss under them. We removed both rows, and ``signoff run --only gatesim,lvs`` then reads both
+checks as passing. The clock skew at the port registers, 73.6 ps in the first pass, now
+passes. The open checks:
+
+- slack. Setup misses by 107.4 ps at SS on 154 endpoints, the worst ``dsc_valid`` into the
+  sequencer. Hold misses by 13.8 to 15.0 ps at every corner on scan links into the fill
+  skids, which the ECO round had closed. In shift mode ``scan_en`` misses the 1 ns crossing
+  bound into the ``apb_pclk`` gates by 604 ps.
+- electrical. 215 pins at SS break the slew limit, the worst at 435 ps.
+- clocks. 76 clock pins see up to 179 ps of slew at TT, against 60 ps.
+- routing. The route's one marker.
+- ir. 5.5% on each supply, fed over the M6 supply pins alone, as in the first pass.
+- levels. Both partitions' runs end ``SIGNOFF OPEN``.
+
+::
+
+    fail setup/func/SS: -0.10738 ns (at least 0), dsc_valid to u_seq/dsc_valid; 154 of 9973 endpoints miss, by 2.538 ns in all
+    fail hold/func/TT: -0.014958 ns (at least 0), u_fill_xbar.g_bank[0].last[0]_reg/QN to u_fill_xbar.g_slice[2].u_skid.head_data[59]_reg/SI; 8 of 9969 endpoints miss
+    fail setup/shift/SS: -0.6042 ns (at least 0), scan_en to u_apb_regs.g_word[5].g_mapped.u_word_gate.u_icg/SE; 36 of 10009 endpoints miss
+    SIGNOFF FAIL tpf_top (not signed off): 21 passed; failed: gatesim, lvs; open: routing, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Scan shift passes on the final database through all 24 chains (21,775 flops). The layout
+check passes SLVT share, insertion, the top's clock skew (677.3 to 749.5 ps at SS) and the M7
+tracks, and fails partition_skew: banks 2 and 3 are clocked 15.2 and 7.7 ps before the top's
+mean against 5.13 ps of input slack in the bank, and the sequencer 44.4 ps before it against
+-27.22 ps.
+
+We also timed the shift mode's ``scan_en`` on the routed database with other input delays
+against ``clk``. The bound into the ``apb_pclk`` gates needs the delay at -213 ps or less,
+and hold at the ``cfg_shadow`` gates, which sit near the port, needs it at -117 ps or more,
+so no budget of that kind meets both. With -200 ps the ``apb_pclk`` launch then missed its own
+bound into the fill skid gates by 545 ps. The constraints stay as they were.
+
+Flat timing from the three sign-off runs (``make flat-timing``) fails in every session.
+Setup misses by 144.7 ps at SS on 447 endpoints, the worst into bank 1, 37 ps worse than the
+top's run against the views. Hold misses by 17.5 ps at FF on 135 endpoints, and the shift
+mode's ``scan_en`` bound by 1,391.5 ps into the sequencer.
+
+::
+
+    corner   mode   check  path group         worst      total  failing
+    slow     func   setup  clk               -144.7    -7900.5      447
+    slow     func   hold   clk                -13.8      -67.3       18
+    fast     func   hold   clk                -17.5     -560.8      135
+    slow     shift  setup  path delay       -1391.5  -188173.3      293
+
+    corner   mode   check  partition    inward   outward
+    slow     func   setup  u_seq         -50.8      42.0
+    slow     func   setup  u_bank1      -144.7      56.0
+    fast     func   hold   u_bank0        70.4      -2.3
 
 Results
 -------
 
-Placement figures use ideal clocks, rows up to global route estimated wires, and the last
-two rows extracted ones.
+Placement figures use ideal clocks, rows up to global route estimated wires, and later rows
+extracted ones. The rows before the fourth pass come from the first pass's machine.
 
 .. list-table::
    :header-rows: 1
@@ -461,35 +588,52 @@ two rows extracted ones.
      - -24.5 ps at FF
      - 34,914
      - DRC passes
+   * - fourth pass, third global route and repair
+     - -201.6 ps
+     - -4,216.6 ps
+     - -16.5 ps
+     - 34,018
+     - 0
+   * - fourth pass, detailed route, flow's extraction
+     - -116.0 ps
+     - -4,025.1 ps
+     - -14.2 ps
+     - 34,018
+     - 1 router violation
+   * - fourth pass, ECO round (not taken)
+     - -960.9 ps
+     - -36,131.2 ps
+     - -18.8 ps
+     - 34,264
+     - 0 router violations
+   * - fourth pass, full sign-off run
+     - -107.4 ps
+     - -2,538 ps
+     - -15.0 ps at TT
+     - 34,018
+     - DRC passes, 1 routing marker
 
 What is open
 ------------
 
-- The route stopped at its iteration limit with two violations, listed under Detailed route.
-  The ECO stage, which would route again the nets that it changes, was passed over
-  (``SKIP_ECO=1``) so that the top reached GDS and a sign-off run in this pass. Both markers
-  therefore stand in the GDS.
+- The ECO round made the top worse, since repair resized drivers inside the full south of the
+  spine and their rerouted nets detoured. Without it hold misses by up to 15.0 ps on scan
+  links, 215 pins break the slew limit and 76 clock pins the clock slew limit. The next round
+  should keep a resized cell's routed net where its pins allow, or leave room in the spine's
+  south for the repair.
+- Setup misses by 107.4 ps into the sequencer's ``dsc_valid`` pin. The requirement comes from
+  the sequencer's descriptor gate, whose clock pin comes about 200 ps before the register that
+  the port budgets count from, so the remedy lies in the sequencer.
+- The route stopped at its iteration limit with one marker in the south of the spine, in the
+  same region as the first pass's last marker.
 - The M6 strap ends are cut back at the route stage. The grid script should leave that gap
   itself, so that placement and global route see the same grid as the router.
-- The west ports follow the sequencer's pin order but not its pins' heights, so their wires
-  cross inside the core margin. One of the two markers left is there.
-- The enables of the fill skid gates missed setup by up to 148 ps after the tree. Each gate's
-  clock comes about 140 ps before its registers', and ``slN_fill_valid`` reaches the enable
-  through four gates inside the 450 ps that its budget leaves. After the route the worst
-  setup paths run from the skid buffers' ``head_valid`` registers into the banks' fill pins
-  (-52.5 ps on the flow's extraction).
-- The ``dsc_data`` inputs miss hold by up to 60.3 ps at global route and 52.2 ps after the
-  route into the sequencer. Their ports are wired
-  straight to the sequencer's pins and kept from repair, so the margin has to come from the
-  sequencer's own inputs or from buffers that stay beside its pins.
-- The layout check on the third tree failed clock_skew: the top's registers arrived between
-  678.1 and 779.0 ps at SS, a spread of 100.9 ps against a window of 50 ps, inside the
-  branches of the skid buffers. On the final database, with the flow's extraction, the spread
-  is 124.6 ps (659.4 to 784.0 ps), and partition_skew, now read against both partitions'
-  final figures, fails too. Banks 2 and 3 are clocked 20.7 and 21.5 ps before the top's mean,
-  against the 16.49 ps of input slack that the bank's final database leaves.
-
-  ::
-
-      check clock_skew: FAIL (registers from 659.4 to 784.0 ps, mean 710.3, window 50 ps, farthest 73.6 ps off at u_fill_xbar.g_slice[0].u_skid.skid_data[233]_reg/CLK, clocked by clkbuf_leaf_3_u_fill_xbar.g_slice\[0\].u_skid.skid_clk)
-      check partition_skew: FAIL (top mean 710.3 ps, over: u_bank2 clocked by clkdelay_3_u_bank2_clk earlier by 20.7 ps, input slack 16.49, u_bank3 clocked by clkdelay_3_u_bank3_clk earlier by 21.5 ps, input slack 16.49)
+- In shift mode ``scan_en`` misses the 1 ns crossing bound into the ``apb_pclk`` gates by
+  604 ps, and no input budget meets both that bound and hold at the ``cfg_shadow`` gates.
+- partition_skew fails: banks 2 and 3 and the sequencer are clocked before the top's mean by
+  more than their input slack.
+- Flat timing fails in every session (-144.7 ps setup at SS, -17.5 ps hold at FF).
+- IR drop stands at 5.5% until the chip states the feed points.
+- The top's placement, tree and global route came from the flow of commit ed8d764 against the
+  sequencer's tree views. A build from the current flow would place it again against the
+  final views.
