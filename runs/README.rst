@@ -456,6 +456,15 @@ are from the second pass's GDS.
      - not routed
      - 8,480 cells
      - :doc:`tpf_bank_route`
+   * - tpf_bank
+     - second pass, trial at global route, fill inputs' minimum budget 30 ps (not taken)
+     - -31.9
+     - -194.0
+     - -34.1
+     - 0 (global route)
+     - not routed
+     - 8,757 cells
+     - :doc:`tpf_bank_route`
    * - tpf_seq
      - second pass, full sign-off run again, port net renamed at finish
      - -57.1

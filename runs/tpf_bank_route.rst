@@ -191,6 +191,10 @@ demand, and we stopped the run. Without it the same tree routed with no overflow
      - +3.3 ps, hold +4.4 ps, 8,350 cells
      - 1,403
      - no overflow, -23.5 ps and hold -25.5 ps after repair
+   * - committed tree, fill inputs' minimum budget 30 ps
+     - +26.1 ps, hold +3.0 ps, 8,352 cells
+     - 1,410
+     - no overflow, -31.9 ps and hold -34.1 ps after repair
 
 The worst path at global route is still an entry gate's enable, now from ``fill_tag[3]``. The
 gate's buffer moved its clock pin 37 ps later, but the port budget's reference register moved
@@ -201,9 +205,22 @@ own net ahead of all ten of its loads.
 
 The cost lies in the inputs' hold budget. Their minimum delay outside the bank is 0 ps from
 the reference, so nearly every input needs hold buffers, and on a port's own net they delay the
-enable paths as well. We expect the remedy to be a minimum input budget for the fill ports that
-the top's skid registers and wire deliver at FF, held by the top's hold repair at the bank's
-pins, and we have not yet tried it.
+enable paths as well. A last trial, with the flow of commit 3294fe3 and a minimum of 30 ps
+outside the bank on the fill inputs, left hold buffers on 13 of the 295 input ports' nets,
+against 151 on the second pass's final database. This pass's flat timing gives the top at least 39.3 ps
+of hold slack into any bank at FF, so 30 ps leaves it about 9 ps. At global route the worst
+entry gate enable read -7.6 ps, and the worst paths were the fill entries' writes into the
+SRAMs (-31.9 ps) and scan links in ``u_read`` for hold (-34.1 ps), the kind of miss that the ECO round is there
+to repair.
+
+::
+
+    tpf_bank   cts          26.1       0.0       3.0       0.0    8352   0.4%                      1.0
+    tpf_bank   grt         -31.9    -194.0     -34.1    -101.1    8757   0.4%         0            2.2
+
+We kept that budget out of the constraints for now, since the bank's signed-off database and
+its views were built without it, and the budget also binds the top. It is the next change for
+the bank, with the budget note and a full rebuild.
 
 What is open
 ------------
@@ -211,8 +228,9 @@ What is open
 - Setup misses by 21.9 ps at SS from ``fill_beat`` into the fill entries' clock gate
   enables. A gate's clock pin comes well before its registers', and the input's 400 ps budget
   leaves too little for the enable logic, as at the top's skid gates. A later gate clock did
-  not help, since the reference register moved with it (Second pass: trials at global route). The remedy left is the
-  fill inputs' minimum budget, which takes the hold buffers off their ports.
+  not help, since the reference register moved with it (Second pass: trials at global route).
+  The remedy left is the fill inputs' minimum budget, which takes the hold buffers off their
+  ports.
 - 25 pins at SS break the slew limit, the worst at the ECO's hold buffers, and a second slew
   repair in the same round changed none of them.
 - Seven line registers of ``u_read`` see 66.8 ps of clock slew at TT against 60 ps.

@@ -53,7 +53,7 @@ Open:
 - Flat timing fails in every session: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. On the routed top, no input delay against `clk` meets both that bound and hold at the `cfg_shadow` gates.
 - The top's layout check fails partition_skew: banks 2 and 3 and the sequencer are clocked 15.2, 7.7 and 44.4 ps before the top's mean, more than their input slack.
-- The bank's sign-off run fails three checks, listed in `signoff/pending`: setup by 21.9 ps on 6 endpoints from `fill_beat` into the fill entries' gate enables, slew on 25 pins (worst 510 ps at an ECO hold buffer), and clock slew at TT on 7 line registers (66.8 ps against 60 ps). A trial that delayed the entry gates' clocks did not help at global route, since the port budgets' reference register moved with them, and a trial that kept hold buffers off the input ports' nets overflowed global route. We expect the remedy to be a minimum input budget for the fill ports, not yet tried (runs/tpf_bank_route.rst, Second pass: trials at global route).
+- The bank's sign-off run fails three checks, listed in `signoff/pending`: setup by 21.9 ps on 6 endpoints from `fill_beat` into the fill entries' gate enables, slew on 25 pins (worst 510 ps at an ECO hold buffer), and clock slew at TT on 7 line registers (66.8 ps against 60 ps). A trial that delayed the entry gates' clocks did not help at global route, since the port budgets' reference register moved with them, and a trial that kept hold buffers off the input ports' nets overflowed global route. A minimum input budget of 30 ps on the fill ports took the hold buffers off all but 13 of the 295 input ports' nets in a trial at global route, where the worst entry gate read -7.6 ps; it waits for the budget note and a full rebuild (runs/tpf_bank_route.rst, Second pass: trials at global route).
 - The sequencer's sign-off run fails setup by 57.1 ps at SS on 36 endpoints, the worst `dsc_valid` into the descriptor gate, hold by 30.9 ps at FF on the slice 2 and 3 hit inputs, and slew on 6 register-file gate outputs. The tree builder splits the root into halves for the gates and the registers, and port paths from one half to the other lose the whole derate (runs/tpf_seq_route.rst, Second pass). Its ECO round stopped with the router's DRT-1231, so the routed database went on without it (`SKIP_ECO=1`). The ECO now retries its route with the named net, which has not yet been run on the sequencer.
 - The sequencer's `rst_n` budget of 200 ps counts on a reset register for the sequencer standing at its pin. On the routed top the path into that pin starts at `bank_rst_n[0]_reg` and misses setup by 8.4 ps on the flow's extraction, so the budget is not confirmed.
 - Both partitions end above their utilisation: the bank at 57.0% against 54%, at the top of the check's window, and the sequencer at 62.2% against 56%, since the tree, hold buffers and repair grow each level by more than the 6% allowance that sized its core (floorplan and scan check on the final databases).
