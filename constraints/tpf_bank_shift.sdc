@@ -36,7 +36,10 @@ set outside [at_mean_arrival clk]
 # FILL FROM THE SPINE CROSSBAR
 set fill_inputs [get_ports {fill_valid fill_beat fill_tag[*] fill_data[*]}]
 set_input_delay {*}$outside -max 400 $fill_inputs
-set_input_delay {*}$outside -min 0 $fill_inputs
+# The skid register and the spine wire give at least 30 ps, and the top's hold repair keeps
+# that figure at these pins. Without it nearly every fill input took hold buffers on its
+# own net, ahead of the entry gates' enables.
+set_input_delay {*}$outside -min 30 $fill_inputs
 set_output_delay {*}$outside -max 350 [get_ports fill_ready]
 set_output_delay {*}$outside -min 0 [get_ports fill_ready]
 set_output_delay {*}$outside -max 700 [get_ports fill_urgent]

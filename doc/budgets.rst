@@ -193,6 +193,33 @@ Most ports leave the partition half a cycle or more. A few do not, and their log
 
 If the placed top shows longer wires, we move the budget, not the specification's limits.
 
+Minimum budgets
+---------------
+
+An input's minimum budget is the least delay outside the partition, counted from the same reference. Most inputs take 0 ps. A port register can be clocked well after the reference at FF, though, and on its own tree branch it shares none of the reference's derate, so a 0 ps minimum asks for hold buffers on nearly every input. On a port's own net those buffers also slow every other load of the port, the clock gate enables among them. Three groups of inputs therefore take a minimum that the top's layout already gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - inputs
+     - minimum (ps)
+     - what the top gives
+   * - ``tpf_bank``
+     - ``fill_valid``, ``fill_beat``, ``fill_tag``, ``fill_data``
+     - 30
+     - at least 39.3 ps of hold slack into any bank at FF in flat timing of the second pass
+   * - ``tpf_seq``
+     - the ``crd_return``, ``hit_valid`` and ``hit_miss`` inputs of all four slices
+     - 40
+     - at least 65.4 ps of hold slack at these sequencer pins at FF, on the second pass's routed top with the flow's own extraction
+   * - ``tpf_seq``
+     - ``cfg_*``
+     - 40
+     - at least 53.9 ps of hold slack at these sequencer pins at FF, on the same routed top
+
+The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
+
 Shift mode
 ----------
 

@@ -451,6 +451,79 @@ if {[sta::worst_slack -max -scene slow] < $cts_slvt_threshold_ps} {
     set_dont_use $slvt_cells
 }
 
+# GATE ENABLE SKEW
+# A clock gate's clock pin comes before its registers by the branch below the gate, so an
+# enable from a port can miss setup while the gated registers launch with time to spare. The
+# sequencer's descriptor gate comes about 197 ps before the budgets' reference and missed by
+# 57.1 ps at sign-off. Where a level sets gate_skew_rounds, such a gate gets buffers in series
+# ahead of its clock pin, enough to bring its enable to gate_skew_target_ps, as long as its
+# registers keep gate_skew_launch_ps of launch slack. It follows setup repair, since on the
+# unrepaired tree the bank's entry gates asked for up to eight buffers each, and every buffer
+# there adds hold buffers at the gated registers' inputs. The bank leaves it out: its four
+# entry gates clock most of its registers, so the budgets' reference moves with them.
+proc launch_slack {registers} {
+    set worst ""
+    foreach name $registers {
+        foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack]} continue
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+if {[info exists gate_skew_rounds]} {
+    set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+    for {set round 1} {$round <= $gate_skew_rounds} {incr round} {
+        set added 0
+        foreach gate [$block getInsts] {
+            if {![string match ICG* [[$gate getMaster] getName]]} continue
+            set gate_name [$gate getName]
+            set enable_slack [get_property [get_pins $gate_name/ENA] slack_max]
+            if {![string is double -strict $enable_slack] || $enable_slack >= $gate_skew_target_ps} continue
+            # A register file behind the gate would need its inputs' hold buffers longer by the
+            # same delay. Four buffers ahead of a read gate cost the sequencer hold buffers on
+            # its configuration ports, whose global route then overflowed at the north edge.
+            set sinks [gated_sinks $gate]
+            set macro_sinks 0
+            foreach sink $sinks {
+                if {[[[$block findInst $sink] getMaster] isBlock]} {
+                    incr macro_sinks
+                }
+            }
+            if {$macro_sinks > 0} continue
+            set launch [launch_slack $sinks]
+            if {$launch eq ""} continue
+            set wanted [expr {int(ceil(($gate_skew_target_ps - $enable_slack) / $gate_delay_step_ps))}]
+            set allowed [expr {int(floor(($launch - $gate_skew_launch_ps) / $gate_delay_step_ps))}]
+            set count [expr {min($wanted, $allowed)}]
+            if {$count < 1} continue
+            set iterm [$gate findITerm CLK]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            for {set index 0} {$index < $count} {incr index} {
+                set name "clkskew_gate_${round}_${index}_[regsub -all {[^A-Za-z0-9_]+} $gate_name _]"
+                set buffer [odb::dbInst_create $block $delay_master $name]
+                set net [odb::dbNet_create $block "clknet_$name"]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$iterm getNet]
+                [$buffer findITerm Y] connect $net
+                $iterm disconnect
+                $iterm connect $net
+                $buffer setLocation $pin_x $pin_y
+                $buffer setPlacementStatus PLACED
+            }
+            puts "cts: round $round, $count buffers ahead of $gate_name, enable [format %.1f $enable_slack] ps, launch [format %.1f $launch] ps"
+            incr added $count
+        }
+        if {$added == 0} break
+        global_connect
+        estimate_parasitics -placement
+    }
+}
+
 # HOLD REPAIR
 # scan_en is freed, so that the shift paths from each scan flop to the next get their
 # hold buffers too. The fakeram inputs need 50 ps of hold at every corner.

@@ -8,8 +8,13 @@ set reports $out/reports
 file mkdir $reports
 
 # SESSION
+# The first round starts from the routed database and the second from the first's. A round
+# reroutes what it changes, and at the bank the first round's rerouted clock leaf came back
+# with 95 ps of wire delay at FF, so hold missed by 48.9 ps where repair had closed it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "6_route" : "6_eco"}]
 read_libraries {slow fast}
-read_db $out/6_route.odb
+read_db $out/$source.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -22,20 +27,27 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # EXTRACTED PARASITICS
 # The route stage extracts its wires into one file, which both corners read.
 foreach scene {slow fast} {
-    read_spef -corner $scene $out/6_route.spef
+    read_spef -corner $scene $out/$source.spef
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/eco_setup_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/eco_hold_before.rpt
-puts "eco: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps on the routed database"
+puts "eco: round $round, setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps on $source"
 
 # STATE BEFORE REPAIR
 # Each net's pins and each cell's master and place, so that only the wires of nets that
 # change are taken up again.
+# The three threshold voltage flavours of a cell share one layout, so a swap between them
+# leaves the cell's wires as they are.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master_name {_ASAP7_75t} footprint
+    return $footprint
+}
+
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[footprint [[$inst getMaster] getName]]/[$inst getLocation]"
     }
     return [lsort $pins]
 }
@@ -52,17 +64,16 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
+# The global router notes every net that changes from here on, and routes only those again.
+# A net made before this line got no route guide, and one clock net made that way came out
+# of detailed route open at the bank.
+global_route -start_incremental
+
 # CLOCK SLEW
-# A clock buffer whose sinks see a slow edge at SS is swapped for the next size up. The
-# limit at SS stands for the 60 ps that sign-off allows at TT.
-# A clock gate that drives its registers directly steps up in the same way.
-# Repair may have swapped a clock buffer's threshold voltage, so every flavour is listed.
-set stronger [dict create]
-foreach flavour {L R SL} {
-    foreach {weaker next} {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5} {
-        dict set stronger ${weaker}_ASAP7_75t_$flavour ${next}_ASAP7_75t_$flavour
-    }
-}
+# A clock buffer or gate whose sinks see a slow edge at SS takes the SLVT flavour of its
+# cell. The limit at SS stands for the 60 ps that sign-off allows at TT. A larger cell would
+# take its net's wires up, and at the bank a leaf net routed again that way came back with
+# 286 ps of slew at TT.
 set upsized 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -74,7 +85,7 @@ foreach net [$block getNets] {
     }
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
-    if {![dict exists $stronger $master]} continue
+    if {![regexp {^(BUF|ICG).*_ASAP7_75t_(L|R)$} $master]} continue
     if {[$net getSigType] ne "CLOCK" && ![string match ICG* $master]} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -85,19 +96,86 @@ foreach net [$block getNets] {
         }
     }
     if {$worst <= $eco_clock_slew_ps} continue
-    replace_cell [get_cells [$driver getName]] [dict get $stronger $master]
+    if {[llength [get_lib_cells -quiet */[footprint $master]_SL]] == 0} continue
+    replace_cell [get_cells [$driver getName]] "[footprint $master]_SL"
     incr upsized
 }
-puts "eco: $upsized clock buffers and gates upsized for slew"
+puts "eco: $upsized clock buffers and gates swapped to SLVT for slew"
+
+# A leaf whose registers still see a slow edge gets a buffer of its own beside them, which
+# the leaf's wire now drives. At the bank the legaliser had set a leaf buffer 25 um from its
+# seven registers at the crowded east edge, and they saw 111 ps at TT.
+set sink_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set split_leaves 0
+set leaf_candidates {}
+if {$round == 1} {
+    set leaf_candidates [$block getNets]
+}
+foreach net $leaf_candidates {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
+        lappend registers $iterm
+        set slew [get_property [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$driver eq "" || [llength $registers] == 0 || $worst <= $eco_clock_slew_ps} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) < [[ord::get_db] getDbuPerMicron] * 5} continue
+    set name "clkslew_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
+    set buffer [odb::dbInst_create $block $sink_buffer_master $name]
+    set sink_net [odb::dbNet_create $block "clknet_$name"]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $sink_net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    incr split_leaves
+}
+global_connect
+puts "eco: $split_leaves clock leaves given a buffer beside their registers"
 
 # REPAIR
 # Slew, capacitance and fanout first, then setup at the slow corner, then hold at the fast
 # one with scan_en freed, as at the earlier stages. Unchanged cells are locked for the
 # legaliser, so that only new and resized cells move.
-global_route -start_incremental
 # The slew margin covers the difference between this extraction and sign-off's.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+
+# As at the earlier stages, SLVT is let in only where LVT and RVT leave the margin unmet. A
+# swap keeps the cell's wires. The bank's first round ended 4.2 ps over on this extraction and
+# 1.0 ps short at sign-off, on a fill entry gate's enable.
+if {[sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
+    set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+    set_dont_use $slvt_cells
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
@@ -105,12 +183,81 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold buffers go into nets that the first pass left within the slew limit, and the bank's
 # second pass had a hold buffer's input at 510 ps at sign-off, so slew is repaired again.
 repair_design -slew_margin 10 -cap_margin 10
+
+# DATA SLEW
+# repair_design judges a net by its own wire estimate, which this session does not have, so
+# it passes over long nets that the extraction shows slow. At the bank a port buffer BUFx2
+# drove 35 fF over 54 um and read 449 ps at sign-off. The driver of each pin that the
+# extraction shows over the target steps up one size, in up to six passes.
+proc drive_strength {master_name} {
+    if {![regexp {^(.+)x(\d+)(p(\d+))?(f?)_ASAP7_75t_(SL|L|R)$} $master_name -> base whole - fraction - flavour]} {
+        return ""
+    }
+    set strength [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+    return [list $base $flavour $strength]
+}
+
+set ladders [dict create]
+foreach lib_cell [get_lib_cells */*] {
+    set name [get_name $lib_cell]
+    set drive [drive_strength $name]
+    if {$drive eq "" || [get_property $lib_cell dont_use]} continue
+    lassign $drive base flavour strength
+    dict lappend ladders "$base $flavour" [list $strength $name]
+}
+
+proc next_size {master_name} {
+    global ladders
+    set drive [drive_strength $master_name]
+    if {$drive eq ""} {
+        return ""
+    }
+    lassign $drive base flavour strength
+    foreach entry [lsort -real -index 0 [dict get $ladders "$base $flavour"]] {
+        if {[lindex $entry 0] > $strength} {
+            return [lindex $entry 1]
+        }
+    }
+    return ""
+}
+
+set slew_target_ps 290
+set_max_transition $slew_target_ps [current_design]
+set stepped 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set slew_report $reports/eco_slew_round${round}_pass$pass.rpt
+    report_check_types -max_slew -violators > $slew_report
+    set handle [open $slew_report]
+    set text [read $handle]
+    close $handle
+    set drivers [dict create]
+    foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] == 0} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set changed_now 0
+    foreach cell_name [dict keys $drivers] {
+        set cell [get_cells $cell_name]
+        set larger [next_size [get_property $cell ref_name]]
+        if {$larger eq ""} continue
+        replace_cell $cell $larger
+        incr changed_now
+    }
+    puts "eco: slew pass $pass, [llength [dict keys $drivers]] drivers of slow pins, $changed_now stepped up"
+    incr stepped $changed_now
+    if {$changed_now == 0} break
+}
+# The target stands for this session only, as the limit that repair worked to.
+set_max_transition 320 [current_design]
 global_connect
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -140,8 +287,8 @@ if {[file exists $access_file]} {
     puts "eco: [llength $names] nets from earlier attempts routed again"
 }
 
-# The signal nets on the detailed route's last markers are routed again as well.
-set handle [open $reports/route_drc.rpt]
+# The signal nets on the last route's markers are routed again as well.
+set handle [open $reports/[expr {$round == 1 ? "route_drc.rpt" : "eco_drc.rpt"}]]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -201,3 +348,7 @@ foreach scene {slow fast} {
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.rpt
 write_stage_summary eco $started "" $violations
+# Half the setup margin is kept, since sign-off's extraction read the bank 5.2 ps slower.
+if {[sta::worst_slack -max -scene slow] >= $eco_setup_margin_ps / 2.0 && [sta::worst_slack -min -scene fast] >= 0} {
+    puts "eco: timing met after round $round"
+}

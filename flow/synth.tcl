@@ -27,6 +27,18 @@ foreach master $sram_masters {
     setattr -set keep 1 t:$master
 }
 
+# SEPARATE REGISTERS
+# Synthesis merges equal registers. At the top the reset registers for the sequencer, the
+# banks and the top's own logic merged into one, which stood beside bank 0, and the path into
+# the sequencer's rst_n missed its budget. Each bit of a register that the level lists gets a
+# buffer on its D input, so that it stays a flop of its own. Placement removes the buffers.
+if {[info exists split_registers]} {
+    yosys proc
+    foreach name $split_registers {
+        techmap -max_iter 1 -map flow/split_register.v w:$name %ci1 c:* %i
+    }
+}
+
 # GENERIC SYNTHESIS
 set synth_options {}
 if {$carry_map ne ""} {

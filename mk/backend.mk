@@ -52,6 +52,8 @@ $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
 # Timing is repaired once more on the extracted routed database, and only the nets that
 # change are routed again. SKIP_ECO=1 passes the routed database on unchanged, and says so.
 # A stop on DRT-1231 lists the pin's net, and the next of up to three attempts routes it again.
+# A second round starts from the first's database where the first left a miss on its own
+# extraction.
 SKIP_ECO ?=
 
 $(OUT)/stamps/eco.sum: $(OUT)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
@@ -61,12 +63,16 @@ $(OUT)/6_eco.odb: $(OUT)/stamps/eco.sum
 ifeq ($(SKIP_ECO),)
 	@mkdir -p $(OUT)/reports
 	rm -f $(OUT)/reports/eco_access_nets.txt
-	for attempt in 1 2 3; do \
-	    $(OPENROAD) flow/eco.tcl > $(OUT)/logs/6_eco.log 2>&1 && break; \
-	    cp $(OUT)/logs/6_eco.log $(OUT)/logs/6_eco_attempt$$attempt.log; \
-	    if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $(OUT)/logs/6_eco.log; then tail -20 $(OUT)/logs/6_eco.log; exit 1; fi; \
+	for round in 1 2; do \
+	    log=$(OUT)/logs/6_eco_round$$round.log; \
+	    for attempt in 1 2 3; do \
+	        ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $$log 2>&1 && break; \
+	        cp $$log $(OUT)/logs/6_eco_round$${round}_attempt$$attempt.log; \
+	        if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $$log; then tail -20 $$log; exit 1; fi; \
+	    done; \
+	    cat $(OUT)/reports/eco_summary.rpt; \
+	    if grep -q "^eco: timing met" $$log; then break; fi; \
 	done
-	@cat $(OUT)/reports/eco_summary.rpt
 else
 	cp $(OUT)/6_route.odb $@
 	echo "eco: skipped, the routed database passes on unchanged" | tee $(OUT)/reports/eco_summary.rpt

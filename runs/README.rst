@@ -510,3 +510,21 @@ are from the second pass's GDS.
      - 
      - 447 setup and 135 hold endpoints
      - :doc:`tpf_top_route`
+   * - tpf_bank
+     - third pass, fill inputs' minimum budget 30 ps, global route
+     - -31.9
+     - -194.0
+     - -34.1
+     - 0 (global route)
+     - not routed
+     - 8,757 cells
+     - :doc:`tpf_bank_route`
+   * - tpf_bank
+     - third pass, fifth build, full sign-off run, ``SIGNOFF PASS``
+     - +12.3
+     - 0.0
+     - +11.8
+     - 
+     - 0 (drc)
+     - 9,322 cells, 56.9%
+     - :doc:`tpf_bank_route`

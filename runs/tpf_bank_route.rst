@@ -222,17 +222,125 @@ We kept that budget out of the constraints for now, since the bank's signed-off 
 its views were built without it, and the budget also binds the top. It is the next change for
 the bank, with the budget note and a full rebuild.
 
+Third pass: minimum budget and the ECO's slew repair
+----------------------------------------------------
+
+The fill inputs now take the 30 ps minimum budget of the last trial (Port budgets, Minimum
+budgets), and the bank was built again from placement. Hold buffers left the fill ports' own
+nets, and global route ended as in the trial, at -31.9 ps and -34.1 ps after repair. Detailed
+route took 12 minutes at eight threads with no violation. Four builds followed, each a change
+to the ECO round, and each sign-off run showed what the next had to mend.
+
+- The first build kept the ECO as it was, with clock upsizing from 65 ps at SS. Its round left
+  hold at -48.9 ps on the line registers of ``u_read``, so a second round now starts from the
+  first's database where the first leaves a miss, and it closed hold (+12.0 ps). Sign-off then
+  passed setup and hold, but 41 pins broke the slew limit, the worst 448.7 ps at the fill
+  entries' ``data_q[229]``, whose port buffer, a ``BUFx2``, drove 35 fF over 54 um. The ECO's
+  ``repair_design`` judges a net by its own wire estimate, which a session on an extracted
+  database does not have (EST-0027), so it passed over that net. Twenty register clock pins
+  read 286 ps of slew at TT. The SDC check also failed, since the configuration still gave
+  the fill inputs a minimum of 0 ps, and it now gives 30 ps.
+- The second build swaps a slow clock driver to the SLVT flavour of its cell instead of a
+  larger one, and steps up by one size, in up to six passes, the driver of every pin that the
+  extraction shows over 290 ps. A swap between flavours keeps the cell's wires, so the ECO no
+  longer routes such nets again. One round met timing, and sign-off failed only the clock
+  slew, 111.2 ps at TT on seven line registers. Their leaf buffer stood 25 um away, where the
+  legaliser had set it clear of the crowded east edge, and the net read 111.8 ps already on
+  the routed database.
+- The third build gives such a leaf a buffer of its own at its registers' centre. The clock
+  checks then passed, but that buffer's net came out of detailed route open, since it was made
+  before the incremental global route began and so had no route guide. The router counted no
+  violation for it, and sign-off's routing, LVS and parasitics checks failed on it.
+- The fourth build starts the incremental global route before any change. The bank was routed
+  again from global route as well, since the global route stage now allows overflow in its
+  incremental calls (Sequencer, clock tree and routing, Third pass). One round met timing on
+  the flow's extraction (+4.2 ps, hold +6.5 ps), and sign-off failed only setup, by 1.0 ps on
+  one fill entry gate enable. The ECO now lets SLVT into setup repair when LVT and RVT leave
+  its margin unmet, as the earlier stages do, and a round counts as met only with half the
+  setup margin left.
+
+::
+
+    fail slew/func/SS: 41 pins over; worst u_fill.g_entry[3].data_q[229]_reg/D 0.4487 ns (at most 0.32)
+    fail slew/func/TT: 285.99 ps (at most 60), u_read.g_line[0].line_q[38]_reg/CLK; 20 of 1670 pins over
+    fail slew/func/TT: 111.24 ps (at most 60), u_read.g_line[0].line_q[37]_reg/CLK; 20 of 1670 pins over
+    fail opens: 1 of 10007 signal nets open: clknet_clkslew_clknet_4_10__leaf_u_read_g_line_0_line_clk
+    fail setup/func/SS: -0.001041 ns (at least 0), fill_beat to u_fill.g_entry[3].u_entry_gate.u_icg/ENA
+
+The fifth build took those two changes. Its first round ended at +4.2 ps on the flow's
+extraction, so a second round started from it, let SLVT into setup repair and routed 45 nets
+again. The sign-off run (``signoff run signoff/tpf_bank.toml --record -j 4``, 10 minutes)
+ends ``SIGNOFF PASS`` with 27 checks passing: setup +12.3 ps at SS, hold +11.8 ps, no slew
+pin over the limit, clock slew 51.7 ps at TT, the port registers' skew 38.5 ps, IR drop 0.20%
+and power 31.3 mW. The placement check reads 56.9% utilisation, and scan shift passes on its
+three chains of 557, 557 and 556 flops.
+
+::
+
+    eco: round 2, setup WNS -10.3 ps, hold WNS 6.5 ps on 6_eco
+    eco: setup WNS 3.1 ps, TNS 0.0 ps, hold WNS 11.8 ps, 9322 cells, 0.4% SLVT
+    SIGNOFF PASS tpf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first round's closing figure (+4.2 ps) and the second round's opening one (-10.3 ps) come
+from the same database and extraction. The first is read in the session that routed the
+nets again, and the second in a fresh session, which also gives +3.1 ps on the second round's
+database, as that round's own closing figure does. We have not found why the first round's
+session reads its own result 14.5 ps better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - setup at SS
+     - hold at FF
+     - slew pins at SS
+     - clock slew at TT
+     - verdict
+   * - second pass, second build
+     - -21.9 ps, 6 endpoints
+     - met
+     - 25, worst 510 ps
+     - 66.8 ps, 7 pins
+     - open
+   * - third pass, first build
+     - met
+     - met
+     - 41, worst 448.7 ps
+     - 286.0 ps, 20 pins
+     - fail (sdc as well)
+   * - third pass, second build
+     - met
+     - met
+     - 0
+     - 111.2 ps, 20 pins
+     - fail
+   * - third pass, third build
+     - met
+     - met
+     - 0
+     - met
+     - fail (one open net)
+   * - third pass, fourth build
+     - -1.0 ps, 1 endpoint
+     - met
+     - 0
+     - met
+     - fail
+   * - third pass, fifth build
+     - +12.3 ps
+     - +11.8 ps
+     - 0
+     - 51.7 ps
+     - pass
+
 What is open
 ------------
 
-- Setup misses by 21.9 ps at SS from ``fill_beat`` into the fill entries' clock gate
-  enables. A gate's clock pin comes well before its registers', and the input's 400 ps budget
-  leaves too little for the enable logic, as at the top's skid gates. A later gate clock did
-  not help, since the reference register moved with it (Second pass: trials at global route).
-  The remedy left is the fill inputs' minimum budget, which takes the hold buffers off their
-  ports.
-- 25 pins at SS break the slew limit, the worst at the ECO's hold buffers, and a second slew
-  repair in the same round changed none of them.
-- Seven line registers of ``u_read`` see 66.8 ps of clock slew at TT against 60 ps.
+- The bank is signed off with the fill inputs' 30 ps minimum budget, which binds the top. The
+  top has not yet been built against this bank's views.
+- The first ECO round's session reads its own result about 14.5 ps better than a fresh session
+  on the same database, for a reason not yet found. The second round covers it.
+- The detailed router counted no violation for a net without a route guide that it left open.
+  Only the sign-off run found it.
 - The SRAMs have no layout in the kit. They are empty cells in the GDS, so the decks see
   only their outline.

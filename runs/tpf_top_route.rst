@@ -513,6 +513,57 @@ mode's ``scan_en`` bound by 1,391.5 ps into the sequencer.
     slow     func   setup  u_bank1      -144.7      56.0
     fast     func   hold   u_bank0        70.4      -2.3
 
+After the fourth pass: scan_en and the ECO's global route
+---------------------------------------------------------
+
+The shift mode's ``scan_en`` miss came from the constraints. The port has a budget against
+each clock, since it reaches the clock gates of both. Under the crossing bound between the
+clocks, the ``clk`` budget was also timed into the 16 ``apb_pclk`` gates, with the ``clk``
+reference register's latency of about 875 ps counted against the 1 ns bound, and the
+``apb_pclk`` budget into the fill skid gates in the same way. These are not crossings: the
+tester holds ``scan_en`` through each shift, and each gate only needs it settled against its
+own clock. The shift SDC now cuts the two paths from the port that change clock
+(``set_false_path -from`` one clock ``-through [get_ports scan_en] -to`` the other), and each
+gate is timed against its own clock's budget. Timed on the fourth pass's routed database
+with the flow's extraction, the worst ``scan_en`` path then meets setup by 3,420 ps into the
+fill skid gates and 4,078 ps into the ``apb_pclk`` gates, and hold by 117 ps. The top has not
+had a sign-off run with this SDC.
+
+::
+
+    u_fill_xbar.g_slice[0].u_skid.u_skid_gate.u_icg/SE   5435.60   2015.45   3420.15 (MET)
+    u_apb_regs.u_xfer_gate.u_icg/SE                      5022.28    943.93   4078.35 (MET)
+    u_cfg_shadow.u_status_gate.u_icg/SE (hold)            431.38    548.56    117.18 (MET)
+
+We tried the ECO round once more on a copy of the fourth pass's routed database, with its
+incremental global route held to no congestion iterations, so that the rerouted nets would
+keep their shortest paths and leave the detailed router to resolve the crowding. The detailed
+route ended with no violation after three iterations, but 35 nets still came back more than
+three times their routed capacitance and above 20 fF, up to 8.8 times, and setup fell to
+-1,124.6 ps. The detours therefore do not come from the global router's negotiation. That
+setting stays out of the flow, and the next build of the top has to leave the spine's south
+room for the repair.
+
+::
+
+    eco: 2016 nets to route again
+    eco: 0 violations after detailed route
+    eco: setup WNS -1124.6 ps, TNS -64861.5 ps, hold WNS -14.3 ps, 34264 cells, 0.4% SLVT
+    8.8x _14883_ 11.4 fF -> 100.5 fF
+
+The sequencer's ``rst_n`` budget of 200 ps counts on a reset register for the sequencer at its
+pin, but the routed top drove that pin from ``bank_rst_n[0]_reg`` and missed by 8.4 ps.
+Synthesis had merged the top's six reset registers (``top_rst_n``, ``seq_rst_n`` and the four
+bits of ``bank_rst_n``) into one, since they share their input. The synthesis script now gives
+each bit of the registers that a level lists a buffer on its D input before the generic
+synthesis (``flow/split_register.v``), so that none merges, and placement removes the buffers
+with the others. A synthesis of the top with that step keeps all six registers; the top has
+not been placed with it yet.
+
+The top's west pins follow the sequencer's new order, with ``dsc_valid`` and ``dsc_ready``
+between the descriptor data and the probe pins (Sequencer, clock tree and routing, Third
+pass).
+
 Results
 -------
 
@@ -616,24 +667,29 @@ extracted ones. The rows before the fourth pass come from the first pass's machi
 What is open
 ------------
 
+- The top was not built again when the partitions were. Its routed database, GDS and sign-off
+  run are those of Fourth pass: route, ECO and sign-off, against the partitions' views of
+  that time.
+  The partitions have since been rebuilt, and the sequencer's ``dsc_valid`` and ``dsc_ready``
+  pins have moved, so the top's database no longer matches their views and its next build
+  starts from synthesis.
 - The ECO round made the top worse, since repair resized drivers inside the full south of the
   spine and their rerouted nets detoured. Without it hold misses by up to 15.0 ps on scan
-  links, 215 pins break the slew limit and 76 clock pins the clock slew limit. The next round
-  should keep a resized cell's routed net where its pins allow, or leave room in the spine's
-  south for the repair.
-- Setup misses by 107.4 ps into the sequencer's ``dsc_valid`` pin. The requirement comes from
-  the sequencer's descriptor gate, whose clock pin comes about 200 ps before the register that
-  the port budgets count from, so the remedy lies in the sequencer.
+  links, 215 pins break the slew limit and 76 clock pins the clock slew limit. A trial without
+  the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build
+  has to leave room in the spine's south for the repair. The ECO round has since learned to
+  swap threshold voltage flavours without rerouting, to step up slow drivers that
+  ``repair_design`` passes over, and to run a second round, none of which the top has had.
+- Setup misses by 107.4 ps into the sequencer's ``dsc_valid`` pin. The requirement came from
+  the sequencer's descriptor gate, 110 um from the pin, which the sequencer's third pass
+  moved (Sequencer, clock tree and routing, Third pass).
 - The route stopped at its iteration limit with one marker in the south of the spine, in the
   same region as the first pass's last marker.
 - The M6 strap ends are cut back at the route stage. The grid script should leave that gap
   itself, so that placement and global route see the same grid as the router.
-- In shift mode ``scan_en`` misses the 1 ns crossing bound into the ``apb_pclk`` gates by
-  604 ps, and no input budget meets both that bound and hold at the ``cfg_shadow`` gates.
+- The shift mode's ``scan_en`` fix is in the constraints, and was timed only on the fourth
+  pass's routed database with the flow's extraction, not in a sign-off run.
 - partition_skew fails: banks 2 and 3 and the sequencer are clocked before the top's mean by
   more than their input slack.
 - Flat timing fails in every session (-144.7 ps setup at SS, -17.5 ps hold at FF).
 - IR drop stands at 5.5% until the chip states the feed points.
-- The top's placement, tree and global route came from the flow of commit ed8d764 against the
-  sequencer's tree views. A build from the current flow would place it again against the
-  final views.

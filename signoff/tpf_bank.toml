@@ -33,7 +33,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["fill_valid", "fill_beat", "fill_tag*", "fill_data*"]
-input_ns = [0.0, 0.4]
+input_ns = [0.03, 0.4]
 
 [[timing.port]]
 name = ["fill_ready"]

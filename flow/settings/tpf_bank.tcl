@@ -67,7 +67,7 @@ set route_end_iteration 64
 
 # ECO
 set eco_setup_margin_ps 20     ;# the bank lost 14 ps between repair and sign-off twice
-set eco_clock_slew_ps 80     ;# 85 left five line registers at 61 ps at TT
+set eco_clock_slew_ps 65     ;# 85 and 80 left five and seven line registers at 61 and 66.8 ps at TT
 set eco_hold_margin_ps 12     ;# the bank's scan links lost 10 ps to the ECO's own routing
 
 # FINISH

@@ -17,10 +17,12 @@ set top_routing_layer M6
 
 # Descriptors and probes on the west edge, slice requests on the south edge towards the south
 # strip, bank events on the east edge, and the APB shadows, status and completions on the north
-# edge towards the register block and the north strip.
+# edge towards the register block and the north strip. The descriptor handshake sits between
+# the data and the probes, next to the intake. At the south end of the edge it stood 110 um
+# from the intake, and dsc_valid missed the descriptor gate's enable by 57.1 ps at sign-off.
 set pin_plan {
     left 0.05 0.95 {M4 M6} {
-        dsc_valid dsc_ready dsc_data* prb_valid prb_ready prb_addr*
+        dsc_data* dsc_valid dsc_ready prb_valid prb_ready prb_addr*
     }
     bottom 0.05 0.95 {M5 M3} {
         sl0_* sl1_* sl2_* sl3_*
@@ -48,6 +50,7 @@ set scan_bands 12
 set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
+set unbuffered_inputs {sl*_crd_return sl*_hit_valid sl*_hit_miss}    ;# each goes to one gate before its flop
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -60,6 +63,10 @@ set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10     ;# block hold reads 4 to 6 ps worse in flat timing
 set cts_slvt_threshold_ps -5
+set gate_skew_rounds 2
+set gate_skew_target_ps 20     ;# the descriptor gate read 6.8 ps worse at sign-off than at global route
+set gate_skew_launch_ps 40
+set gate_delay_step_ps 24      ;# one BUFx4 driving the next in a chain at the slow corner
 
 # ROUTING
 set signal_layers M2-M6       ;# M1 carries only cell pins and rails

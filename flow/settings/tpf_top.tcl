@@ -3,6 +3,7 @@
 set clock_period_ps 1000
 set synth_blackboxes {tpf_seq tpf_bank}
 set carry_map ""
+set split_registers {top_rst_n seq_rst_n bank_rst_n}    ;# one reset register for each partition
 
 # FLOORPLAN
 # The spine width is derived in Plan of the tile, Spine width. The strips carry the top's
@@ -39,7 +40,7 @@ set pin_plan {
         sl2_req* sl2_crd* sl2_hit* sl2_link* sl3_req* sl3_crd* sl3_hit* sl3_link*
     }
     left seq_south seq_north {M4 M6} {
-        dsc_valid dsc_ready dsc_data* prb_valid prb_ready prb_addr*
+        dsc_data* dsc_valid dsc_ready prb_valid prb_ready prb_addr*
     }
     left seq_north core_north {M4 M6} {
         clk rst_n scan_en scan_in* scan_out* apb_*
