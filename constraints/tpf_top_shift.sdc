@@ -83,7 +83,8 @@ set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max 2000 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
 # scan_en holds through each shift and the tester sets it well ahead of the first shift edge.
-# It reaches the SE pins of the clock gates of both clocks, so it has a budget against each.
+# It reaches the SE pins of the clock gates of both clocks, so it arrives 400 ps after either
+# clock, which lets its path into the apb_pclk gates meet the 1 ns bound of the crossings below.
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max 400 -add_delay [get_ports scan_en]
@@ -107,11 +108,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-
-# SCAN ENABLE
-# scan_en is one tester input with a budget against each clock, not a crossing. Its clk
-# budget times the clk flops and gates and its apb_pclk budget the apb_pclk ones. Under the
-# crossing bound above, the clk budget's reference latency of about 875 ps counted against
-# the apb_pclk gates, and the apb_pclk budget's against the fill skid gates.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]

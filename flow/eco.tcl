@@ -164,7 +164,14 @@ puts "eco: $split_leaves clock leaves given a buffer beside their registers"
 # legaliser, so that only new and resized cells move.
 # The slew margin covers the difference between this extraction and sign-off's.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+# The second round only sizes and swaps for setup. On the sequencer its rebuffering of a net
+# that the first round had left alone stopped with RSZ-0074, since the global router's view
+# of that net's wires reached one of its two pins.
+set setup_options {}
+if {$round > 1} {
+    set setup_options -skip_buffering
+}
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
 
 # As at the earlier stages, SLVT is let in only where LVT and RVT leave the margin unmet. A
 # swap keeps the cell's wires. The bank's first round ended 4.2 ps over on this extraction and
@@ -173,7 +180,7 @@ if {[sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
     set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
     unset_dont_use $slvt_cells
     set_dont_use $dont_use_cells
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
     set_dont_use $slvt_cells
 }
 unset_case_analysis [get_ports scan_en]

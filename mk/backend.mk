@@ -53,7 +53,8 @@ $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
 # change are routed again. SKIP_ECO=1 passes the routed database on unchanged, and says so.
 # A stop on DRT-1231 lists the pin's net, and the next of up to three attempts routes it again.
 # A second round starts from the first's database where the first left a miss on its own
-# extraction.
+# extraction. If the second round stops, the first round's database stands, since a round
+# writes its database only once it has routed.
 SKIP_ECO ?=
 
 $(OUT)/stamps/eco.sum: $(OUT)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
@@ -68,7 +69,12 @@ ifeq ($(SKIP_ECO),)
 	    for attempt in 1 2 3; do \
 	        ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $$log 2>&1 && break; \
 	        cp $$log $(OUT)/logs/6_eco_round$${round}_attempt$$attempt.log; \
-	        if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $$log; then tail -20 $$log; exit 1; fi; \
+	        if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $$log; then \
+	            tail -20 $$log; \
+	            if [ $$round -eq 1 ]; then exit 1; fi; \
+	            echo "eco: round $$round stopped, the first round's database stands"; \
+	            break 2; \
+	        fi; \
 	    done; \
 	    cat $(OUT)/reports/eco_summary.rpt; \
 	    if grep -q "^eco: timing met" $$log; then break; fi; \

@@ -227,6 +227,65 @@ and slack and electrical open on the pending list with the figures of the second
 
     SIGNOFF OPEN tpf_seq (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Third pass: the descriptor pins, minimum budgets and gate enable skew
+---------------------------------------------------------------------
+
+The second pass's sign-off run named three causes, and this pass takes a remedy for each.
+
+- ``dsc_valid`` and ``dsc_ready`` stood at the south end of the west edge, 110 um from the
+  intake (y = 9.3 um against the intake's mean of 119 um), so the port buffer drove a wire
+  buffer 60 um away before the descriptor gate's enable. The pin plan now puts them between
+  the descriptor data and the probe pins, next to the intake. The top's west pins follow.
+- The slice inputs missed hold because their registers are clocked after the budgets'
+  reference at FF. They now take a minimum budget of 40 ps, which the routed top gives with
+  65.4 ps to spare (Port budgets, Minimum budgets). Each slice input feeds one gate ahead of
+  its register, so it now goes there without a port buffer, which had taken 30 ps of the far
+  slices' 150 ps.
+- A clock gate whose enable misses setup while its registers launch with time to spare gets
+  buffers ahead of its clock pin after setup repair at the tree (``gate_skew_rounds``). The
+  descriptor gate took one buffer, its enable at +13.3 ps and its registers' launch at
+  +99.6 ps.
+
+::
+
+    place: 12 inputs left without a port buffer
+    cts: round 1, 1 buffers ahead of u_intake.u_descriptor_gate.u_icg, enable 13.3 ps, launch 99.6 ps
+
+The first build also put four buffers ahead of the read gate of ``u_rf2``. The register file's
+inputs then needed 40 ps more hold, repair put that into hold buffers on the configuration
+ports at the crowded north-west corner, and global route overflowed in 37 cells there. The
+repair that follows global route then stopped with GRT-0232, since each call of
+``global_route`` sets its own congestion rule and the incremental one did not allow overflow.
+A gate that clocks a macro now gets no skew buffers, and the incremental calls allow overflow
+as the first call does.
+
+The second build still overflowed in 35 cells at the same corner, and its worst path before
+repair at global route was -173.5 ps, from ``cfg_hash_mask0[36]`` through two hold buffers
+ahead of the port buffer, 139 ps on the port's own net alone. The configuration inputs
+therefore take a 40 ps minimum budget as well (53.9 ps to spare on the routed top). The third
+build then routed globally with no overflow, at -60.4 ps before repair and -53.5 ps after,
+and detailed route took 46 minutes at fourteen threads with no violation.
+
+::
+
+    global route: overflow 0
+    global route: setup WNS -60.4 ps, hold WNS -18.8 ps at global route
+    tpf_seq    grt         -53.5    -109.8     -19.5     -69.0   66305   0.4%         0           12.6
+    tpf_seq    route       -26.7     -59.0     -16.1     -43.2   66305   0.4%                0    46.1
+
+The ECO's first round routed 3,086 nets again with no violation and ended at -17.8 ps of
+setup and -16.0 ps of hold. Its second round stopped in setup repair with RSZ-0074, on a net
+that the first round had not touched, whose wires the global router read as reaching one of
+its two pins. The second round now only sizes and swaps for setup, and it was run again by
+hand from the first round's database, with the ECO stage's stamp carried over, since the
+change does not touch the first round.
+
+::
+
+    eco: 3086 nets to route again
+    eco: setup WNS -17.8 ps, TNS -56.0 ps, hold WNS -16.0 ps, 67818 cells, 0.4% SLVT
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_88016_/Y' and net '_46937_' at grid (64125, 117135): found route to 1 pins, expected 2
+
 What is open
 ------------
 

@@ -514,26 +514,23 @@ mode's ``scan_en`` bound by 1,391.5 ps into the sequencer.
     fast     func   hold   u_bank0        70.4      -2.3
 
 After the fourth pass: scan_en and the ECO's global route
----------------------------------------------------------
+--------------------------------------------------------
 
-The shift mode's ``scan_en`` miss came from the constraints. The port has a budget against
-each clock, since it reaches the clock gates of both. Under the crossing bound between the
-clocks, the ``clk`` budget was also timed into the 16 ``apb_pclk`` gates, with the ``clk``
-reference register's latency of about 875 ps counted against the 1 ns bound, and the
-``apb_pclk`` budget into the fill skid gates in the same way. These are not crossings: the
-tester holds ``scan_en`` through each shift, and each gate only needs it settled against its
-own clock. The shift SDC now cuts the two paths from the port that change clock
-(``set_false_path -from`` one clock ``-through [get_ports scan_en] -to`` the other), and each
-gate is timed against its own clock's budget. Timed on the fourth pass's routed database
-with the flow's extraction, the worst ``scan_en`` path then meets setup by 3,420 ps into the
-fill skid gates and 4,078 ps into the ``apb_pclk`` gates, and hold by 117 ps. The top has not
-had a sign-off run with this SDC.
+We tried to take the shift mode's ``scan_en`` miss out in the constraints. The port has a
+budget against each clock, since it reaches the clock gates of both, and under the crossing
+bound between the clocks the ``clk`` budget is also timed into the 16 ``apb_pclk`` gates, with
+the ``clk`` reference register's latency of about 875 ps counted against the 1 ns bound. A
+``set_false_path -from`` one clock ``-through [get_ports scan_en] -to`` the other, in each
+direction, left each gate timed against its own clock's budget, and on the fourth pass's
+routed database with the flow's extraction the worst ``scan_en`` path then met setup by
+3,420 ps and hold by 117 ps. The early sign-off of the top in CI failed it, however: a path
+between the two clocks must keep its bound, and a full false path removes it. The two lines
+came out again, and the miss stays open. The specification's 1 ns limit is the longest
+``set_max_delay`` allowed, and the ``clk`` budget's reference latency alone takes 875 ps of it.
 
 ::
 
-    u_fill_xbar.g_slice[0].u_skid.u_skid_gate.u_icg/SE   5435.60   2015.45   3420.15 (MET)
-    u_apb_regs.u_xfer_gate.u_icg/SE                      5022.28    943.93   4078.35 (MET)
-    u_cfg_shadow.u_status_gate.u_icg/SE (hold)            431.38    548.56    117.18 (MET)
+    fail crossings/shift: clk to apb_pclk: no bound on the paths to u_apb_regs.g_word[0].g_mapped.u_word_gate.u_icg/SE, ... and 14 more
 
 We tried the ECO round once more on a copy of the fourth pass's routed database, with its
 incremental global route held to no congestion iterations, so that the rerouted nets would
@@ -687,8 +684,9 @@ What is open
   same region as the first pass's last marker.
 - The M6 strap ends are cut back at the route stage. The grid script should leave that gap
   itself, so that placement and global route see the same grid as the router.
-- The shift mode's ``scan_en`` fix is in the constraints, and was timed only on the fourth
-  pass's routed database with the flow's extraction, not in a sign-off run.
+- In shift mode ``scan_en`` misses the 1 ns crossing bound into the ``apb_pclk`` gates by
+  604 ps. No input budget meets both that bound and hold at the ``cfg_shadow`` gates, and a
+  false path between the clocks through the port removes a bound that sign-off requires.
 - partition_skew fails: banks 2 and 3 and the sequencer are clocked before the top's mean by
   more than their input slack.
 - Flat timing fails in every session (-144.7 ps setup at SS, -17.5 ps hold at FF).

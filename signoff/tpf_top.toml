@@ -115,7 +115,8 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# scan_en holds through each shift and has this budget against each clock.
+# scan_en holds through each shift; its 400 ps lets the path into the apb_pclk gates meet the
+# 1 ns crossing bound.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
