@@ -97,22 +97,7 @@ if {$step eq "global"} {
     global_connect
     puts "place: $tied_outputs tied outputs given a tie cell of their own"
 
-    # A level's unbuffered_inputs go straight to their one load. The sequencer's far slice
-    # inputs leave it 150 ps, and their port buffers took 30 ps of that.
-    set unbuffered_nets {}
-    if {[info exists unbuffered_inputs]} {
-        foreach port [get_ports -filter "direction == input" $unbuffered_inputs] {
-            lappend unbuffered_nets [[$block findBTerm [get_full_name $port]] getNet]
-        }
-    }
-    foreach net $unbuffered_nets {
-        set_dont_touch [get_nets [$net getName]]
-    }
     buffer_ports
-    foreach net $unbuffered_nets {
-        unset_dont_touch [get_nets [$net getName]]
-    }
-    puts "place: [llength $unbuffered_nets] inputs left without a port buffer"
 
     # GLOBAL PLACEMENT
     global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

@@ -9,8 +9,8 @@ later ones the flow's own extraction. The top is timed against the partitions' v
 figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
-partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. All three
-are from the second pass's GDS.
+partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
+partitions' are from the third pass's GDS and the top's from the second pass's.
 
 .. list-table::
    :header-rows: 1
@@ -528,3 +528,30 @@ are from the second pass's GDS.
      - 0 (drc)
      - 9,322 cells, 56.9%
      - :doc:`tpf_bank_route`
+   * - tpf_seq
+     - third pass, global route, descriptor pins at the intake, 40 ps minimum budgets
+     - -53.5
+     - -109.8
+     - -19.5
+     - 0 (global route)
+     - not routed
+     - 66,305 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - third pass, full sign-off run after one ECO round
+     - -16.1
+     - -51.1
+     - -20.3
+     - 
+     - 0 (drc)
+     - 67,818 cells, 63.0%
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - third pass, trial at global route, slice minimum 60 ps, leaves aligned to the median
+     - -39.0
+     - -100.5
+     - -8.8
+     - 0 (global route)
+     - not routed
+     - 66,616 cells
+     - :doc:`tpf_seq_route`

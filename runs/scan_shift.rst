@@ -75,6 +75,21 @@ the partitions' chains included, on the database that the top's sign-off run rea
     scan-shift: chain 23 apb_pclk  report   530  measured   530  not inverting
     scan-shift: PASS, tpf_top, 24 chains of 21775 flops shift as reported (263 s)
 
+Third pass
+----------
+
+The ECO round now swaps a slow clock driver to its SLVT flavour, clock gates among them, and
+the first run on the sequencer's new final database stopped in Verilator on
+``ICGx1_ASAP7_75t_SL``, which had no model. The bench now gives every clock gate master in the
+netlist the one clock gate model under its own name. Both partitions' third-pass final
+databases then shift as reported.
+
+::
+
+    scan-shift: FAIL, verilator stopped with code 1, see build/checks/scan_shift/tpf_seq/verilator.log
+    scan-shift: PASS, tpf_bank, 3 chains of 1670 flops shift as reported (26 s)
+    scan-shift: PASS, tpf_seq, 4 chains of 10929 flops shift as reported (177 s)
+
 What it does not cover
 ----------------------
 

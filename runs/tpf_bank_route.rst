@@ -253,7 +253,9 @@ to the ECO round, and each sign-off run showed what the next had to mend.
   violation for it, and sign-off's routing, LVS and parasitics checks failed on it.
 - The fourth build starts the incremental global route before any change. The bank was routed
   again from global route as well, since the global route stage now allows overflow in its
-  incremental calls (Sequencer, clock tree and routing, Third pass). One round met timing on
+  incremental calls (Sequencer, clock tree and routing, Third pass). Global route then ended
+  at -9.1 ps and hold -9.8 ps after repair, and detailed route at -46.6 ps and -10.6 ps on
+  the flow's extraction, in 14.1 minutes with no violation. One round met timing on
   the flow's extraction (+4.2 ps, hold +6.5 ps), and sign-off failed only setup, by 1.0 ps on
   one fill entry gate enable. The ECO now lets SLVT into setup repair when LVT and RVT leave
   its margin unmet, as the earlier stages do, and a round counts as met only with half the

@@ -239,8 +239,8 @@ The second pass's sign-off run named three causes, and this pass takes a remedy 
 - The slice inputs missed hold because their registers are clocked after the budgets'
   reference at FF. They now take a minimum budget of 40 ps, which the routed top gives with
   65.4 ps to spare (Port budgets, Minimum budgets). Each slice input feeds one gate ahead of
-  its register, so it now goes there without a port buffer, which had taken 30 ps of the far
-  slices' 150 ps.
+  its register, so in this build it went there without a port buffer, which had taken 30 ps
+  of the far slices' 150 ps. Sign-off requires the buffer, and the flow puts it back.
 - A clock gate whose enable misses setup while its registers launch with time to spare gets
   buffers ahead of its clock pin after setup repair at the tree (``gate_skew_rounds``). The
   descriptor gate took one buffer, its enable at +13.3 ps and its registers' launch at
@@ -286,37 +286,67 @@ change does not touch the first round.
     eco: setup WNS -17.8 ps, TNS -56.0 ps, hold WNS -16.0 ps, 67818 cells, 0.4% SLVT
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_88016_/Y' and net '_46937_' at grid (64125, 117135): found route to 1 pins, expected 2
 
+The sign-off run (``signoff run signoff/tpf_seq.toml --record -j 6``, 13 minutes) ends
+``SIGNOFF OPEN`` with 24 checks passing. The descriptor gate no longer appears among the misses.
+Setup misses by 16.1 ps at SS on 6 endpoints and hold by 20.3 ps at SS, 16.6 ps at TT and 14.4 ps
+at FF on 2, all on the slice throttles' input registers. One register's clock pin sees 71.5 ps
+of slew at TT, since the sequencer's ECO swaps clock drivers only from 85 ps at SS, and the
+threshold is now 65 ps, as at the bank. The electrical check also requires a buffer at every
+port, so the far slices' six inputs fail it, and the flow buffers every port again. Power is
+20.8 mW and IR drop 0.29%. Scan shift passes on the four chains (10,929 flops), once its bench
+models the clock gates that the ECO swaps to SLVT, and the placement check reads 63.0%
+utilisation, above its window of 49.8% to 59.0%.
+
+::
+
+    fail setup/func/SS: -0.016139 ns (at least 0), sl3_hit_valid to g_slice[3].u_throttle.miss_reg/D; 6 of 22272 endpoints miss
+    fail hold/func/SS: -0.020344 ns (at least 0), sl2_hit_valid to g_slice[2].u_throttle.miss_reg/D; 2 of 22272 endpoints miss
+    fail slew/func/TT: 71.546 ps (at most 60), g_slice[0].u_throttle.miss_reg/CLK; 1 of 10929 pins over
+    fail port_buffers: 6 ports meet logic with no buffer or pad between: sl2_crd_return, sl2_hit_miss, sl2_hit_valid, sl3_crd_return, sl3_hit_miss and 1 more
+    SIGNOFF OPEN tpf_seq (not signed off): 24 passed; open: slack, clocks, electrical
+
+The slice inputs' path is now the port and one AND3 into the register, and it still misses
+both ways, because the register is clocked about 68 ps away from the budgets' reference in
+the sense that hurts each check: the reference is a register behind a clock gate, on the
+tree's other half. Two trials at global route, on copies of this build from placement, show
+the way to close them. With a 60 ps minimum on the slice inputs hold at the slice registers
+met. With the register leaves also aligned to the median arrival, as the top does to its 80th
+percentile, the slice setup paths left the worst list as well. The worst path of both is
+then the read gate enable of ``u_rf2``, which the tree builder's gate skew leaves out since
+it clocks a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build at global route
+     - setup
+     - hold
+     - worst setup path
+   * - this build
+     - -53.5 ps
+     - -19.5 ps
+     - ``rst_n`` into the ``u_rf2`` read gate enable
+   * - trial, slice minimum 60 ps
+     - -53.5 ps
+     - -4.5 ps
+     - the same
+   * - trial, slice minimum 60 ps, leaves aligned to the median
+     - -39.0 ps
+     - -8.8 ps
+     - ``cfg_progress_slot[0]`` into the ``u_rf2`` read gate enable
+
 What is open
 ------------
 
-- The ECO round was passed over (``SKIP_ECO=1``) to reach GDS within the session, so the
-  routed misses stand: setup -34.0 ps (TNS -88.1 ps) and hold -43.5 ps on the flow's own
-  extraction. The sign-off run of the sequencer reads -32.7 ps and -42.4 ps.
-- A later trial of the ECO round on a copy of the routed database, outside the flow's build
-  folder, resized 17 cells for setup, added 28 hold buffers and routed 125 nets again. Its
-  detailed route stopped after 23 minutes at 21 GB with the router's error on a pin that it
-  had not touched, so the round gave no result. The remedy that we know of is to destroy that
-  net's wires too and route again, which the ECO stage does not yet do.
-
-  ::
-
-      eco: setup WNS -34.0 ps, hold WNS -43.5 ps on the routed database
-      eco: 125 nets to route again
-      [ERROR DRT-1231] Pin g_ctx\[3\].u_ctx.probe_address\[8\]_reg/SE does not have access point
-- The trial's repair would not have closed the sequencer either. Its hold repair ended at
-  -43.9 ps and its setup repair at -33.0 ps, and the worst endpoints of both are the slice
-  throttles' ``miss_reg``. In the sign-off run the hold path from ``sl2_hit_valid`` reaches
-  the register through the port buffer and one AND3 in 74 ps, while the register's clock comes
-  101.6 ps after the clock that the port budget is measured from. The setup path from
-  ``sl2_hit_miss`` ends at the same D pin through the same AND3. A hold buffer at the register
-  therefore costs setup, and the endpoint needs its delay on the ``sl2_hit_valid`` branch
-  alone. Repair left the endpoint failing.
-
-  ::
-
-      final |       0 |      17 |        0 |      2 |    17 |    +0.0% |  -33.048 |     -784.5 |      -70.7 |      4 | g_slice\[3\].u_throttle.miss_reg/D
-      final |       0 |      28 |            0 |    +0.0% | -43.888 | -129.184 | g_slice[2].u_throttle.miss_reg/D
-      [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-
-- The placement was run twice from the same inputs at eight threads and gave two different
-  databases. The clock tree and routes above come from the first one.
+- Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers. The
+  trials above point to a 60 ps minimum on the slice inputs with the register leaves aligned
+  to the median, and the top gives 65.4 ps at those pins today.
+- The read gate enable of ``u_rf2`` misses by 39.0 to 53.5 ps at global route, from ``rst_n``
+  or ``cfg_progress_slot``. Gate skew leaves a gate that clocks a macro alone, since four
+  buffers there cost hold buffers at the register file's inputs.
+- The six slice 2 and 3 inputs have no port buffer in this database. The flow buffers every
+  port again, which costs the far slices about 30 ps.
+- One register sees 71.5 ps of clock slew at TT. The ECO's threshold is now 65 ps at SS.
+- Utilisation ends at 63.0%, above the check's window.
+- The first ECO round's figures and a fresh session's differ on the bank. On the sequencer
+  they agreed (-17.8 ps and -16.0 ps both ways).

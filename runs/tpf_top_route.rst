@@ -514,7 +514,7 @@ mode's ``scan_en`` bound by 1,391.5 ps into the sequencer.
     fast     func   hold   u_bank0        70.4      -2.3
 
 After the fourth pass: scan_en and the ECO's global route
---------------------------------------------------------
+---------------------------------------------------------
 
 We tried to take the shift mode's ``scan_en`` miss out in the constraints. The port has a
 budget against each clock, since it reaches the clock gates of both, and under the crossing

@@ -183,7 +183,17 @@ def main():
         print(f"scan-shift: bad input, SI of {name} tied low")
 
     # BUILD
-    models = [liberty_models(out)] + OWN_MODELS
+    # The ECO may swap a clock gate to another size or threshold voltage. Each such master
+    # takes the one clock gate model under its own name.
+    gate_model = OWN_MODELS[0]
+    gate_variants = sorted(set(re.findall(r"\b(ICGx\w+_ASAP7_75t_\w+)\b", "\n".join(p.read_text() for p in netlists)))
+                           - {gate_model.stem})
+    variant_models = []
+    for variant in gate_variants:
+        path = work / f"{variant}.v"
+        path.write_text(gate_model.read_text().replace(gate_model.stem, variant))
+        variant_models.append(path)
+    models = [liberty_models(out)] + OWN_MODELS + variant_models
     for path in models + [BENCH]:
         if not path.exists():
             fail(f"{path} is missing")

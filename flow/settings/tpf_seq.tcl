@@ -50,7 +50,6 @@ set scan_bands 12
 set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
-set unbuffered_inputs {sl*_crd_return sl*_hit_valid sl*_hit_miss}    ;# each goes to one gate before its flop
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -81,7 +80,7 @@ set route_end_iteration 64
 
 # ECO
 set eco_setup_margin_ps 20     ;# the bank lost 14 ps between repair and sign-off twice
-set eco_clock_slew_ps 85
+set eco_clock_slew_ps 65     ;# 85 left a slice register at 71.5 ps at TT
 set eco_hold_margin_ps 12     ;# the bank's scan links lost 10 ps to the ECO's own routing
 
 # FINISH

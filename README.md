@@ -8,24 +8,24 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The build machine of the first pass was replaced, and its databases went with it. In this second pass every level was built again from the committed flow on 21 December 2026, and every level now has a routed database, GDS and a full sign-off run of this pass (`signoff run signoff/LEVEL.toml --record`, recorded in `runs/signoff.csv`). The bank's run read the database that the flow of commit ed8d764 built. The sequencer's read the database routed with the flow of commit 4dbf204, passed on without its ECO round and finished again with the flow of commit fa1074f. The top's read the database that the flow of commit ed8d764 placed and routed globally, and that the flow of commit 4469c36 routed and finished without its ECO round. Nothing is signed off. The bank's and the sequencer's runs end `SIGNOFF OPEN`, every miss on the pending list. The top's ends `SIGNOFF FAIL` only on gate simulation and LVS, both of which pass and failed on their stale pending rows; we removed the rows, and `signoff run signoff/tpf_top.toml --only gatesim,lvs` then passes both.
+In this third pass the two partitions were built again on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank is signed off: its run ends `SIGNOFF PASS` with 27 checks, on the database built by the flow of commit da55981. The sequencer's run, on the database built by the flow of commit 85ea881, ends `SIGNOFF OPEN`: setup misses by 16.1 ps and hold by 20.3 ps on the slice 2 and 3 throttle inputs, one register's clock slew is 71.5 ps at TT, and six slice inputs have no port buffer. The top was not built again. Its routed database, GDS and sign-off run are still those of the second pass (flow of commits ed8d764 and 4469c36), made against the partitions' views of that time, and its run ended `SIGNOFF FAIL` only on two stale pending rows, since removed. The sequencer's descriptor pins have moved since, so the top's next build starts from synthesis.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank -21.9 ps (6 endpoints), sequencer -57.1 ps (36 endpoints, `dsc_valid` into the descriptor gate), top -107.4 ps (154 endpoints, the worst `dsc_valid` into the sequencer), sign-off runs; flat across both levels -144.7 ps | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank met, sequencer -30.9 ps (5 endpoints, the slice hit inputs), top -14.2 ps at FF and -15.0 ps at TT (scan links into the fill skids), sign-off runs; flat -17.5 ps | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +12.3 ps and sequencer -16.1 ps (6 endpoints, the slice 3 throttle inputs), third-pass sign-off runs; top -107.4 ps (154 endpoints, the worst `dsc_valid` into the sequencer) and flat -144.7 ps against the second pass's partitions | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +11.8 ps, sequencer -14.4 ps at FF and -20.3 ps at SS (2 endpoints, the slice 2 throttle inputs), third-pass sign-off runs; top -14.2 ps at FF and -15.0 ps at TT (scan links into the fill skids) and flat -17.5 ps, second pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
-| utilisation: bank 54%, sequencer 56% | bank 54.7% placed and 57.0% routed, sequencer 54.8% placed and 62.2% routed (with the tree and repair) | floorplan and scan check on the final databases |
+| utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 63.0% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the third pass's final databases |
 | channels between partitions at most 12 um | 10.04 um | floorplan of the top |
 | outline about 1.4:1, wide east-west | 401.00 x 283.50 um (1.41:1) | floorplan of the top, fourth pass |
 | SLVT at most 35% of cells per level | 0.4% at every level, routed | layout check |
-| about 108,000 cells | 96,020 synthesised; routed 9,538 per bank, 66,069 sequencer and 34,018 top, 138,239 in all | runs/num_ctx.rst and the records above |
+| about 108,000 cells | 96,020 synthesised; routed 9,322 per bank and 67,818 sequencer in the third pass, 34,018 top in the second, 139,124 in all | runs/num_ctx.rst and the records above |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.20%, sequencer 0.29%, top 5.5% fed over its M6 supply pins alone, pending the chip's feed points | sign-off runs |
-| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of every level's final database of this pass (1,670, 10,929 and 21,775 flops through the top's 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
-| mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 in their sign-off runs | CI, sign-off runs |
-| coverage 90% of lines and branches | every level in CI; bank 100% and 100%, sequencer 100% and 99.4%, top 99.9% and 99.3% in their sign-off runs | CI, sign-off runs |
+| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the partitions' third-pass final databases (1,670 and 10,929 flops) and of the top's second-pass one (21,775 flops through its 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
+| mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 in their latest sign-off runs | CI, sign-off runs |
+| coverage 90% of lines and branches | every level in CI; bank 100% and 100%, sequencer 100% and 99.4%, top 99.9% and 99.3% in their latest sign-off runs | CI, sign-off runs |
 | no control output unknown after reset | four-state run passes, 24 outputs | runs/four_state.rst |
 
 
@@ -41,27 +41,27 @@ Closed in this repository:
 
 - RTL of every unit at full size, frozen at commit bbf1f92.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median and, at the top, early leaves delayed to the clock's 80th percentile, global route with repair, detailed route with the supply straps cut back from the partitions' pins, an ECO round on the extracted database that retries its route on DRT-1231, fill with port net names checked, GDS and per-corner views.
-- Every level is routed to GDS in this pass and has had a full sign-off run with `--record`. 25 checks pass on the sequencer and 24 on the bank, among them LVS, DRC, equivalence, gate simulation, crossings, routing, grid, power (bank 31.3 mW, sequencer 20.7 mW) and IR drop (0.20% and 0.29%). At the top 21 checks pass, among them DRC, equivalence, structure, crossings and power (167.3 mW), and gate simulation of the final netlist and LVS pass in the run that followed (runs/tpf_top_route.rst, Fourth pass: route, ECO and sign-off).
-- The top's port registers now meet the clock skew check, every top port has a buffer, and the LVS short between `sts_progress[19]` to `[22]` is gone.
-- Flat timing across both levels (`make flat-timing`) ran on this pass's three sign-off runs.
-- The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. In this pass scan shift passes on every level's final database, and the layout check on both partitions'.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, and skew buffers ahead of a clock gate whose enable is late, global route with repair, detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231), fill with port net names checked, GDS and per-corner views.
+- The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +12.3 ps, hold +11.8 ps, clock slew 51.7 ps at TT, power 31.3 mW, IR drop 0.20%), on the database built by the flow of commit da55981 (runs/tpf_bank_route.rst, Third pass).
+- The sequencer's descriptor gate, which set the worst setup of the sequencer and the top in the second pass, now meets timing: its handshake pins sit beside the intake, and its clock pin takes one skew buffer. Minimum budgets of 40 ps on the sequencer's slice and configuration inputs and of 30 ps on the bank's fill inputs, which the routed top already gives, took the hold buffers off those ports (doc/budgets.rst, Minimum budgets).
+- Every level has a routed database, GDS and a full sign-off run: the partitions from this pass, the top from the second pass.
+- Flat timing across both levels (`make flat-timing`) ran on the second pass's three sign-off runs.
+- The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift and the layout check pass on both partitions' third-pass final databases, and scan shift on the top's second-pass one.
 
 Open:
 
-- The top's sign-off run misses setup by 107.4 ps at SS on 154 endpoints, the worst `dsc_valid` into the sequencer, whose view carries the descriptor gate's early clock. Hold misses by 13.8 to 15.0 ps at every corner on scan links into the fill skids, 215 pins break the slew limit at SS, 76 clock pins see up to 179 ps of slew at TT, and the route left one M3 spacing marker in the south of the spine. The ECO round that should close most of these made the top worse: repair resized drivers inside the full south of the spine, 27 of their rerouted nets detoured up to eleven times their length, and setup fell to -960.9 ps, so the top went on without it (runs/tpf_top_route.rst).
-- Flat timing fails in every session: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
-- In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. On the routed top, no input delay against `clk` meets both that bound and hold at the `cfg_shadow` gates.
-- The top's layout check fails partition_skew: banks 2 and 3 and the sequencer are clocked 15.2, 7.7 and 44.4 ps before the top's mean, more than their input slack.
-- The bank's sign-off run fails three checks, listed in `signoff/pending`: setup by 21.9 ps on 6 endpoints from `fill_beat` into the fill entries' gate enables, slew on 25 pins (worst 510 ps at an ECO hold buffer), and clock slew at TT on 7 line registers (66.8 ps against 60 ps). A trial that delayed the entry gates' clocks did not help at global route, since the port budgets' reference register moved with them, and a trial that kept hold buffers off the input ports' nets overflowed global route. A minimum input budget of 30 ps on the fill ports took the hold buffers off all but 13 of the 295 input ports' nets in a trial at global route, where the worst entry gate read -7.6 ps; it waits for the budget note and a full rebuild (runs/tpf_bank_route.rst, Second pass: trials at global route).
-- The sequencer's sign-off run fails setup by 57.1 ps at SS on 36 endpoints, the worst `dsc_valid` into the descriptor gate, hold by 30.9 ps at FF on the slice 2 and 3 hit inputs, and slew on 6 register-file gate outputs. The tree builder splits the root into halves for the gates and the registers, and port paths from one half to the other lose the whole derate (runs/tpf_seq_route.rst, Second pass). Its ECO round stopped with the router's DRT-1231, so the routed database went on without it (`SKIP_ECO=1`). The ECO now retries its route with the named net, which has not yet been run on the sequencer.
-- The sequencer's `rst_n` budget of 200 ps counts on a reset register for the sequencer standing at its pin. On the routed top the path into that pin starts at `bank_rst_n[0]_reg` and misses setup by 8.4 ps on the flow's extraction, so the budget is not confirmed.
-- Both partitions end above their utilisation: the bank at 57.0% against 54%, at the top of the check's window, and the sequencer at 62.2% against 56%, since the tree, hold buffers and repair grow each level by more than the 6% allowance that sized its core (floorplan and scan check on the final databases).
-- The sequencer's database was placed with the flow of commit 4dbf204, before port buffers were set beside their ports, and the top's with that of commit ed8d764 against the sequencer's tree views. A build from the current flow places both again.
-- Repair at global route makes hold worse on every level: the legaliser moves the hold buffers and the clock nets are routed again. The ECO on the extracted database closes hold on the bank and closed it on the top before its reroute failed. Hold repair at the top's global route runs on placement estimates, since on global-route parasitics it had added about 3,500 buffers in 50 minutes and was stopped.
+- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves. Trials at global route show a 60 ps minimum on the slice inputs with the register leaves aligned to the median closing both, and leave the `u_rf2` read gate's enable as the worst path (-39.0 ps). One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
+- The top was not built again against this pass's partitions, and its second-pass database no longer matches the sequencer's pins. Its second-pass run misses setup by 107.4 ps on `dsc_valid` into the sequencer (since fixed in the sequencer), hold by up to 15.0 ps on scan links into the fill skids, slew on 215 pins and clock slew on 76, with one M3 marker in the south of the spine. Its ECO round made it worse, as rerouted nets detoured through the full south of the spine, and a trial without the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build has to leave room there (runs/tpf_top_route.rst).
+- Flat timing fails on the second pass's runs: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
+- In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
+- The top's layout check fails partition_skew on its second-pass database: banks 2 and 3 and the sequencer are clocked 15.2, 7.7 and 44.4 ps before the top's mean, more than their input slack then.
+- The sequencer's `rst_n` budget of 200 ps counts on a reset register for the sequencer at its pin. Synthesis had merged the top's six reset registers into one beside bank 0, and the routed top missed that pin's budget by 8.4 ps. Synthesis now keeps them apart; the top has not been placed with that yet.
+- The sequencer ends at 63.0% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
+- The bank's database came from the flow of commit da55981, whose second ECO round could also rebuffer for setup; it inserted no buffer there. The flow's second round now only sizes and swaps.
+- The first ECO round's session read the bank's result 14.5 ps better than a fresh session on the same database, for a reason not yet found, and the detailed router counted no violation for a net without a route guide that it left open. The second ECO round and the sign-off run caught both.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- The sequencer's placement gave two different databases from the same inputs at eight threads, so its runs do not repeat exactly.
-- `make signoff` has not been run from a clean checkout, so its time is not known. By stage, this pass took 4 minutes for the sequencer's global placement, 16 for its clock tree, 27 for its global route and 89 for its detailed route at fourteen threads, 31 for the bank's detailed route and 38 for its ECO at eight, 16 for the top's clock tree and 29 for its global route at eight, and 133 for the top's detailed route at fourteen threads. The sign-off runs took about 16 minutes (bank), 23 (sequencer) and 36 (top) at four, six and twelve jobs.
+- The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly.
+- `make signoff` has not been run from a clean checkout, so its time is not known. By the stage reports of this pass, the bank took 1.0 minutes for its tree, 1.7 for its global route, 14.1 for its detailed route at eight threads and 8.1 for its second ECO round; the sequencer took 6.3 for its tree, 12.6 for its global route, 46.1 for its detailed route at fourteen threads and 34.5 for its first ECO round. The second pass's top took 16 minutes for its tree, 29 for its global route and 133 for its detailed route at fourteen threads. The sign-off runs took 10 minutes (bank, four jobs), 13 (sequencer, six) and 36 (top, twelve).
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
