@@ -211,14 +211,14 @@ An input's minimum budget is the least delay outside the partition, counted from
      - at least 39.3 ps of hold slack into any bank at FF in flat timing of the second pass
    * - ``tpf_seq``
      - the ``crd_return``, ``hit_valid`` and ``hit_miss`` inputs of all four slices
-     - 40
-     - at least 65.4 ps of hold slack at these sequencer pins at FF, on the second pass's routed top with the flow's own extraction
+     - 60
+     - at least 65.4 ps of hold slack at these sequencer pins at FF, on the second pass's routed top with the flow's own extraction, against a sequencer view that asked for 30.9 ps more than a 0 ps budget would
    * - ``tpf_seq``
      - ``cfg_*``
      - 40
      - at least 53.9 ps of hold slack at these sequencer pins at FF, on the same routed top
 
-The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
+The sequencer's slice inputs took 40 ps first, and its third-pass sign-off run still missed hold there by 20.3 ps, so they take 60 ps from its next build on. The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
 
 Shift mode
 ----------

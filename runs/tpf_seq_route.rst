@@ -340,7 +340,8 @@ What is open
 
 - Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers. The
   trials above point to a 60 ps minimum on the slice inputs with the register leaves aligned
-  to the median, and the top gives 65.4 ps at those pins today.
+  to the median, which the constraints and the sequencer's settings now take for its next
+  build. They were judged at global route only.
 - The read gate enable of ``u_rf2`` misses by 39.0 to 53.5 ps at global route, from ``rst_n``
   or ``cfg_progress_slot``. Gate skew leaves a gate that clocks a macro alone, since four
   buffers there cost hold buffers at the register file's inputs.

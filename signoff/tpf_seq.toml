@@ -48,12 +48,12 @@ output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["sl0_*", "sl1_*"]
-input_ns = [0.04, 0.7]
+input_ns = [0.06, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["sl2_*", "sl3_*"]
-input_ns = [0.04, 0.82]
+input_ns = [0.06, 0.82]
 output_ns = [0.0, 0.82]
 
 [[timing.port]]
