@@ -288,8 +288,10 @@ change does not touch the first round.
 
 The sign-off run (``signoff run signoff/tpf_seq.toml --record -j 6``, 13 minutes) ends
 ``SIGNOFF OPEN`` with 24 checks passing. The descriptor gate no longer appears among the misses.
-Setup misses by 16.1 ps at SS on 6 endpoints and hold by 20.3 ps at SS, 16.6 ps at TT and 14.4 ps
-at FF on 2, all on the slice throttles' input registers. One register's clock pin sees 71.5 ps
+Setup misses by 16.1 ps at SS on 6 endpoints: the slice 3 throttle's input registers, the read
+gate enable of ``u_rf2`` (-13.4 ps) and two of context 7's ``next_line`` registers (-4.8 ps).
+Hold misses by 20.3 ps at SS, 16.6 ps at TT and 14.4 ps at FF on 2 endpoints, the slice 2
+throttle's input registers. One register's clock pin sees 71.5 ps
 of slew at TT, since the sequencer's ECO swaps clock drivers only from 85 ps at SS, and the
 threshold is now 65 ps, as at the bank. The electrical check also requires a buffer at every
 port, so the far slices' six inputs fail it, and the flow buffers every port again. Power is
@@ -338,7 +340,8 @@ it clocks a macro.
 What is open
 ------------
 
-- Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers. The
+- Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, and
+  setup by 13.4 ps on the ``u_rf2`` read gate's enable and 4.8 ps on context 7. The
   trials above point to a 60 ps minimum on the slice inputs with the register leaves aligned
   to the median, which the constraints and the sequencer's settings now take for its next
   build. They were judged at global route only.

@@ -8,11 +8,11 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-In this third pass the two partitions were built again on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank is signed off: its run ends `SIGNOFF PASS` with 27 checks, on the database built by the flow of commit da55981. The sequencer's run, on the database built by the flow of commit 85ea881, ends `SIGNOFF OPEN`: setup misses by 16.1 ps and hold by 20.3 ps on the slice 2 and 3 throttle inputs, one register's clock slew is 71.5 ps at TT, and six slice inputs have no port buffer. The top was not built again. Its routed database, GDS and sign-off run are still those of the second pass (flow of commits ed8d764 and 4469c36), made against the partitions' views of that time, and its run ended `SIGNOFF FAIL` only on two stale pending rows, since removed. The sequencer's descriptor pins have moved since, so the top's next build starts from synthesis.
+In this third pass the two partitions were built again on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank is signed off: its run ends `SIGNOFF PASS` with 27 checks, on the database built by the flow of commit da55981. The sequencer's run, on the database built by the flow of commit 85ea881, ends `SIGNOFF OPEN`: setup misses by 16.1 ps (the slice 3 throttle inputs, the `u_rf2` read gate's enable and context 7) and hold by 20.3 ps (the slice 2 throttle inputs), one register's clock slew is 71.5 ps at TT, and six slice inputs have no port buffer. The top was not built again. Its routed database, GDS and sign-off run are still those of the second pass (flow of commits ed8d764 and 4469c36), made against the partitions' views of that time, and its run ended `SIGNOFF FAIL` only on two stale pending rows, since removed. The sequencer's descriptor pins have moved since, so the top's next build starts from synthesis.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +12.3 ps and sequencer -16.1 ps (6 endpoints, the slice 3 throttle inputs), third-pass sign-off runs; top -107.4 ps (154 endpoints, the worst `dsc_valid` into the sequencer) and flat -144.7 ps against the second pass's partitions | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +12.3 ps and sequencer -16.1 ps (6 endpoints, the worst the slice 3 throttle inputs), third-pass sign-off runs; top -107.4 ps (154 endpoints, the worst `dsc_valid` into the sequencer) and flat -144.7 ps against the second pass's partitions | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
 | hold at FF with 8 ps | bank +11.8 ps, sequencer -14.4 ps at FF and -20.3 ps at SS (2 endpoints, the slice 2 throttle inputs), third-pass sign-off runs; top -14.2 ps at FF and -15.0 ps at TT (scan links into the fill skids) and flat -17.5 ps, second pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
@@ -43,14 +43,14 @@ Closed in this repository:
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
 - Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, and skew buffers ahead of a clock gate whose enable is late, global route with repair, detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231), fill with port net names checked, GDS and per-corner views.
 - The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +12.3 ps, hold +11.8 ps, clock slew 51.7 ps at TT, power 31.3 mW, IR drop 0.20%), on the database built by the flow of commit da55981 (runs/tpf_bank_route.rst, Third pass).
-- The sequencer's descriptor gate, which set the worst setup of the sequencer and the top in the second pass, now meets timing: its handshake pins sit beside the intake, and its clock pin takes one skew buffer. Minimum budgets of 40 ps on the sequencer's slice and configuration inputs and of 30 ps on the bank's fill inputs, which the routed top already gives, took the hold buffers off those ports (doc/budgets.rst, Minimum budgets).
+- The sequencer's descriptor gate, which set the worst setup of the sequencer and the top in the second pass, now meets timing: its handshake pins sit beside the intake, and its clock pin takes one skew buffer. Minimum budgets on the sequencer's slice and configuration inputs (40 ps in this build, 60 ps on the slices from the next) and of 30 ps on the bank's fill inputs, which the routed top already gives, took the hold buffers off those ports (doc/budgets.rst, Minimum budgets).
 - Every level has a routed database, GDS and a full sign-off run: the partitions from this pass, the top from the second pass.
 - Flat timing across both levels (`make flat-timing`) ran on the second pass's three sign-off runs.
 - The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift and the layout check pass on both partitions' third-pass final databases, and scan shift on the top's second-pass one.
 
 Open:
 
-- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves. Trials at global route show a 60 ps minimum on the slice inputs with the register leaves aligned to the median closing both, and leave the `u_rf2` read gate's enable as the worst path (-39.0 ps). The constraints and the sequencer's settings take both for its next build, which has not been run. One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
+- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves, and setup by 13.4 ps on the `u_rf2` read gate's enable and 4.8 ps on two context registers. Trials at global route show a 60 ps minimum on the slice inputs with the register leaves aligned to the median closing both, and leave the `u_rf2` read gate's enable as the worst path (-39.0 ps). The constraints and the sequencer's settings take both for its next build, which has not been run. One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
 - The top was not built again against this pass's partitions, and its second-pass database no longer matches the sequencer's pins. Its second-pass run misses setup by 107.4 ps on `dsc_valid` into the sequencer (since fixed in the sequencer), hold by up to 15.0 ps on scan links into the fill skids, slew on 215 pins and clock slew on 76, with one M3 marker in the south of the spine. Its ECO round made it worse, as rerouted nets detoured through the full south of the spine, and a trial without the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build has to leave room there (runs/tpf_top_route.rst).
 - Flat timing fails on the second pass's runs: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
