@@ -555,3 +555,12 @@ partitions' are from the third pass's GDS and the top's from the second pass's.
      - not routed
      - 66,616 cells
      - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - third pass, next build, ports buffered, slice minimum 60 ps, leaves aligned to the median, global route
+     - -58.5
+     - -288.8
+     - +3.8
+     - 0 (global route)
+     - not routed
+     - 66,422 cells
+     - :doc:`tpf_seq_route`

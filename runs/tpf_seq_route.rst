@@ -337,14 +337,26 @@ it clocks a macro.
      - -8.8 ps
      - ``cfg_progress_slot[0]`` into the ``u_rf2`` read gate enable
 
+The next build, with every port buffered again, the 60 ps slice minimum and the leaves aligned
+to the median, reached global route with no overflow and met hold there (+3.8 ps), but its
+setup is -58.5 ps on the slice 3 inputs. The port buffer takes 30.1 ps of that path again, and
+the leaf alignment moved the budgets' reference register 15.7 ps later (554.6 ps against
+538.9 ps) while the slice register stayed at 471.8 ps. The trial's gain on the slice paths
+therefore came with the unbuffered inputs, which sign-off does not allow. Its detailed route
+had not finished when this record was written.
+
+::
+
+    tpf_seq    grt         -58.5    -288.8       3.8       0.0   66422   0.4%         0           11.6
+
 What is open
 ------------
 
 - Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, and
-  setup by 13.4 ps on the ``u_rf2`` read gate's enable and 4.8 ps on context 7. The
-  trials above point to a 60 ps minimum on the slice inputs with the register leaves aligned
-  to the median, which the constraints and the sequencer's settings now take for its next
-  build. They were judged at global route only.
+  setup by 13.4 ps on the ``u_rf2`` read gate's enable and 4.8 ps on context 7. The 60 ps
+  slice minimum closes hold at global route. Setup on the far slice inputs needs their
+  registers clocked later than the reference, not the whole tree's leaves, since aligning
+  every leaf to the median moved the reference with them (-58.5 ps at global route).
 - The read gate enable of ``u_rf2`` misses by 39.0 to 53.5 ps at global route, from ``rst_n``
   or ``cfg_progress_slot``. Gate skew leaves a gate that clocks a macro alone, since four
   buffers there cost hold buffers at the register file's inputs.
