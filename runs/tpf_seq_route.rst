@@ -342,8 +342,9 @@ to the median, reached global route with no overflow and met hold there (+3.8 ps
 setup is -58.5 ps on the slice 3 inputs. The port buffer takes 30.1 ps of that path again, and
 the leaf alignment moved the budgets' reference register 15.7 ps later (554.6 ps against
 538.9 ps) while the slice register stayed at 471.8 ps. The trial's gain on the slice paths
-therefore came with the unbuffered inputs, which sign-off does not allow. Its detailed route
-had not finished when this record was written.
+therefore came with the unbuffered inputs, which sign-off does not allow, and the leaf
+alignment is out of the sequencer's settings again. That build's detailed route had not
+finished when this record was written.
 
 ::
 

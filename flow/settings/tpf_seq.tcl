@@ -62,11 +62,6 @@ set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10     ;# block hold reads 4 to 6 ps worse in flat timing
 set cts_slvt_threshold_ps -5
-# The slice throttles' input registers sit on the tree's half without clock gates, clocked about
-# 68 ps off the budgets' reference. Leaves aligned to the median took them off the worst list
-# in a trial at global route.
-set leaf_delay_rounds 3
-set leaf_target_fraction 0.5
 set gate_skew_rounds 2
 set gate_skew_target_ps 20     ;# the descriptor gate read 6.8 ps worse at sign-off than at global route
 set gate_skew_launch_ps 40

@@ -50,7 +50,7 @@ Closed in this repository:
 
 Open:
 
-- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves, and setup by 13.4 ps on the `u_rf2` read gate's enable and 4.8 ps on two context registers. The constraints and the sequencer's settings take a 60 ps minimum on the slice inputs and the register leaves aligned to the median for its next build, after trials at global route. That build, with every port buffered again, met hold at global route but missed setup by 58.5 ps on the slice 3 inputs, since the leaf alignment moved the budgets' reference 15.7 ps later; its detailed route had not finished. One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
+- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves, and setup by 13.4 ps on the `u_rf2` read gate's enable and 4.8 ps on two context registers. The constraints take a 60 ps minimum on the slice inputs for its next build, after trials at global route. A build with that minimum, every port buffered again and the register leaves aligned to the median met hold at global route but missed setup by 58.5 ps on the slice 3 inputs, since the leaf alignment moved the budgets' reference 15.7 ps later, so the alignment is out of the settings again; that build's detailed route had not finished. One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
 - The top was not built again against this pass's partitions, and its second-pass database no longer matches the sequencer's pins. Its second-pass run misses setup by 107.4 ps on `dsc_valid` into the sequencer (since fixed in the sequencer), hold by up to 15.0 ps on scan links into the fill skids, slew on 215 pins and clock slew on 76, with one M3 marker in the south of the spine. Its ECO round made it worse, as rerouted nets detoured through the full south of the spine, and a trial without the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build has to leave room there (runs/tpf_top_route.rst).
 - Flat timing fails on the second pass's runs: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
