@@ -60,8 +60,11 @@ set_output_delay {*}$outside -min 0 $near_outputs
 # FAR SLICES, SOUTH EDGE UNDER THE EAST BANKS
 set far_inputs [get_ports -filter "direction == input" {sl2_* sl3_*}]
 set far_outputs [get_ports -filter "direction == output" {sl2_* sl3_*}]
+# These pins lie 250 um from the top's slice registers, and the routed top left 80 ps or more
+# of hold slack at them, so their minimum is 100 ps. With 60 ps, setup and hold together left
+# about 2 ps at the slice throttle registers, too little to move their clock either way.
 set_input_delay {*}$outside -max 820 $far_inputs
-set_input_delay {*}$outside -min 60 $far_inputs
+set_input_delay {*}$outside -min 100 $far_inputs
 set_output_delay {*}$outside -max 820 $far_outputs
 set_output_delay {*}$outside -min 0 $far_outputs
 

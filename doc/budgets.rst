@@ -210,15 +210,19 @@ An input's minimum budget is the least delay outside the partition, counted from
      - 30
      - at least 39.3 ps of hold slack into any bank at FF in flat timing of the second pass
    * - ``tpf_seq``
-     - the ``crd_return``, ``hit_valid`` and ``hit_miss`` inputs of all four slices
+     - the ``crd_return``, ``hit_valid`` and ``hit_miss`` inputs of slices 0 and 1
      - 60
      - at least 65.4 ps of hold slack at these sequencer pins at FF, on the second pass's routed top with the flow's own extraction, against a sequencer view that asked for 30.9 ps more than a 0 ps budget would
+   * - ``tpf_seq``
+     - the same inputs of slices 2 and 3
+     - 100
+     - at least 80 ps of hold slack at these pins at FF on the same routed top, where the wire from the slice registers is about 250 um
    * - ``tpf_seq``
      - ``cfg_*``
      - 40
      - at least 53.9 ps of hold slack at these sequencer pins at FF, on the same routed top
 
-The sequencer's slice inputs took 40 ps first, and its third-pass sign-off run still missed hold there by 20.3 ps, so they take 60 ps from its next build on. The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
+The sequencer's slice inputs took 40 ps first, and its third-pass sign-off run still missed hold there by 20.3 ps, so they took 60 ps. With 60 ps the far slices' throttle registers were left about 2 ps between setup and hold together at SS, since the tree clocks them up to 68 ps before the reference and the input budget spans 60 to 820 ps. The far slices therefore take 100 ps, and the sequencer's tree delays the clock of each register behind those inputs that misses setup, within the hold that the larger minimum gives (Sequencer, clock tree and routing, Fourth pass). The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
 
 Shift mode
 ----------

@@ -524,6 +524,82 @@ if {[info exists gate_skew_rounds]} {
     }
 }
 
+# PORT REGISTER SKEW
+# The sequencer's far slice inputs reach their registers late in the cycle, and the tree
+# clocks those registers up to 68 ps before the budgets' reference, so they missed setup by up
+# to 17.8 ps at sign-off. Where a level sets port_skew_inputs, each register fed from those
+# ports that misses port_skew_target_ps gets buffers in series ahead of its clock pin. The
+# count is bounded so that its own launch keeps port_skew_launch_ps and the hold at its data
+# pins, at either corner, keeps port_skew_hold_ps before repair.
+proc pin_slack {pins kind} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $kind]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+if {[info exists port_skew_inputs]} {
+    set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+    set ports [get_ports -filter "direction == input" $port_skew_inputs]
+    for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+        set registers [dict create]
+        foreach path_end [find_timing_paths -path_delay max -scenes slow -from $ports -group_path_count 100000 -endpoint_path_count 1] {
+            if {![$path_end is_check]} continue
+            set cell [get_cells -quiet -of_objects [$path_end pin]]
+            if {[llength $cell] == 0} continue
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            dict set registers [$inst getName] 1
+        }
+        set added 0
+        foreach name [dict keys $registers] {
+            # The scan pins are left out, since a scan link's hold is cheap to repair.
+            set data_pins {}
+            foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"] {
+                if {[get_property $pin lib_pin_name] ni {SI SE}} {
+                    lappend data_pins $pin
+                }
+            }
+            set setup [pin_slack $data_pins slack_max]
+            if {$setup eq "" || $setup >= $port_skew_target_ps} continue
+            set hold [pin_slack $data_pins slack_min]
+            set launch [launch_slack [list $name]]
+            if {$hold eq "" || $launch eq ""} continue
+            set wanted [expr {int(ceil(($port_skew_target_ps - $setup) / $gate_delay_step_ps))}]
+            set by_launch [expr {int(floor(($launch - $port_skew_launch_ps) / $gate_delay_step_ps))}]
+            set by_hold [expr {int(floor(($hold - $port_skew_hold_ps) / $gate_delay_step_ps))}]
+            set count [expr {min($wanted, $by_launch, $by_hold)}]
+            if {$count < 1} continue
+            set iterm [[$block findInst $name] findITerm CLK]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            for {set index 0} {$index < $count} {incr index} {
+                set buffer_name "clkskew_port_${round}_${index}_[regsub -all {[^A-Za-z0-9_]+} $name _]"
+                set buffer [odb::dbInst_create $block $delay_master $buffer_name]
+                set net [odb::dbNet_create $block "clknet_$buffer_name"]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$iterm getNet]
+                [$buffer findITerm Y] connect $net
+                $iterm disconnect
+                $iterm connect $net
+                $buffer setLocation $pin_x $pin_y
+                $buffer setPlacementStatus PLACED
+            }
+            puts "cts: round $round, $count buffers ahead of $name, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, launch [format %.1f $launch] ps"
+            incr added $count
+        }
+        puts "cts: round $round, $added buffers ahead of port registers"
+        if {$added == 0} break
+        global_connect
+        estimate_parasitics -placement
+    }
+}
+
 # HOLD REPAIR
 # scan_en is freed, so that the shift paths from each scan flop to the next get their
 # hold buffers too. The fakeram inputs need 50 ps of hold at every corner.

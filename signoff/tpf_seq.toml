@@ -53,7 +53,7 @@ output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["sl2_*", "sl3_*"]
-input_ns = [0.06, 0.82]
+input_ns = [0.1, 0.82]
 output_ns = [0.0, 0.82]
 
 [[timing.port]]

@@ -66,6 +66,11 @@ set gate_skew_rounds 2
 set gate_skew_target_ps 20     ;# the descriptor gate read 6.8 ps worse at sign-off than at global route
 set gate_skew_launch_ps 40
 set gate_delay_step_ps 24      ;# one BUFx4 driving the next in a chain at the slow corner
+set port_skew_inputs {sl2_* sl3_*}
+set port_skew_rounds 2
+set port_skew_target_ps 20
+set port_skew_launch_ps 40
+set port_skew_hold_ps 20      ;# the far slices' minimum budget leaves about 40 ps here
 
 # ROUTING
 set signal_layers M2-M6       ;# M1 carries only cell pins and rails
@@ -75,7 +80,7 @@ set route_setup_margin_ps 5
 set route_hold_margin_ps 8
 
 # DETAILED ROUTE
-set route_threads 14          ;# routed after the bank, with the cores to itself
+set route_threads 12          ;# routed while the top is placed, before the top routes
 set route_end_iteration 64
 
 # ECO

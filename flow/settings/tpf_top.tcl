@@ -105,7 +105,7 @@ set route_hold_margin_ps 8
 set route_hold_parasitics placement
 
 # DETAILED ROUTE
-set route_threads 14          ;# the top routes alone, the other levels at the make default
+set route_threads 12          ;# the sequencer's ECO runs beside it
 set route_end_iteration 20    ;# the first route kept 852 violations after eight, most at strap ends
 set strap_end_gap_um 1.0
 
