@@ -101,7 +101,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.15
 set route_setup_margin_ps 5
-set route_hold_margin_ps 8
+set route_hold_margin_ps 25     ;# scan links into the fill skids lost 23 ps from this repair to the routed wires
 set route_hold_parasitics placement
 
 # DETAILED ROUTE
@@ -111,8 +111,9 @@ set strap_end_gap_um 1.0
 
 # ECO
 set eco_setup_margin_ps 10     ;# the bank lost 14 ps between repair and its routed result
-set eco_clock_slew_ps 85
+set eco_clock_slew_ps 65     ;# 85 left clock pins at up to 179 ps at TT, as it left the sequencer at 71.5 ps
 set eco_hold_margin_ps 5
+set eco_keep_footprints 1     ;# the full south of the spine leaves no room for resized cells' nets
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
