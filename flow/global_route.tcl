@@ -49,8 +49,14 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 puts "global route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps at global route"
 # Each call of global_route sets its own congestion rule, and an incremental one without
 # -allow_congestion stops the repair with GRT-0232 wherever the first route left overflow, as
-# at the sequencer's north-west corner (35 cells).
-global_route -start_incremental -allow_congestion
+# at the sequencer's north-west corner (35 cells). With that option after a route without
+# overflow, the top's setup repair stopped with GRT-0228 on an edge whose usage had gone
+# below zero, so the option is given only where the first route left overflow.
+set congestion_options {}
+if {$overflow > 0} {
+    set congestion_options -allow_congestion
+}
+global_route -start_incremental {*}$congestion_options
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
 # Hold repair on global-route parasitics routes the design again after each batch of buffers.
@@ -65,7 +71,7 @@ repair_timing -hold -hold_margin $route_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repaired.rpt
+global_route -end_incremental {*}$congestion_options -congestion_report_file $reports/route_congestion_repaired.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
