@@ -334,14 +334,56 @@ session reads its own result 14.5 ps better.
      - 0
      - 51.7 ps
      - pass
+   * - fourth pass, flow of commit d7af407
+     - +6.2 ps
+     - +10.5 ps
+     - 0
+     - 53.8 ps
+     - pass
+
+Fourth pass: the same flow on a new machine
+-------------------------------------------
+
+The build machine was replaced again, and the bank was built from synthesis with the flow of
+commit d7af407. That flow gives the incremental global route ``-allow_congestion`` only where
+the first route left overflow, which the bank's did not, so its global route repair ran as in
+the third pass's first builds and ended at the same figures, -31.9 ps and hold -34.1 ps.
+Detailed route took 14.7 minutes at six threads with no violation. The first ECO round
+routed 1,322 nets again and met timing on the flow's extraction, and a fresh session read the
+same figure at the start of the second round, which routed 41 nets again.
+
+::
+
+    tpf_bank   route       -74.7   -1386.6     -26.8     -58.2    8757   0.4%                0    14.7
+    eco: 1322 nets to route again
+    eco: setup WNS 9.8 ps, TNS 0.0 ps, hold WNS 10.2 ps, 9402 cells, 0.4% SLVT
+    eco: round 2, setup WNS 9.8 ps, hold WNS 10.2 ps on 6_eco
+    eco: setup WNS 16.0 ps, TNS 0.0 ps, hold WNS 10.5 ps, 9416 cells, 0.4% SLVT
+
+The sign-off run (``signoff run signoff/tpf_bank.toml --record -j 4``, 10 minutes) ends
+``SIGNOFF PASS`` with 27 checks passing: setup +6.2 ps at SS, hold +10.5 ps, no slew pin over
+the limit, clock slew 53.8 ps at TT, the port registers' skew 36.5 ps, IR drop 0.20% and
+power 31.2 mW. Scan shift passes on the three chains of 557, 557 and 556 flops, and the layout
+check passes its SLVT share (0.4%), clock insertion (median 195.6 ps) and clock skew (48.8 ps
+spread).
+
+::
+
+    SIGNOFF PASS tpf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    scan-shift: PASS, tpf_bank, 3 chains of 1670 flops shift as reported (28 s)
+    layout check tpf_bank: 3 passed, 0 failed
+
+This pass's first ECO round and the fresh session agreed, so the 14.5 ps difference of the
+third pass did not appear.
 
 What is open
 ------------
 
 - The bank is signed off with the fill inputs' 30 ps minimum budget, which binds the top. The
   top has not yet been built against this bank's views.
-- The first ECO round's session reads its own result about 14.5 ps better than a fresh session
-  on the same database, for a reason not yet found. The second round covers it.
+- In the third pass the first ECO round's session read its own result about 14.5 ps better
+  than a fresh session on the same database, for a reason not yet found. The fourth pass's
+  sessions agreed, and the second round covers it either way.
 - The detailed router counted no violation for a net without a route guide that it left open.
   Only the sign-off run found it.
 - The SRAMs have no layout in the kit. They are empty cells in the GDS, so the decks see
