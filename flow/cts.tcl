@@ -604,7 +604,11 @@ if {[info exists port_skew_inputs]} {
 # scan_en is freed, so that the shift paths from each scan flop to the next get their
 # hold buffers too. The fakeram inputs need 50 ps of hold at every corner.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $cts_hold_margin_ps
+set hold_options {}
+if {[info exists cts_hold_buffer_percent]} {
+    lappend hold_options -max_buffer_percent $cts_hold_buffer_percent
+}
+repair_timing -hold -hold_margin $cts_hold_margin_ps {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 

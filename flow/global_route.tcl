@@ -26,19 +26,23 @@ pin_access
 
 # A few overflowing cells are left to the detailed router, which has cleared them so far.
 # The overflow is reported in every case, and detailed route must end with no violation.
-utl::teeStringBegin
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
-set global_route_log [utl::teeStringEnd]
-puts $global_route_log
-set overflow ""
-foreach line [split $global_route_log \n] {
-    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-        set overflow $total
+proc route_globally {report} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $report -congestion_iterations 30 -allow_congestion -verbose
+    set global_route_log [utl::teeStringEnd]
+    puts $global_route_log
+    set overflow ""
+    foreach line [split $global_route_log \n] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
     }
+    if {$overflow eq ""} {
+        error "global route: no overflow figure in the global router's report"
+    }
+    return $overflow
 }
-if {$overflow eq ""} {
-    error "global route: no overflow figure in the global router's report"
-}
+set overflow [route_globally $reports/route_congestion.rpt]
 puts "global route: overflow $overflow"
 
 # REPAIR AT GLOBAL ROUTE
@@ -49,14 +53,20 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 puts "global route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps at global route"
 # Each call of global_route sets its own congestion rule, and an incremental one without
 # -allow_congestion stops the repair with GRT-0232 wherever the first route left overflow, as
-# at the sequencer's north-west corner (35 cells). With that option after a route without
-# overflow, the top's setup repair stopped with GRT-0228 on an edge whose usage had gone
-# below zero, so the option is given only where the first route left overflow.
+# at the sequencer's north-west corner (35 cells), so the option is given only there.
+# At the top the incremental route stopped three times with GRT-0228, an edge usage gone below
+# zero, with and without that option. A level that sets route_incremental to 0 repairs on
+# placement estimates and then routes every net again.
+set incremental [expr {![info exists route_incremental] || $route_incremental}]
 set congestion_options {}
 if {$overflow > 0} {
     set congestion_options -allow_congestion
 }
-global_route -start_incremental {*}$congestion_options
+if {$incremental} {
+    global_route -start_incremental {*}$congestion_options
+} else {
+    estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
 # Hold repair on global-route parasitics routes the design again after each batch of buffers.
@@ -71,7 +81,12 @@ repair_timing -hold -hold_margin $route_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
-global_route -end_incremental {*}$congestion_options -congestion_report_file $reports/route_congestion_repaired.rpt
+if {$incremental} {
+    global_route -end_incremental {*}$congestion_options -congestion_report_file $reports/route_congestion_repaired.rpt
+} else {
+    set overflow [route_globally $reports/route_congestion_repaired.rpt]
+    puts "global route: overflow $overflow after repair"
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -89,6 +89,9 @@ set sram_delay_rounds 12
 set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
+# The top's own scan links cross about 90 ps of register skew at SS, and their hold repair
+# took more than the default 20% of the instances in buffers (RSZ-0060).
+set cts_hold_buffer_percent 40
 set cts_slvt_threshold_ps -5
 set gate_delay_rounds 4
 set gate_delay_step_ps 24      ;# one BUFx4 driving the next in a chain at the slow corner
@@ -101,8 +104,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.15
 set route_setup_margin_ps 5
-set route_hold_margin_ps 25     ;# scan links into the fill skids lost 23 ps from this repair to the routed wires
+# A 25 ps margin, for the 23 ps that the fill skids' scan links lost from this repair to the
+# routed wires, took 6,553 hold buffers, and the incremental route then stopped with GRT-0228.
+set route_hold_margin_ps 8
 set route_hold_parasitics placement
+set route_incremental 0        ;# three incremental routes stopped with GRT-0228
 
 # DETAILED ROUTE
 set route_threads 12          ;# the sequencer's ECO runs beside it
