@@ -10,7 +10,7 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-partitions' are from the third pass's GDS and the top's from the second pass's.
+partitions' are from the fourth pass's GDS and the top's from the second pass's.
 
 .. list-table::
    :header-rows: 1
@@ -563,4 +563,31 @@ partitions' are from the third pass's GDS and the top's from the second pass's.
      - 0 (global route)
      - not routed
      - 66,422 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_bank
+     - fourth pass, new machine, flow of commit d7af407, full sign-off run, ``SIGNOFF PASS``
+     - +6.2
+     - 0.0
+     - +10.5
+     - 
+     - 0 (drc)
+     - 9,416 cells, 56.9%
+     - :doc:`tpf_bank_route`
+   * - tpf_seq
+     - fourth pass, far slice minimum 100 ps, port register skew, global route
+     - -42.4
+     - -147.6
+     - -3.5
+     - 0 (global route)
+     - not routed
+     - 66,051 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fourth pass, full sign-off run after one ECO round
+     - -44.7
+     - -90.4
+     - -7.6
+     - 
+     - 0 (drc)
+     - 67,439 cells, 62.9%
      - :doc:`tpf_seq_route`

@@ -23,18 +23,18 @@ tpf_seq,bench_read_latency_bank1,6
 tpf_seq,bench_read_latency_bank2,6
 tpf_seq,bench_read_latency_bank3,6
 tpf_seq,bench_read_pct,167
-tpf_seq,cell_area_um2,9878.17
+tpf_seq,cell_area_um2,9852.42
 tpf_seq,core_area_um2,16925.9
 tpf_seq,die_area_um2,17220.8
 tpf_seq,excepted_endpoints,0
 tpf_seq,exceptions,2
-tpf_seq,hold_slack_ns,-0.020344
+tpf_seq,hold_slack_ns,-0.007644
 tpf_seq,period_ns,1
-tpf_seq,power_mw,20.8062
-tpf_seq,setup_slack_ns,-0.016139
+tpf_seq,power_mw,20.7069
+tpf_seq,setup_slack_ns,-0.044725
 tpf_seq,synth_cells,53322
 tpf_seq,timed_endpoints,46295
-tpf_seq,wire_length_um,403822
+tpf_seq,wire_length_um,403105
 tpf_top,bench_issue_pct,100
 tpf_top,bench_read_latency_bank0,6
 tpf_top,bench_read_latency_bank1,6

@@ -350,20 +350,98 @@ finished when this record was written.
 
     tpf_seq    grt         -58.5    -288.8       3.8       0.0   66422   0.4%         0           11.6
 
+Fourth pass: far slice minimum and port register skew
+-----------------------------------------------------
+
+The build machine was replaced again, and the sequencer was built from synthesis with the
+flow of commit d7af407. The far slices' inputs (``sl2_*`` and ``sl3_*``) now take a 100 ps
+minimum budget (Port budgets, Minimum budgets), every port has its buffer again, and the tree
+stage has a step of its own for the registers behind those inputs. After the tree it times
+each such register's setup from the ports, and puts buffers in series ahead of its clock pin
+while its own launch keeps 40 ps and its data pins' hold keeps 20 ps. Placement gave the same
+figures as the previous machine's from the same inputs, +7.8 ps at 54.9% with 53,948 cells.
+
+::
+
+    cts: round 1, 2 buffers ahead of g_slice\[3\].u_throttle.miss_reg, setup -40.4 ps, hold 79.5 ps, launch 196.1 ps
+    cts: round 1, 1 buffers ahead of g_slice\[2\].u_throttle.miss_reg, setup -23.2 ps, hold 63.2 ps, launch 181.2 ps
+    tpf_seq    cts         -37.4     -81.5     -22.2    -229.2   65712   0.4%                      6.0
+    tpf_seq    grt         -42.4    -147.6      -3.5     -10.0   66051   0.4%         0           10.3
+    tpf_seq    route       -45.6    -119.1      -2.0      -6.4   66051   0.4%                0    48.5
+
+The step delayed both ``miss_reg`` registers, and the slice 2 and 3 ``hit_miss`` paths now miss
+setup by only 13.1 and 4.2 ps at sign-off. It left the ``credit_in`` registers alone, since their
+own launch into the throttles' ``allowance`` registers has no slack (-10.3 ps after detailed
+route). On the flow's extraction ``credit_in`` of slice 3 is clocked at 436.8 ps and the
+budgets' reference register at 515.9 ps, and the port buffer takes 30.3 ps of the path, so
+``sl3_crd_return`` misses by 45.6 ps. The read gate enable of ``u_rf2`` misses by 23.7 ps at
+detailed route, but not at sign-off.
+
+Detailed route took 48.5 minutes at twelve threads with no violation. The ECO's first round
+stopped once on DRT-1231 at ``g_slice[3].u_throttled.count[7]_reg/SE``, routed that net again
+on its second attempt with 2,914 others, and ended with no router violation at -45.8 ps and
+hold -7.6 ps, in 41.8 minutes. The second round stopped with RSZ-0074 on a buffer of the first
+round, as in the third pass, so the first round's database went to fill and GDS.
+
+::
+
+    eco: 2914 nets to route again
+    eco: setup WNS -45.8 ps, TNS -94.9 ps, hold WNS -7.6 ps, 67439 cells, 0.4% SLVT
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer7193/Y' and net 'net7193' at grid (58995, 86925): found route to 1 pins, expected 2
+    eco: round 2 stopped, the first round's database stands
+
+The sign-off run (``signoff run signoff/tpf_seq.toml --record -j 6``, 20 minutes beside the
+top's detailed route) ended ``SIGNOFF FAIL`` only because the electrical and clocks checks now
+pass under their pending rows, which we removed. Every port has its buffer, the worst clock
+slew is 37.9 ps at TT, the port registers' skew 43.0 ps, IR drop 0.29% and power 20.7 mW. Hold
+at the slice inputs is met. Slack stays open. Setup misses by 44.7 ps at SS on 6 endpoints,
+``sl3_crd_return`` and ``sl2_crd_return`` (-24.4 ps) into the credit registers, the two
+``hit_miss`` inputs and one throttle path inside. Hold misses by 3.7 to 7.6 ps on one scan
+link, ``u_config.hash_mask1[27]`` into context 0's ``cursor_line[33]``. Scan shift passes on
+the four chains (10,929 flops), and the placement check reads 62.9% utilisation, still above
+its window of 49.8% to 59.0%.
+
+::
+
+    fail setup/func/SS: -0.044725 ns (at least 0), sl3_crd_return to g_slice[3].u_throttle.credit_in_reg/D; 6 of 22272 endpoints miss, by 0.09038 ns in all
+    fail hold/func/FF: -0.007644 ns (at least 0), u_config.hash_mask1[27]_reg/QN to g_ctx[0].u_ctx.cursor_line[33]_reg/SI; 1 of 22272 endpoints miss, by 0.007644 ns in all
+    pass port_skew/func/SS/clk: 0.043012 ns (at most 0.05), g_slice[3].u_throttle.miss_reg/CLK at 0.521, mean 0.4779
+    scan-shift: PASS, tpf_seq, 4 chains of 10929 flops shift as reported (193 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - setup at SS
+     - hold at FF
+     - unbuffered ports
+     - clock slew at TT
+   * - third pass
+     - -16.1 ps, 6 endpoints
+     - -14.4 ps (-20.3 ps at SS), slice 2 inputs
+     - 6
+     - 71.5 ps, 1 pin
+   * - fourth pass
+     - -44.7 ps, 6 endpoints
+     - -7.6 ps, one scan link
+     - 0
+     - met (37.9 ps)
+
+The far slices' setup now needs the credit registers clocked later, which needs their launch
+paths into ``allowance`` shortened first, or a larger share of the cycle for those inputs at
+the top.
+
 What is open
 ------------
 
-- Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, and
-  setup by 13.4 ps on the ``u_rf2`` read gate's enable and 4.8 ps on context 7. The 60 ps
-  slice minimum closes hold at global route. Setup on the far slice inputs needs their
-  registers clocked later than the reference, not the whole tree's leaves, since aligning
-  every leaf to the median moved the reference with them (-58.5 ps at global route).
-- The read gate enable of ``u_rf2`` misses by 39.0 to 53.5 ps at global route, from ``rst_n``
-  or ``cfg_progress_slot``. Gate skew leaves a gate that clocks a macro alone, since four
-  buffers there cost hold buffers at the register file's inputs.
-- The six slice 2 and 3 inputs have no port buffer in this database. The flow buffers every
-  port again, which costs the far slices about 30 ps.
-- One register sees 71.5 ps of clock slew at TT. The ECO's threshold is now 65 ps at SS.
-- Utilisation ends at 63.0%, above the check's window.
-- The first ECO round's figures and a fresh session's differ on the bank. On the sequencer
-  they agreed (-17.8 ps and -16.0 ps both ways).
+- Setup misses by 44.7 ps on the far slices' credit inputs (Fourth pass). The port register
+  skew step cannot delay the credit registers, whose launch into the throttles' ``allowance``
+  registers has no slack.
+- Hold misses by 7.6 ps at FF on one scan link that the ECO's first round left.
+- The read gate enable of ``u_rf2`` misses by 23.7 ps after detailed route on the flow's
+  extraction, though not at sign-off.
+- Utilisation ends at 62.9% on the final database, above the check's window of 49.8% to 59.0%.
+- The ECO's second round stops with RSZ-0074 on a net that the first round made, so only one
+  round has ever run on the sequencer.
+- The first ECO round's figures and a fresh session's agreed on the sequencer in the third
+  pass. The fourth pass's single round gives no second reading.
