@@ -10,7 +10,7 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-partitions' are from the fourth pass's GDS and the top's from the second pass's.
+partitions' are from the fourth pass's GDS and the top's from the fifth pass's.
 
 .. list-table::
    :header-rows: 1
@@ -591,3 +591,21 @@ partitions' are from the fourth pass's GDS and the top's from the second pass's.
      - 0 (drc)
      - 67,439 cells, 62.9%
      - :doc:`tpf_seq_route`
+   * - tpf_top
+     - fifth pass, global route repaired on placement estimates, second full route
+     - -135.6
+     - -18,985.2
+     - -18.5
+     - 0 (global route)
+     - not routed
+     - 34,708 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - fifth pass, full sign-off run, routed database without the ECO round
+     - -101.9
+     - -15,920
+     - -26.4
+     - 
+     - 0 (drc), 0 (routing)
+     - 34,708 cells
+     - :doc:`tpf_top_route`

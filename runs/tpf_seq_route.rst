@@ -392,7 +392,8 @@ round, as in the third pass, so the first round's database went to fill and GDS.
 
 The sign-off run (``signoff run signoff/tpf_seq.toml --record -j 6``, 20 minutes beside the
 top's detailed route) ended ``SIGNOFF FAIL`` only because the electrical and clocks checks now
-pass under their pending rows, which we removed. Every port has its buffer, the worst clock
+pass under their pending rows, which we removed. The same run repeated then ended ``SIGNOFF
+OPEN`` with 26 checks passing and slack open. Every port has its buffer, the worst clock
 slew is 37.9 ps at TT, the port registers' skew 43.0 ps, IR drop 0.29% and power 20.7 mW. Hold
 at the slice inputs is met. Slack stays open. Setup misses by 44.7 ps at SS on 6 endpoints,
 ``sl3_crd_return`` and ``sl2_crd_return`` (-24.4 ps) into the credit registers, the two
@@ -406,7 +407,9 @@ its window of 49.8% to 59.0%.
     fail setup/func/SS: -0.044725 ns (at least 0), sl3_crd_return to g_slice[3].u_throttle.credit_in_reg/D; 6 of 22272 endpoints miss, by 0.09038 ns in all
     fail hold/func/FF: -0.007644 ns (at least 0), u_config.hash_mask1[27]_reg/QN to g_ctx[0].u_ctx.cursor_line[33]_reg/SI; 1 of 22272 endpoints miss, by 0.007644 ns in all
     pass port_skew/func/SS/clk: 0.043012 ns (at most 0.05), g_slice[3].u_throttle.miss_reg/CLK at 0.521, mean 0.4779
+    SIGNOFF OPEN tpf_seq (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     scan-shift: PASS, tpf_seq, 4 chains of 10929 flops shift as reported (193 s)
+    layout check tpf_seq: 3 passed, 0 failed
 
 .. list-table::
    :header-rows: 1

@@ -561,6 +561,150 @@ The top's west pins follow the sequencer's new order, with ``dsc_valid`` and ``d
 between the descriptor data and the probe pins (Sequencer, clock tree and routing, Third
 pass).
 
+Fifth pass: hold repair at the tree and at global route
+-------------------------------------------------------
+
+The build machine was replaced again, and the top was built from synthesis against the
+partitions of this pass. With the reset registers kept apart, synthesis gives 19,780 cells.
+The sequencer's routed views were not ready when the top started, so the top was placed and
+its tree built against the sequencer's tree views and, from the third attempt on, the bank's
+routed views.
+
+The first attempt, on an earlier machine and against both partitions' tree views, stopped in
+the setup repair at global route with GRT-0228, an edge whose usage read 65,533 against a
+limit of 3,300. Its hold margin at global route was 25 ps, raised from 8 ps for the 23 ps
+that the fourth pass's scan links into the fill skids lost from that repair to the routed
+wires. We took that stop for an effect of ``-allow_congestion`` on the incremental route after
+a first route without overflow, and the incremental calls now carry that option only where
+the first route left overflow (commit d7af407).
+
+The second attempt, on this machine with the same views, stopped with the same error at the
+end of the incremental route, without that option. The hold repair before it had found 5,994
+endpoints under the 25 ps margin and added 6,553 buffers. A usage of 65,535 is a 16-bit count
+that has gone below zero, which the global router's incremental bookkeeping can reach when it
+rips up many nets. The fourth pass had routed at 8 ps, so the margin is 8 ps again, and the
+scan links' loss is left to the ECO round. The bank's global route under the changed option
+repeats the third pass's figures exactly, and the sequencer's its fourth-pass ones.
+
+::
+
+    global route: setup WNS -211.9 ps, hold WNS -98.4 ps at global route
+    [INFO RSZ-0046] Found 5994 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6553 hold buffers.
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (486, 77) usage=65535 limit=3300
+
+The worst hold path before that repair was the new ``seq_rst_n`` register (-96.5 ps at FF),
+clocked late beside the sequencer's pin, and then the data inputs of the slice 0 skid (-24 ps).
+
+The third attempt was placed against the bank's routed views, since they had replaced its
+tree views by then. Its tree's hold repair found 4,213 endpoints below the 10 ps margin, most
+of them scan links between registers clocked up to 92 ps apart at SS, and stopped with
+RSZ-0060 after 6,513 buffers, the default limit of 20% of the instances. The second attempt's
+tree had needed 3,346 buffers for 3,872 endpoints.
+
+::
+
+    cts: clk registers from 820.9 to 913.4 ps at SS
+    cts: setup WNS -180.9 ps, hold WNS -104.0 ps before repair
+    [INFO RSZ-0046] Found 4213 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6513 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The top's tree now allows 40% of the instances in hold buffers. With that limit the same
+repair added only 364 buffers, brought the hold TNS from -91.7 ns to -2.7 ns and stopped at
+-61.8 ps on a scan link into ``bank_rst_n[3]``. We have not found why the limit changes how
+many buffers the repair places. Its global route then stopped with GRT-0228 once more, this
+time in the setup repair and at the 8 ps hold margin, before any hold buffer.
+
+::
+
+    cts: setup WNS -127.8 ps, TNS -11258.9 ps, hold WNS -51.7 ps, 33751 cells, 0.4% SLVT
+    global route: setup WNS -170.2 ps, hold WNS -68.1 ps at global route
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (510, 41) usage=65535 limit=3300
+
+Three incremental routes of the top had now stopped on a usage below zero, with and without
+``-allow_congestion``, in setup repair and after hold repair. The top therefore repairs at
+global route on placement estimates and then routes every net again from the start
+(``route_incremental`` at 0), which the partitions do not set.
+
+The fourth attempt ended its global route with no overflow, before and after repair, in 6.7
+minutes. Repair on placement estimates resized 1,089 cells and added 1,132 hold buffers, and
+the second route read -135.6 ps of setup and -18.5 ps of hold. The worst setup paths are the
+far slice inputs into the sequencer (``sl2_crd_return`` at -135.6 ps, then ``sl3_hit_valid``
+and ``sl3_crd_return``), whose requirement in the sequencer's tree view carries the
+sequencer's own miss on those pins, and the slice 1 skid's ``head_tag`` into the banks'
+``fill_beat`` (-102.0 ps). The worst hold paths are links into the skids' ``head_data``
+registers (-18.5 ps).
+
+::
+
+    global route: overflow 0 after repair
+    tpf_top    grt        -135.6  -18985.2     -18.5    -209.6   34708   0.4%         0            6.7
+
+Detailed route took 46.2 minutes at twelve threads and ended with no violation, against 132.8
+minutes and one marker left in the fourth pass. On the flow's extraction setup misses by
+101.9 ps and hold by 15.5 ps. Fill and GDS followed without the ECO round (``SKIP_ECO=1``).
+
+::
+
+    tpf_top    route      -101.9  -24611.3     -15.5     -20.5   34708   0.4%                0    46.2
+
+The full sign-off run of that database (``signoff run signoff/tpf_top.toml --record -j 8``, 40
+minutes beside the ECO trial below) ended ``SIGNOFF FAIL``. DRC, LVS, routing, equivalence,
+gate simulation, crossings, power (166.8 mW) and the bench pass, and the routing check failed
+only because the fourth pass's M3 marker, which its pending row named, is gone. The levels
+check failed because the sequencer's run of that time had ended ``FAIL`` on its stale rows.
+With the routing row removed, the other rows set to this pass's figures and the sequencer's
+run repeated, a second full run (``-j 6``, 40 minutes) gave the same figures and ended
+``SIGNOFF OPEN`` with 24 checks passing. The open checks:
+
+- slack. Setup misses by 101.9 ps at SS on 639 endpoints, the worst the slice 1 skid's
+  ``head_tag[7]`` into bank 0's ``fill_beat``. Hold misses by 26.4 ps at FF on 435 endpoints,
+  the worst ``sl0_fill_data[251]`` into the slice 0 skid. In shift mode ``scan_en`` misses its
+  crossing bound into the ``apb_pclk`` gates by 787 ps.
+- electrical. 242 pins break the slew limit at SS, the worst 633 ps at ``wire10368/A``.
+- clocks. Clock slew reaches 226 ps at TT on 82 pins, the worst the slice 3 skid's
+  ``head_valid``, and one port register, the slice 0 skid's ``skid_valid``, stands 57.6 ps off
+  the mean against 50 ps.
+- ir. 5.5%, fed over the M6 supply pins alone, as before.
+- levels. The sequencer's own run is open.
+
+::
+
+    fail setup/func/SS: -0.10191 ns (at least 0), u_fill_xbar.g_slice[1].u_skid.head_tag[7]_reg/QN to u_bank0/fill_beat; 639 of 9983 endpoints miss, by 15.92 ns in all
+    fail hold/func/FF: -0.026353 ns (at least 0), sl0_fill_data[251] to u_fill_xbar.g_slice[0].u_skid.skid_data[251]_reg/D; 435 of 9979 endpoints miss, by 2.639 ns in all
+    fail setup/shift/SS: -0.78723 ns (at least 0), scan_en to u_apb_regs.g_word[8].g_mapped.u_word_gate.u_icg/SE; 36 of 10019 endpoints miss, by 22.49 ns in all
+    SIGNOFF OPEN tpf_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Scan shift passes on the final database through all 24 chains (21,780 flops). The layout
+check passes the SLVT share (0.4%), the clock insertion and the M7 reservation, and fails the
+clock skew and the partitions' clock arrival. The top's registers spread from 790.9 to
+887.8 ps at SS, and the sequencer's clock pin is 46.8 ps earlier than the top's mean, against
+an input slack of -36.9 ps there.
+
+::
+
+    scan-shift: PASS, tpf_top, 24 chains of 21780 flops shift as reported (259 s)
+    check clock_skew: FAIL (registers from 790.9 to 887.8 ps, mean 830.2, window 50 ps, farthest 57.6 ps off at u_fill_xbar.g_slice[0].u_skid.skid_valid_reg/CLK, clocked by max_length10648)
+    check partition_skew: FAIL (top mean 830.2 ps, over: u_seq clocked by clkdelay_3_u_seq_clk earlier by 46.8 ps, input slack -36.9)
+
+We also ran the ECO round on a copy of the routed database, in the mode that keeps every
+cell's footprint. It swapped 274 slow drivers and 10 clock drivers to their SLVT flavours,
+gave 7 clock leaves a buffer beside their registers and added hold buffers. Its detailed
+route stopped twice on DRT-1231 at scan enable pins and routed 1,118 nets with no violation on
+its third attempt, in 40.3 minutes. On the flow's extraction setup improved from -101.9 ps to
+-95.2 ps, its TNS from -24.6 ns to -11.2 ns, and hold from -15.5 ps to -12.0 ps. The rerouted
+nets did not detour as in the fourth pass, since no cell changed its size. We stopped the
+second round to leave time for sign-off, and make deleted the first round's database with the
+interrupted target, so that result was not signed off and the record stands on the database
+without the ECO round.
+
+::
+
+    eco: 1118 nets to route again
+    eco: 0 violations after detailed route
+    eco: setup WNS -95.2 ps, TNS -11240.3 ps, hold WNS -12.0 ps, 35193 cells, 1.2% SLVT
+
 Results
 -------
 
@@ -660,34 +804,51 @@ extracted ones. The rows before the fourth pass come from the first pass's machi
      - -15.0 ps at TT
      - 34,018
      - DRC passes, 1 routing marker
+   * - fifth pass, fourth attempt, global route, repair on placement estimates
+     - -135.6 ps
+     - -18,985.2 ps
+     - -18.5 ps
+     - 34,708
+     - 0
+   * - fifth pass, detailed route, flow's extraction
+     - -101.9 ps
+     - -24,611.3 ps
+     - -15.5 ps
+     - 34,708
+     - 0 router violations
+   * - fifth pass, ECO round on a copy, footprints kept (database lost)
+     - -95.2 ps
+     - -11,240.3 ps
+     - -12.0 ps
+     - 35,193
+     - 0 router violations
+   * - fifth pass, full sign-off run, ``SIGNOFF OPEN``
+     - -101.9 ps
+     - -15,920 ps
+     - -26.4 ps at FF
+     - 34,708
+     - DRC and routing pass
 
 What is open
 ------------
 
-- The top was not built again when the partitions were. Its routed database, GDS and sign-off
-  run are those of Fourth pass: route, ECO and sign-off, against the partitions' views of
-  that time.
-  The partitions have since been rebuilt, and the sequencer's ``dsc_valid`` and ``dsc_ready``
-  pins have moved, so the top's database no longer matches their views and its next build
-  starts from synthesis.
-- The ECO round made the top worse, since repair resized drivers inside the full south of the
-  spine and their rerouted nets detoured. Without it hold misses by up to 15.0 ps on scan
-  links, 215 pins break the slew limit and 76 clock pins the clock slew limit. A trial without
-  the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build
-  has to leave room in the spine's south for the repair. The ECO round has since learned to
-  swap threshold voltage flavours without rerouting, to step up slow drivers that
-  ``repair_design`` passes over, and to run a second round, none of which the top has had.
-- Setup misses by 107.4 ps into the sequencer's ``dsc_valid`` pin. The requirement came from
-  the sequencer's descriptor gate, 110 um from the pin, which the sequencer's third pass
-  moved (Sequencer, clock tree and routing, Third pass).
-- The route stopped at its iteration limit with one marker in the south of the spine, in the
-  same region as the first pass's last marker.
+- Setup misses by 101.9 ps at SS on 639 endpoints. The worst paths run from the fill skids'
+  ``head_tag`` registers into the banks' ``fill_beat``, where hold buffers stand on the launch
+  side and the bank's view asks for a long setup into its entry gates, and from the far slice
+  inputs into the sequencer, whose view carries the sequencer's own miss on those pins.
+- Hold misses by 26.4 ps at FF on 435 endpoints at the fill skids' data inputs, 242 pins break
+  the slew limit and 82 clock pins the clock slew limit. The ECO round that keeps footprints
+  improved setup and hold on a copy and routed clean, but its database was not kept, so the
+  signed-off database has had no ECO round.
+- The incremental global route stops with GRT-0228 at the top. The top repairs on placement
+  estimates and routes every net again instead, and the cause inside the router is not known.
+- The top's tree was built against the sequencer's tree views. The registers spread over
+  96.9 ps at SS, the sequencer's clock pin is 46.8 ps before the top's mean, and one skid
+  register stands 57.6 ps off the port registers' mean.
+- In shift mode ``scan_en`` misses the 1 ns crossing bound into the ``apb_pclk`` gates by
+  787 ps. No input budget meets both that bound and hold at the ``cfg_shadow`` gates, and a
+  false path between the clocks through the port removes a bound that sign-off requires.
 - The M6 strap ends are cut back at the route stage. The grid script should leave that gap
   itself, so that placement and global route see the same grid as the router.
-- In shift mode ``scan_en`` misses the 1 ns crossing bound into the ``apb_pclk`` gates by
-  604 ps. No input budget meets both that bound and hold at the ``cfg_shadow`` gates, and a
-  false path between the clocks through the port removes a bound that sign-off requires.
-- partition_skew fails: banks 2 and 3 and the sequencer are clocked before the top's mean by
-  more than their input slack.
-- Flat timing fails in every session (-144.7 ps setup at SS, -17.5 ps hold at FF).
+- Flat timing has not been run on this pass's sign-off runs.
 - IR drop stands at 5.5% until the chip states the feed points.

@@ -8,22 +8,22 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-In this third pass the two partitions were built again on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank is signed off: its run ends `SIGNOFF PASS` with 27 checks, on the database built by the flow of commit da55981. The sequencer's run, on the database built by the flow of commit 85ea881, ends `SIGNOFF OPEN`: setup misses by 16.1 ps (the slice 3 throttle inputs, the `u_rf2` read gate's enable and context 7) and hold by 20.3 ps (the slice 2 throttle inputs), one register's clock slew is 71.5 ps at TT, and six slice inputs have no port buffer. The top was not built again. Its routed database, GDS and sign-off run are still those of the second pass (flow of commits ed8d764 and 4469c36), made against the partitions' views of that time, and its run ended `SIGNOFF FAIL` only on two stale pending rows, since removed. The sequencer's descriptor pins have moved since, so the top's next build starts from synthesis.
+In this fourth pass the build machine was replaced, and every level was built again from synthesis on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank, built by the flow of commit d7af407, is signed off: its run ends `SIGNOFF PASS` with 27 checks. The sequencer, built by the same flow, ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 44.7 ps on the far slices' credit inputs and hold by 7.6 ps on one scan link. Its clock slew and port buffers, open in the third pass, now pass. The top, built by the flow of commit 9a9e3c6 against the bank's routed views and the sequencer's tree views and signed off against both partitions' routed views, ends `SIGNOFF OPEN` with 24 checks passing. Its routing, DRC, LVS, equivalence and gate simulation pass, and slack, slew, clock slew, port register skew, IR drop and the sequencer's level are open (runs/tpf_top_route.rst, Fifth pass). It went to GDS without the ECO round.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +12.3 ps and sequencer -16.1 ps (6 endpoints, the worst the slice 3 throttle inputs), third-pass sign-off runs; top -107.4 ps (154 endpoints, the worst `dsc_valid` into the sequencer) and flat -144.7 ps against the second pass's partitions | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank +11.8 ps, sequencer -14.4 ps at FF and -20.3 ps at SS (2 endpoints, the slice 2 throttle inputs), third-pass sign-off runs; top -14.2 ps at FF and -15.0 ps at TT (scan links into the fill skids) and flat -17.5 ps, second pass | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps and sequencer -44.7 ps (6 endpoints, the worst `sl3_crd_return`), fourth-pass sign-off runs; top -101.9 ps (639 endpoints, the worst a fill skid's `head_tag` into bank 0's `fill_beat`), fifth pass; flat -144.7 ps against the second pass's partitions | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +10.5 ps, sequencer -7.6 ps (one scan link), fourth pass; top -26.4 ps (435 endpoints, the fill skids' data inputs), fifth pass; flat -17.5 ps, second pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
-| utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 63.0% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the third pass's final databases |
+| utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 62.9% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the fourth pass's final databases |
 | channels between partitions at most 12 um | 10.04 um | floorplan of the top |
 | outline about 1.4:1, wide east-west | 401.00 x 283.50 um (1.41:1) | floorplan of the top, fourth pass |
 | SLVT at most 35% of cells per level | 0.4% at every level, routed | layout check |
-| about 108,000 cells | 96,020 synthesised; routed 9,322 per bank and 67,818 sequencer in the third pass, 34,018 top in the second, 139,124 in all | runs/num_ctx.rst and the records above |
+| about 108,000 cells | 96,020 synthesised; routed 9,416 per bank and 67,439 sequencer in the fourth pass, 34,708 top in the fifth, 139,811 in all | runs/num_ctx.rst and the records above |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.20%, sequencer 0.29%, top 5.5% fed over its M6 supply pins alone, pending the chip's feed points | sign-off runs |
-| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the partitions' third-pass final databases (1,670 and 10,929 flops) and of the top's second-pass one (21,775 flops through its 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
+| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the fourth pass's final databases (1,670 and 10,929 flops) and of the top's fifth-pass one (21,780 flops through its 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
 | mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 in their latest sign-off runs | CI, sign-off runs |
 | coverage 90% of lines and branches | every level in CI; bank 100% and 100%, sequencer 100% and 99.4%, top 99.9% and 99.3% in their latest sign-off runs | CI, sign-off runs |
 | no control output unknown after reset | four-state run passes, 24 outputs | runs/four_state.rst |
@@ -41,27 +41,27 @@ Closed in this repository:
 
 - RTL of every unit at full size, frozen at commit bbf1f92.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, and skew buffers ahead of a clock gate whose enable is late, global route with repair, detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231), fill with port net names checked, GDS and per-corner views.
-- The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +12.3 ps, hold +11.8 ps, clock slew 51.7 ps at TT, power 31.3 mW, IR drop 0.20%), on the database built by the flow of commit da55981 (runs/tpf_bank_route.rst, Third pass).
-- The sequencer's descriptor gate, which set the worst setup of the sequencer and the top in the second pass, now meets timing: its handshake pins sit beside the intake, and its clock pin takes one skew buffer. Minimum budgets on the sequencer's slice and configuration inputs (40 ps in this build, 60 ps on the slices from the next) and of 30 ps on the bank's fill inputs, which the routed top already gives, took the hold buffers off those ports (doc/budgets.rst, Minimum budgets).
-- Every level has a routed database, GDS and a full sign-off run: the partitions from this pass, the top from the second pass.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, a mode that keeps every cell's footprint, and a route retried on DRT-1231), fill with port net names checked, GDS and per-corner views.
+- The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +6.2 ps, hold +10.5 ps, clock slew 53.8 ps at TT, power 31.2 mW, IR drop 0.20%), on the database built from synthesis by the flow of commit d7af407 on this pass's machine (runs/tpf_bank_route.rst, Fourth pass).
+- The sequencer's hold at its slice inputs, its port buffers and its clock slew now pass sign-off, with a 100 ps minimum budget on the far slices' inputs and skew buffers ahead of the throttle registers behind them (runs/tpf_seq_route.rst, Fourth pass).
+- Every level has a routed database, GDS and a full sign-off run from this pass. The top's detailed route ended with no violation in 46 minutes, and its routing, DRC and LVS checks pass.
 - Flat timing across both levels (`make flat-timing`) ran on the second pass's three sign-off runs.
-- The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift and the layout check pass on both partitions' third-pass final databases, and scan shift on the top's second-pass one.
+- The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift passes on every level's final database of this pass, and the layout check on both partitions'. The top's layout check passes its SLVT share and M7 reservation.
 
 Open:
 
-- The sequencer's sign-off run ends `SIGNOFF OPEN`. Setup misses by 16.1 ps and hold by 20.3 ps on the slice throttles' input registers, which are clocked about 68 ps off the budgets' reference across the tree's two halves, and setup by 13.4 ps on the `u_rf2` read gate's enable and 4.8 ps on two context registers. The constraints take a 60 ps minimum on the slice inputs for its next build, after trials at global route. A build with that minimum, every port buffered again and the register leaves aligned to the median met hold at global route but missed setup by 58.5 ps on the slice 3 inputs, since the leaf alignment moved the budgets' reference 15.7 ps later, so the alignment is out of the settings again; that build's detailed route had not finished. One register sees 71.5 ps of clock slew at TT (the ECO's threshold is now 65 ps). Six far slice inputs have no port buffer, from a flow change that sign-off's electrical check rejected and that has been taken out (runs/tpf_seq_route.rst, Third pass).
-- The top was not built again against this pass's partitions, and its second-pass database no longer matches the sequencer's pins. Its second-pass run misses setup by 107.4 ps on `dsc_valid` into the sequencer (since fixed in the sequencer), hold by up to 15.0 ps on scan links into the fill skids, slew on 215 pins and clock slew on 76, with one M3 marker in the south of the spine. Its ECO round made it worse, as rerouted nets detoured through the full south of the spine, and a trial without the global router's congestion iterations detoured as much (-1,124.6 ps), so the next build has to leave room there (runs/tpf_top_route.rst).
-- Flat timing fails on the second pass's runs: setup by 144.7 ps at SS, the worst into bank 1, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
-- In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency of about 875 ps, and misses by 604 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
-- The top's layout check fails partition_skew on its second-pass database: banks 2 and 3 and the sequencer are clocked 15.2, 7.7 and 44.4 ps before the top's mean, more than their input slack then.
-- The sequencer's `rst_n` budget of 200 ps counts on a reset register for the sequencer at its pin. Synthesis had merged the top's six reset registers into one beside bank 0, and the routed top missed that pin's budget by 8.4 ps. Synthesis now keeps them apart; the top has not been placed with that yet.
-- The sequencer ends at 63.0% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
-- The bank's database came from the flow of commit da55981, whose second ECO round could also rebuffer for setup; it inserted no buffer there. The flow's second round now only sizes and swaps.
-- The first ECO round's session read the bank's result 14.5 ps better than a fresh session on the same database, for a reason not yet found, and the detailed router counted no violation for a net without a route guide that it left open. The second ECO round and the sign-off run caught both.
+- The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 44.7 ps at SS on 6 endpoints, the far slices' `crd_return` inputs into the throttles' credit registers first. Those registers are clocked about 79 ps before the budgets' reference, their own launch into the throttles' `allowance` registers leaves no slack to delay them, and the port buffer takes 30 ps of the path. Hold misses by 7.6 ps at FF on one scan link. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fourth pass).
+- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Fifth pass). Setup misses by 101.9 ps at SS on 639 endpoints, the fill skids' `head_tag` into the banks' `fill_beat` and the far slice inputs into the sequencer, whose view carries the sequencer's own miss. Hold misses by 26.4 ps at FF on 435 endpoints at the fill skids' data inputs, 242 pins break the slew limit, clock slew reaches 226 ps at TT on 82 pins, and one skid register stands 57.6 ps off the port registers' mean. The top went to GDS without the ECO round. That round, run in the mode that keeps every footprint on a copy, improved setup to -95.2 ps and hold to -12.0 ps on the flow's extraction with no router violation, but its database was lost when its second round was stopped, and it was not signed off.
+- The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
+- The top was placed and its tree built against the sequencer's tree views, whose clock latency can differ from the routed views that sign-off reads.
+- Flat timing has not been run on this pass's sign-off runs. On the second pass's runs it fails setup by 144.7 ps at SS, hold by 17.5 ps at FF, and the shift mode's `scan_en` bound by 1.39 ns at SS.
+- In shift mode the top's `scan_en`, timed against `clk`, reaches the 16 `apb_pclk` gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 787 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
+- The top's layout check fails clock_skew and partition_skew on this pass's final database: its registers spread over 96.9 ps at SS against a 50 ps window, and the sequencer is clocked 46.8 ps before the top's mean, more than its input slack.
+- The sequencer ends at 62.9% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
+- The first ECO round's session read the bank's third-pass result 14.5 ps better than a fresh session on the same database, for a reason not yet found. The fourth pass's sessions agreed. The detailed router once counted no violation for a net without a route guide that it left open, and only sign-off found it.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly.
-- `make signoff` has not been run from a clean checkout, so its time is not known. By the stage reports of this pass, the bank took 1.0 minutes for its tree, 1.7 for its global route, 14.1 for its detailed route at eight threads and 8.1 for its second ECO round; the sequencer took 6.3 for its tree, 12.6 for its global route, 46.1 for its detailed route at fourteen threads and 34.5 for its first ECO round. The second pass's top took 16 minutes for its tree, 29 for its global route and 133 for its detailed route at fourteen threads. The sign-off runs took 10 minutes (bank, four jobs), 13 (sequencer, six) and 36 (top, twelve).
+- `make signoff` has not been run from a clean checkout as one command, so its time is not known. This pass built every level from synthesis on one machine by stages: the bank in about 40 minutes to GDS at six threads, the sequencer in about 2.5 hours (tree 6.0 minutes, global route 10.3, detailed route 48.5 at twelve threads, ECO 42 plus a stopped second round), and the top in about 1.5 hours from its last tree (global route 6.7, detailed route 46.2 at twelve threads). The sign-off runs took 10 minutes (bank, four jobs), 20 (sequencer, six) and 40 (top, eight or six, beside other runs).
+- The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
