@@ -351,6 +351,8 @@ the third pass's first builds and ended at the same figures, -31.9 ps and hold -
 Detailed route took 14.7 minutes at six threads with no violation. The first ECO round
 routed 1,322 nets again and met timing on the flow's extraction, and a fresh session read the
 same figure at the start of the second round, which routed 41 nets again.
+Commit 9a9e3c6 later changed the tree and global route scripts in ways that a partition's
+settings do not reach, so the stages' stamps were carried over and nothing was built again.
 
 ::
 

@@ -360,6 +360,8 @@ stage has a step of its own for the registers behind those inputs. After the tre
 each such register's setup from the ports, and puts buffers in series ahead of its clock pin
 while its own launch keeps 40 ps and its data pins' hold keeps 20 ps. Placement gave the same
 figures as the previous machine's from the same inputs, +7.8 ps at 54.9% with 53,948 cells.
+Commit 9a9e3c6 later changed the tree and global route scripts in ways that a partition's
+settings do not reach, so the stages' stamps were carried over and nothing was built again.
 
 ::
 
