@@ -55,6 +55,21 @@ foreach iterm [sram_clock_iterms] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
+# PARTITION CLOCK PINS FED FROM THE PORT
+# The tree builder reaches the sequencer's clock pin through its macro tree, about 210 ps
+# after the root, and balances every other sink to the sequencer's pin plus its insertion.
+# Where a level sets port_fed_partitions, those clock pins are taken off for the build and
+# fed by a buffer of their own from the clock port's net, and the macro step below delays
+# them to the registers' median.
+set port_fed_pins {}
+if {[info exists port_fed_partitions]} {
+    foreach name $port_fed_partitions {
+        set iterm [[$block findInst $name] findITerm clk]
+        lappend port_fed_pins $iterm
+        $iterm disconnect
+    }
+}
+
 # TREE
 clock_tree_synthesis \
     -buf_list $clock_buffers \
@@ -122,6 +137,21 @@ foreach entry $sram_clock_pins {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     puts "cts: $sram_name/[[$iterm getMTerm] getName] buffered from [$nearest getName], driver [format %.1f [microns [expr {$best_distance eq "" ? 0 : $best_distance}]]] um away"
+}
+
+foreach iterm $port_fed_pins {
+    set inst_name [[$iterm getInst] getName]
+    set port_net [[$block findBTerm clk] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "clkbuf_port_[string map {. _} $inst_name]"]
+    set net [odb::dbNet_create $block "clknet_port_[string map {. _} $inst_name]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $inst_name/clk fed from [$port_net getName]"
 }
 global_connect
 

@@ -86,6 +86,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_delay_step_ps 16
 set sram_delay_rounds 12
+# The tree builder reached the sequencer's clock pin about 210 ps after the root and balanced
+# every other sink to that pin plus the sequencer's insertion, so the top's registers were
+# clocked at about 824 ps. Fed from the clock port, the pin leaves them at about 646 ps.
+set port_fed_partitions {u_seq}
 set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
