@@ -148,10 +148,17 @@ foreach iterm $port_fed_pins {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    $buffer setLocation $pin_x $pin_y
+    # Beside the port, since the port's driver would otherwise drive the whole wire to the pin.
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    $buffer setLocation [$port_box xMin] [$port_box yMin]
     $buffer setPlacementStatus PLACED
     puts "cts: $inst_name/clk fed from [$port_net getName]"
+}
+
+# The wire from the port to the sequencer's pin runs about 200 um round the sequencer. Left
+# whole, it reached the pin with a slew of 309 ps at global route.
+if {[llength $port_fed_pins]} {
+    repair_clock_nets
 }
 global_connect
 
