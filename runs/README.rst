@@ -10,7 +10,7 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-partitions' are from the fourth pass's GDS and the top's from the fifth pass's.
+partitions' are from the fourth pass's GDS and the top's from the sixth pass's.
 
 .. list-table::
    :header-rows: 1
@@ -608,4 +608,40 @@ partitions' are from the fourth pass's GDS and the top's from the fifth pass's.
      - 
      - 0 (drc), 0 (routing)
      - 34,708 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top with all partitions
+     - fifth pass, flat timing from the three sign-off runs
+     - -159.0
+     - -109,909.8
+     - -38.8
+     - 
+     - 
+     - 2,644 setup and 782 hold endpoints
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - sixth pass, sequencer's clock fed from the port, global route
+     - -81.1
+     - -936.9
+     - -18.6
+     - 0 (global route)
+     - not routed
+     - 30,442 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - sixth pass, full sign-off run, routed database without the ECO round
+     - -136.9
+     - -6,982
+     - -25.6
+     - 
+     - 0 (drc), 0 (routing)
+     - 30,442 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top with all partitions
+     - sixth pass, flat timing from the three sign-off runs
+     - -161.4
+     - -59,371.5
+     - -39.0 at SS
+     - 
+     - 
+     - 1,307 setup and 252 hold endpoints
      - :doc:`tpf_top_route`
