@@ -436,6 +436,16 @@ foreach iterm [macro_clock_iterms] {
     }
 }
 
+# A level may set macro_clock_offset_ps, a later target for the registers of some partitions,
+# by instance. Their inputs then have that much more of the cycle and their outputs less.
+proc macro_offset {inst_name} {
+    global macro_clock_offset_ps
+    if {[info exists macro_clock_offset_ps] && [dict exists $macro_clock_offset_ps $inst_name]} {
+        return [dict get $macro_clock_offset_ps $inst_name]
+    }
+    return 0.0
+}
+
 set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
 set target [register_median_arrival]
 puts "cts: register median clock arrival [format %.1f $target] ps at the slow corner"
@@ -447,8 +457,9 @@ for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
         if {![dict exists $arrivals $pin_name]} {
             error "cts: no timed path reaches $pin_name"
         }
-        set registers [expr {[dict get $arrivals $pin_name] + [dict get $insertion [[$iterm getInst] getName]]}]
-        set early [expr {$target - $registers}]
+        set inst_name [[$iterm getInst] getName]
+        set registers [expr {[dict get $arrivals $pin_name] + [dict get $insertion $inst_name]}]
+        set early [expr {$target + [macro_offset $inst_name] - $registers}]
         if {$early < $sram_delay_step_ps / 2.0} continue
         set name "clkdelay_${round}_[string map {. _ / _} $pin_name]"
         set buffer [odb::dbInst_create $block $delay_master $name]
@@ -468,8 +479,9 @@ for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
     estimate_parasitics -placement
 }
 dict for {pin_name arrival} [macro_pin_arrivals] {
-    set registers [expr {$arrival + [dict get $insertion [lindex [split $pin_name /] 0]]}]
-    puts "cts: $pin_name clock at [format %.1f $arrival] ps, registers [format %+.1f [expr {$registers - $target}]] ps from the median"
+    set inst_name [lindex [split $pin_name /] 0]
+    set registers [expr {$arrival + [dict get $insertion $inst_name]}]
+    puts "cts: $pin_name clock at [format %.1f $arrival] ps, registers [format %+.1f [expr {$registers - $target}]] ps from the median, target [format %+.1f [macro_offset $inst_name]] ps"
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_unrepaired.rpt

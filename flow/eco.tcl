@@ -7,6 +7,18 @@ set started [clock seconds]
 set reports $out/reports
 file mkdir $reports
 
+# SKIP
+# A level that sets eco_skip passes its routed database on unchanged.
+if {[info exists eco_skip] && $eco_skip} {
+    file copy -force $out/6_route.odb $out/6_eco.odb
+    file mtime $out/6_eco.odb [clock seconds]
+    set handle [open $reports/eco_summary.rpt w]
+    puts $handle "eco: skipped by the level's settings, the routed database passes on unchanged"
+    close $handle
+    puts "eco: skipped by the level's settings, the routed database passes on unchanged"
+    exit
+}
+
 # SESSION
 # The first round starts from the routed database and the second from the first's. A round
 # reroutes what it changes, and at the bank the first round's rerouted clock leaf came back
@@ -163,23 +175,13 @@ puts "eco: $split_leaves clock leaves given a buffer beside their registers"
 # one with scan_en freed, as at the earlier stages. Unchanged cells are locked for the
 # legaliser, so that only new and resized cells move.
 # The slew margin covers the difference between this extraction and sign-off's.
-# A level that sets eco_keep_footprints changes no cell's size and adds buffers for hold
-# alone, so that the nets it routes again are only the hold buffers' ones. At the top the
-# round otherwise resized 1,181 cells in the full south of the spine, and their rerouted nets
-# detoured up to eleven times their routed capacitance.
-set keep_footprints [expr {[info exists eco_keep_footprints] && $eco_keep_footprints}]
-if {!$keep_footprints} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 # The second round only sizes and swaps for setup. On the sequencer its rebuffering of a net
 # that the first round had left alone stopped with RSZ-0074, since the global router's view
 # of that net's wires reached one of its two pins.
 set setup_options {}
 if {$round > 1} {
     set setup_options -skip_buffering
-}
-if {$keep_footprints} {
-    set setup_options {-sequence vt_swap}
 }
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
 
@@ -199,9 +201,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers go into nets that the first pass left within the slew limit, and the bank's
 # second pass had a hold buffer's input at 510 ps at sign-off, so slew is repaired again.
-if {!$keep_footprints} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 
 # DATA SLEW
 # repair_design judges a net by its own wire estimate, which this session does not have, so
@@ -225,16 +225,8 @@ foreach lib_cell [get_lib_cells */*] {
     dict lappend ladders "$base $flavour" [list $strength $name]
 }
 
-# Where footprints are kept, the next step is the SLVT flavour of the same cell.
 proc next_size {master_name} {
-    global ladders keep_footprints
-    if {$keep_footprints} {
-        set faster "[footprint $master_name]_SL"
-        if {$faster eq $master_name || [llength [get_lib_cells -quiet */$faster]] == 0} {
-            return ""
-        }
-        return $faster
-    }
+    global ladders
     set drive [drive_strength $master_name]
     if {$drive eq ""} {
         return ""
@@ -363,6 +355,9 @@ if {$failed} {
     error $violations
 }
 puts "eco: $violations violations after detailed route"
+if {$violations > 0} {
+    error "eco: round $round left $violations violations after detailed route"
+}
 write_db $out/6_eco.odb
 
 # REPORTS

@@ -423,6 +423,12 @@ set repair_options {}
 if {[info exists max_wire_length_um]} {
     lappend repair_options -max_wire_length $max_wire_length_um
 }
+# A level may set max_fanout, so that repair builds a tree of local buffers under a net with
+# many loads. Without it, the top's fill pick grants reached their 279 muxes along the spine
+# through three buffers in series with 38 to 60 loads each, which took 300 ps once routed.
+if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+}
 repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
 set reports $out/reports

@@ -67,6 +67,7 @@ set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
 set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
+set max_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_cluster_um 20
 set scan_enable_group 24
@@ -90,6 +91,13 @@ set sram_delay_rounds 12
 # every other sink to that pin plus the sequencer's insertion, so the top's registers were
 # clocked at about 824 ps. Fed from the clock port, the pin leaves them at about 646 ps.
 set port_fed_partitions {u_seq}
+# The north banks take their fill from the skids at the south end of the spine through the
+# fill pick. In the sixth pass their fill inputs missed setup by 93.4 and 136.9 ps at sign-off,
+# while their outputs kept 226 and 317 ps at the top and their inputs 37 and 89 ps of hold at
+# FF. Their registers are therefore clocked after the top's median, within the 84 ps that a
+# bank's outputs leave against their budgets. The tree's estimate put banks 0 and 1 about
+# 22 ps later than the routed database did, and banks 2 and 3 within 2 ps.
+set macro_clock_offset_ps {u_bank0 80 u_bank1 90 u_bank2 20 u_bank3 20}
 set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
@@ -120,10 +128,11 @@ set route_end_iteration 20    ;# the first route kept 852 violations after eight
 set strap_end_gap_um 1.0
 
 # ECO
-set eco_setup_margin_ps 10     ;# the bank lost 14 ps between repair and its routed result
-set eco_clock_slew_ps 65     ;# 85 left clock pins at up to 179 ps at TT, as it left the sequencer at 71.5 ps
-set eco_hold_margin_ps 5
-set eco_keep_footprints 1     ;# the full south of the spine leaves no room for resized cells' nets
+# The routed top passes on without an ECO. In the sixth and seventh passes the round's route
+# of its hold buffers kept 41 and 78 violations where the fill pick's grant nets cross the
+# skids south of the spine. A round of threshold voltage swaps alone, tried in the seventh and
+# eighth passes, made setup 21 to 53 ps better and hold at FF 5 to 45 ps worse.
+set eco_skip 1
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
