@@ -645,3 +645,30 @@ partitions' are from the fourth pass's GDS and the top's from the sixth pass's.
      - 
      - 1,307 setup and 252 hold endpoints
      - :doc:`tpf_top_route`
+   * - tpf_top
+     - eighth pass, north banks clocked later, fanout limit of 24, detailed route
+     - -62.3
+     - -3,421.7
+     - -5.6
+     - 
+     - 0 (detailed route)
+     - 30,980 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - eighth pass, full sign-off run, routed database with no ECO round
+     - -62.3
+     - -3,364
+     - -12.8
+     - 
+     - 0 (drc), 0 (routing)
+     - 30,980 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top with all partitions
+     - eighth pass, flat timing from the three sign-off runs
+     - -106.3
+     - -52,918.6
+     - -10.3 at SS
+     - 
+     - 
+     - 1,687 setup and 10 hold endpoints at SS
+     - :doc:`tpf_top_route`
