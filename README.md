@@ -53,7 +53,7 @@ Closed in this repository:
 Open:
 
 - The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 44.7 ps at SS on 6 endpoints, the far slices' `crd_return` inputs into the throttles' credit registers first. Those registers are clocked about 79 ps before the budgets' reference, their own launch into the throttles' `allowance` registers leaves no slack to delay them, and the port buffer takes 30 ps of the path. Hold misses by 7.6 ps at FF on one scan link. Of the 44.7 ps, about 47 ps is the 5% derate on the clock paths that the budgets' reference register and the credit register do not share, so a credit register clocked at the reference would still miss by about 14 ps. A register stage at the pin, an RTL change after the freeze, would give that input a cycle of its own. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fourth pass).
-- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Seventh and eighth passes). Setup misses by 62.3 ps at SS on 202 endpoints, nearly all fill pick paths into the banks' fill inputs, where each pick's grant reaches its 279 muxes through six buffers in series. Hold misses by 10.3 ps at SS and 12.8 ps at FF on 69 endpoints, slice fill inputs and scan links into the fill skids, 180 pins break the slew limit, and clock slew reaches 204 ps at TT on 80 pins. The top has no ECO round. In the sixth and seventh passes the round's hold buffers could not be routed where the grant nets cross the skids (41 and 78 violations when stopped), and a round of threshold voltage swaps alone broke hold by up to 45 ps and, in the seventh pass, lost the wires of 69 port nets for a reason we did not find.
+- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Seventh and eighth passes). Setup misses by 62.3 ps at SS on 202 endpoints, nearly all fill pick paths into the banks' fill inputs, where each pick's grant reaches its 279 muxes through six buffers in series. Hold misses by 10.3 ps at SS and 12.8 ps at FF on 69 endpoints, slice fill inputs and scan links into the fill skids, 180 pins break the slew limit, and clock slew reaches 204 ps at TT on 80 pins, at fill pick registers that the tree builder hung on trunk buffers about 110 um away. The top has no ECO round. In the sixth and seventh passes the round's hold buffers could not be routed where the grant nets cross the skids (41 and 78 violations when stopped), and a round of threshold voltage swaps alone broke hold by up to 45 ps and, in the seventh pass, lost the wires of 69 port nets for a reason we did not find.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
 - Flat timing on the eighth pass's runs fails setup by 106.3 ps at SS on 1,687 endpoints, 44.0 ps worse than the top's own run, the worst at bank 1's inputs, hold by 10.3 ps at SS and 6.9 ps at FF, and the shift mode's `scan_en` bound by 1.55 ns at SS. Why the views hide more of the banks' input paths than in the sixth pass (24.5 ps) has not been traced.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 641 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
