@@ -10,7 +10,7 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-partitions' are from the fourth pass's GDS and the top's from the sixth pass's.
+partitions' are from the fourth pass's GDS and the top's from the eighth pass's.
 
 .. list-table::
    :header-rows: 1
