@@ -162,6 +162,63 @@ if {[llength $port_fed_pins]} {
 }
 global_connect
 
+# FAR REGISTERS
+# The tree builder hangs sparse registers on upper buffers of the register tree. In the eighth
+# pass 80 register clock pins of the top, 60 to 143 um from such a buffer, saw up to 204 ps of
+# slew at TT at sign-off. Given a buffer of their own beside them, fed from the same net, they
+# came one buffer late and global route read 26 ps more of setup loss. Where a level sets
+# leaf_reach_um, the registers of a clock net further than that from its driver take a buffer
+# at their centre, fed from the net above that driver, so that they keep their depth in the tree.
+if {[info exists leaf_reach_um]} {
+    set reach [expr {$leaf_reach_um * [$block getDbUnitsPerMicron]}]
+    set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
+    set moved 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+            lappend far $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {[llength $far] == 0} continue
+        set name "clkreach_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set far_net [odb::dbNet_create $block "clknet_$name"]
+        $far_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $far_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        incr moved [llength $far]
+        incr added
+    }
+    global_connect
+    puts "cts: $moved registers further than $leaf_reach_um um from their clock driver moved to $added buffers beside them"
+}
+
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, so the SDC is read again
 # once the tree stands.

@@ -170,6 +170,126 @@ foreach net $leaf_candidates {
 global_connect
 puts "eco: $split_leaves clock leaves given a buffer beside their registers"
 
+# PORT REGISTER SKEW
+# The sequencer's credit registers behind the far slices' inputs are clocked about 79 ps
+# before the budgets' reference, and sl3_crd_return missed setup by 44.7 ps at sign-off, while
+# the paths that those registers launch kept 12 to 21 ps and their inputs about 78 ps of hold.
+# Where a level sets eco_port_skew_inputs, each register fed from those ports that misses
+# eco_port_skew_target_ps gets buffers in series ahead of its clock pin. The count leaves its
+# inputs eco_port_skew_hold_ps of hold and its own launch no worse than eco_port_skew_launch_ps,
+# and setup repair below takes up the launched paths, with SLVT where it must. A register on a
+# port path must also stay within eco_port_skew_window_ps of the mean clock arrival at all such
+# registers. Without that bound the slice 3 miss register came 67.6 ps after that mean at
+# sign-off, where 50 ps is allowed.
+proc pin_slack {pins kind} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $kind]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc clock_arrival {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            return $arrival
+        }
+    }
+    return ""
+}
+
+set skewed 0
+if {$round == 1 && [info exists eco_port_skew_inputs]} {
+    set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+    set ports [get_ports -filter "direction == input" $eco_port_skew_inputs]
+    set registers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -from $ports -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check]} continue
+        set cell [get_cells -quiet -of_objects [$path_end pin]]
+        if {[llength $cell] == 0} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        dict set registers [$inst getName] 1
+    }
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni {clk apb_pclk scan_en}} {
+            lappend data_inputs $port
+        }
+    }
+    set port_pins {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_pins [$path_end pin]
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_pins [get_property $path_end startpoint]
+    }
+    set port_registers [dict create]
+    foreach pin $port_pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 0} continue
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set arrival [clock_arrival $cell]
+        if {$arrival ne ""} {
+            dict set port_registers [get_full_name $cell] $arrival
+        }
+    }
+    set arrival_sum 0.0
+    dict for {name arrival} $port_registers {
+        set arrival_sum [expr {$arrival_sum + $arrival}]
+    }
+    set port_mean [expr {$arrival_sum / max(1, [dict size $port_registers])}]
+    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $port_mean] ps"
+    foreach name [dict keys $registers] {
+        # The scan pins are left out, since a scan link's hold is cheap to repair.
+        set data_pins {}
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"] {
+            if {[get_property $pin lib_pin_name] ni {SI SE}} {
+                lappend data_pins $pin
+            }
+        }
+        set setup [pin_slack $data_pins slack_max]
+        if {$setup eq "" || $setup >= $eco_port_skew_target_ps} continue
+        set hold [pin_slack $data_pins slack_min]
+        set launch [pin_slack [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]
+        if {$hold eq "" || $launch eq ""} continue
+        set wanted [expr {int(ceil(($eco_port_skew_target_ps - $setup) / $gate_delay_step_ps))}]
+        set by_hold [expr {int(floor(($hold - $eco_port_skew_hold_ps) / $gate_delay_step_ps))}]
+        set by_launch [expr {int(floor(($launch - $eco_port_skew_launch_ps) / $gate_delay_step_ps))}]
+        set arrival [clock_arrival [get_cells $name]]
+        if {$arrival eq ""} continue
+        set by_skew [expr {int(floor(($port_mean + $eco_port_skew_window_ps - $arrival) / $gate_delay_step_ps))}]
+        set count [expr {min($wanted, $by_hold, $by_launch, $by_skew)}]
+        if {$count < 1} continue
+        set iterm [[$block findInst $name] findITerm CLK]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer_name "clkskew_eco_${index}_[regsub -all {[^A-Za-z0-9_]+} $name _]"
+            set buffer [odb::dbInst_create $block $delay_master $buffer_name]
+            set net [odb::dbNet_create $block "clknet_$buffer_name"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$iterm getNet]
+            [$buffer findITerm Y] connect $net
+            $iterm disconnect
+            $iterm connect $net
+            $buffer setLocation $pin_x $pin_y
+            $buffer setPlacementStatus PLACED
+        }
+        puts "eco: $count buffers ahead of $name, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, launch [format %.1f $launch] ps, clock [format %+.1f [expr {$arrival - $port_mean}]] ps from the mean"
+        incr skewed $count
+    }
+    global_connect
+}
+puts "eco: $skewed buffers ahead of port registers"
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup at the slow corner, then hold at the fast
 # one with scan_en freed, as at the earlier stages. Unchanged cells are locked for the

@@ -435,6 +435,159 @@ set reports $out/reports
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/place_setup_unrepaired.rpt
 puts "repair: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps before timing repair"
 
+# LOCAL FANOUT TREES
+# Repair builds a net's buffer tree in chains. In the eighth pass each fill pick grant reached
+# its 277 muxes, which lie within about 30 by 35 um, through up to seven BUFx2 and BUFx3 in
+# series, and that took 390 ps of the worst fill path. Where a level sets local_tree_loads, the
+# repair buffers under each logic or register output with at least that many loads inside
+# local_tree_span_um give way to a tree of local_tree_group loads a buffer, split by location,
+# under one root buffer. Port, scan and channel buffers count as loads.
+proc repair_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    if {![regexp {^(place|fanout|wire|max_length|split|rebuffer)\d+$} [$inst getName]]} {
+        return 0
+    }
+    return [expr {[llength [[[$inst findITerm Y] getNet] getBTerms]] == 0}]
+}
+
+# Leaves and repair buffers under a net, or an empty list where the tree reaches a port.
+proc buffer_tree {net} {
+    set leaves {}
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [$current getBTerms]]} {
+            return {}
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[repair_buffer $inst]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend leaves $iterm
+            }
+        }
+    }
+    return [list $leaves $buffers]
+}
+
+# Groups of at most size entries {x y object}, halved along the longer side each time.
+proc split_by_location {entries size} {
+    if {[llength $entries] <= $size} {
+        return [list $entries]
+    }
+    set xs [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                [split_by_location [lrange $sorted $half end] $size]]
+}
+
+proc tree_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "net_$name"]
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+if {[info exists local_tree_loads]} {
+    set group_master [$db findMaster $local_tree_group_buffer]
+    set root_master [$db findMaster $local_tree_root_buffer]
+    set span [expr {$local_tree_span_um * [$db getDbuPerMicron]}]
+    set roots {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set tree [buffer_tree $net]
+            if {[llength $tree] == 0} continue
+            lassign $tree leaves buffers
+            if {[llength $leaves] < $local_tree_loads} continue
+            set xs [lsort -integer [lmap leaf $leaves {lindex [$leaf getAvgXY] 1}]]
+            set ys [lsort -integer [lmap leaf $leaves {lindex [$leaf getAvgXY] 2}]]
+            if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $span} continue
+            lappend roots [list $iterm $leaves $buffers]
+        }
+    }
+    set tree_index 0
+    set removed 0
+    set inserted 0
+    foreach root $roots {
+        lassign $root driver leaves buffers
+        set net [$driver getNet]
+        foreach leaf $leaves {
+            $leaf disconnect
+        }
+        foreach buffer $buffers {
+            set output [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        set sinks [lmap leaf $leaves {list {*}[lrange [$leaf getAvgXY] 1 2] $leaf}]
+        set depth 0
+        while {[llength $sinks] > $local_tree_group} {
+            set master [expr {$depth == 0 ? $group_master : $root_master}]
+            set next {}
+            foreach group [split_by_location $sinks $local_tree_group] {
+                set sum_x 0
+                set sum_y 0
+                foreach entry $group {
+                    incr sum_x [lindex $entry 0]
+                    incr sum_y [lindex $entry 1]
+                }
+                set x [expr {$sum_x / [llength $group]}]
+                set y [expr {$sum_y / [llength $group]}]
+                set buffer [tree_buffer $master "local_tree_${tree_index}_${depth}_[llength $next]" $x $y]
+                set output [[$buffer findITerm Y] getNet]
+                foreach entry $group {
+                    [lindex $entry 2] connect $output
+                }
+                lappend next [list $x $y [$buffer findITerm A]]
+                incr inserted
+            }
+            set sinks $next
+            incr depth
+        }
+        # The root stands among the groups rather than at the driver. Beside the driver, its
+        # wire to 16 groups over 30 by 35 um took up to 100 ps at global route.
+        set sum_x 0
+        set sum_y 0
+        foreach entry $sinks {
+            incr sum_x [lindex $entry 0]
+            incr sum_y [lindex $entry 1]
+        }
+        set x [expr {$sum_x / [llength $sinks]}]
+        set y [expr {$sum_y / [llength $sinks]}]
+        set buffer [tree_buffer $root_master "local_tree_${tree_index}_root" $x $y]
+        [$buffer findITerm A] connect $net
+        set output [[$buffer findITerm Y] getNet]
+        foreach entry $sinks {
+            [lindex $entry 2] connect $output
+        }
+        incr inserted
+        puts "place: [[$driver getInst] getName]/[[$driver getMTerm] getName], [llength $leaves] loads, [llength $buffers] buffers replaced by a tree of [expr {$depth + 1}] levels"
+        incr tree_index
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts "place: $tree_index local fanout trees, $removed repair buffers removed, $inserted inserted"
+}
+
 # SETUP REPAIR
 # The first pass sizes and buffers in LVT and RVT. SLVT is let in only for a second pass, and
 # only when the first leaves the level short of its target, so it lands on the failing paths.

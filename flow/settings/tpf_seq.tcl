@@ -87,6 +87,15 @@ set route_end_iteration 64
 set eco_setup_margin_ps 20     ;# the bank lost 14 ps between repair and sign-off twice
 set eco_clock_slew_ps 65     ;# 85 left a slice register at 71.5 ps at TT
 set eco_hold_margin_ps 12     ;# the bank's scan links lost 10 ps to the ECO's own routing
+# The far slices' credit and miss registers are clocked later on the routed database. Their
+# inputs keep about 56 to 88 ps of hold at FF, and 12 ps stays for the hold repair's margin.
+# With their launch let down to -60 ps, slice 3's credit register took 72 ps, and the paths
+# that it launches came back from the ECO's route at -38.6 ps.
+set eco_port_skew_inputs {sl2_* sl3_*}
+set eco_port_skew_target_ps 20
+set eco_port_skew_hold_ps 12
+set eco_port_skew_launch_ps -30
+set eco_port_skew_window_ps 40    ;# sign-off allows 50 ps at SS
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -66,8 +66,15 @@ set scan_bands 12
 set setup_margin_ps 10
 set slvt_threshold_ps -20     ;# SLVT is let in below this WNS after the LVT and RVT pass
 set hold_margin_ps 5
-set max_wire_length_um 150    ;# slice pins under the east banks lie about 300 um from the sequencer
+set max_wire_length_um 90      ;# at 150 um the fill muxes drove up to 148 um to the north banks from an OAI21x1, 464 ps of slew at sign-off
 set max_fanout 24
+# The fill pick grants, the skids' valid registers and the read crossbar's bank selects each
+# reach 277 to 1,538 loads within about 110 um, and get a local tree of their own.
+set local_tree_loads 128
+set local_tree_span_um 120
+set local_tree_group 20
+set local_tree_group_buffer BUFx6f_ASAP7_75t_L
+set local_tree_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_cluster_um 20
 set scan_enable_group 24
@@ -96,8 +103,10 @@ set port_fed_partitions {u_seq}
 # while their outputs kept 226 and 317 ps at the top and their inputs 37 and 89 ps of hold at
 # FF. Their registers are therefore clocked after the top's median, within the 84 ps that a
 # bank's outputs leave against their budgets. The tree's estimate put banks 0 and 1 about
-# 22 ps later than the routed database did, and banks 2 and 3 within 2 ps.
-set macro_clock_offset_ps {u_bank0 80 u_bank1 90 u_bank2 20 u_bank3 20}
+# 22 ps later than the routed database did, and banks 2 and 3 within 2 ps. Bank 1 took 90 ps
+# in the eighth pass and came 86.5 ps after the top's mean at the layout check.
+set macro_clock_offset_ps {u_bank0 80 u_bank1 80 u_bank2 20 u_bank3 20}
+set leaf_reach_um 50
 set clock_wire_layer M5
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
