@@ -10,7 +10,8 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-partitions' are from the fourth pass's GDS and the top's from the eighth pass's.
+bank's is from the fourth pass's GDS, the sequencer's from its fifth pass's and the top's from
+the ninth pass's.
 
 .. list-table::
    :header-rows: 1
@@ -671,4 +672,40 @@ partitions' are from the fourth pass's GDS and the top's from the eighth pass's.
      - 
      - 
      - 1,687 setup and 10 hold endpoints at SS
+     - :doc:`tpf_top_route`
+   * - tpf_seq
+     - fifth pass, ECO with far input registers clocked up to 72 ps later, no skew bound
+     - -38.6
+     - -346.0
+     - -5.5
+     - 
+     - 0 (detailed route)
+     - 67,476 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifth pass, ECO within 40 ps of the port registers' mean, full sign-off run
+     - -20.7
+     - -80.5
+     - -5.6
+     - 
+     - 0 (drc)
+     - 67,460 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - ninth pass, local fanout trees, 90 um repeaters, far registers, detailed route
+     - -58.0
+     - -512.9
+     - -5.0
+     - 
+     - 0 (detailed route)
+     - 34,213 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - ninth pass, full sign-off run, routed database with no ECO round
+     - -58.0
+     - -425.6
+     - -6.1
+     - 
+     - 0 (drc), 0 (routing)
+     - 34,213 cells
      - :doc:`tpf_top_route`

@@ -23,34 +23,34 @@ tpf_seq,bench_read_latency_bank1,6
 tpf_seq,bench_read_latency_bank2,6
 tpf_seq,bench_read_latency_bank3,6
 tpf_seq,bench_read_pct,167
-tpf_seq,cell_area_um2,9852.42
+tpf_seq,cell_area_um2,9853.73
 tpf_seq,core_area_um2,16925.9
 tpf_seq,die_area_um2,17220.8
 tpf_seq,excepted_endpoints,0
 tpf_seq,exceptions,2
-tpf_seq,hold_slack_ns,-0.007644
+tpf_seq,hold_slack_ns,-0.005554
 tpf_seq,period_ns,1
 tpf_seq,power_mw,20.7069
-tpf_seq,setup_slack_ns,-0.044725
+tpf_seq,setup_slack_ns,-0.020676
 tpf_seq,synth_cells,53322
 tpf_seq,timed_endpoints,46295
-tpf_seq,wire_length_um,403105
+tpf_seq,wire_length_um,403125
 tpf_top,bench_issue_pct,100
 tpf_top,bench_read_latency_bank0,6
 tpf_top,bench_read_latency_bank1,6
 tpf_top,bench_read_latency_bank2,6
 tpf_top,bench_read_latency_bank3,6
 tpf_top,bench_read_pct,167
-tpf_top,cell_area_um2,4034.83
+tpf_top,cell_area_um2,4536.3
 tpf_top,core_area_um2,110746
 tpf_top,die_area_um2,113685
 tpf_top,excepted_endpoints,1328
 tpf_top,exceptions,14
-tpf_top,hold_slack_ns,-0.012816
+tpf_top,hold_slack_ns,-0.006092
 tpf_top,max_delays_ns,1
 tpf_top,period_ns,1
-tpf_top,power_mw,165.543
-tpf_top,setup_slack_ns,-0.641289
+tpf_top,power_mw,146.216
+tpf_top,setup_slack_ns,-0.593006
 tpf_top,synth_cells,19780
 tpf_top,timed_endpoints,22816
-tpf_top,wire_length_um,708701
+tpf_top,wire_length_um,722241

@@ -436,17 +436,99 @@ The far slices' setup now needs the credit registers clocked later, which needs 
 paths into ``allowance`` shortened first, or a larger share of the cycle for those inputs at
 the top.
 
+Fifth pass: credit register skew on the routed database
+-------------------------------------------------------
+
+The flow is that of commit 5865002. The sequencer's stamps no longer matched commit 9f3a2b4's
+placement and tree scripts, so make built it again from global placement on the same machine, at six threads and with the
+same settings. Placement, the tree and global route repeated the fourth pass's figures, and
+detailed route read -45.0 ps against -45.6 ps. Later changes of this pass to the placement and
+tree scripts are steps that only the top's settings turn on, and the stamps of those stages
+were carried over.
+
+The fourth pass left ``sl3_crd_return`` 44.7 ps short at sign-off, with the slice 3 credit
+register clocked about 79 ps before the budgets' reference. The ECO now has a step of its own
+for the registers behind the far slices' inputs (``eco_port_skew_inputs``). On the extracted
+database it puts buffers in series ahead of each such register that misses 20 ps of setup,
+bounded by its inputs' hold, by its own launch and by the clock arrival of the registers on
+port paths, and setup repair then takes up the launched paths.
+
+The first run of the step let the launch go to -60 ps and set no bound on the arrival. It put
+three buffers ahead of slice 3's credit register and one ahead of each ``miss_reg``. Repair
+brought the launched paths to +7.8 ps before the round's route and -38.6 ps after it, and the
+sign-off run ended ``SIGNOFF FAIL``: setup -38.6 ps on 18 endpoints, and the port registers'
+skew 67.6 ps at SS, where 50 ps is allowed, at slice 3's ``miss_reg``.
+
+::
+
+    eco: 3 buffers ahead of g_slice\[3\].u_throttle.credit_in_reg, setup -45.0 ps, hold 85.4 ps, launch 26.8 ps
+    fail setup/func/SS: -0.038586 ns (at least 0), g_slice[3].u_throttle.credit_in_reg/QN to g_slice[0].u_throttle.credits[5]_reg/D; 18 of 22272 endpoints miss, by 0.3456 ns in all
+    fail port_skew/func/SS/clk: 0.067569 ns (at most 0.05), g_slice[3].u_throttle.miss_reg/CLK at 0.5454, mean 0.4778; 3 of 2728 port registers over
+
+The step now keeps each register within 40 ps of the mean arrival at the 2,728 registers on
+port paths, and lets the launch go to -30 ps. The slice 3 credit register sits 7.9 ps before
+that mean, so it takes one buffer. The round routed on its first attempt, with the two nets
+that the first run's attempts had named listed beforehand, and ended at -25.3 ps. The second
+round was not run, since it stopped with RSZ-0074 on the credit register's output net in the
+first run, as in the earlier passes.
+
+::
+
+    eco: 2728 port registers, mean clock arrival 511.7 ps
+    eco: 1 buffers ahead of g_slice\[3\].u_throttle.credit_in_reg, setup -45.0 ps, hold 85.4 ps, launch 26.8 ps, clock -7.9 ps from the mean
+    tpf_seq    eco         -25.3     -99.0      -5.6      -5.6   67460   0.4%                0    36.0
+
+The sign-off run (``signoff run signoff/tpf_seq.toml --record -j 6``, 15 minutes beside the
+top's) ended ``SIGNOFF OPEN`` with 26 checks passing and slack open. Setup misses by 20.7 ps
+on 11 endpoints, from 44.7 ps on 6: ``sl2_crd_return`` (-20.7 ps), whose register the window
+left alone, ``sl3_crd_return`` (-18.0 ps), two paths that slice 3's credit register launches
+(-10.1 ps) and the slice 2 ``hit_miss`` input (-9.5 ps). The port registers' skew and the
+clock slew pass. Hold misses by 5.6 ps at FF on the same scan link as in the fourth pass. Scan
+shift passes on the four chains, and the layout check passes its three checks.
+
+::
+
+    fail setup/func/SS: -0.020676 ns (at least 0), sl2_crd_return to g_slice[2].u_throttle.credit_in_reg/D; 11 of 22272 endpoints miss, by 0.08048 ns in all
+    fail hold/func/FF: -0.005554 ns (at least 0), u_config.hash_mask1[27]_reg/QN to g_ctx[0].u_ctx.cursor_line[33]_reg/SI; 1 of 22272 endpoints miss, by 0.005554 ns in all
+    SIGNOFF OPEN tpf_seq (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    scan-shift: PASS, tpf_seq, 4 chains of 10929 flops shift as reported (455 s)
+    check clock_skew: pass (registers from 355.6 to 432.1 ps, mean 390.0, window 50 ps, farthest 42.0 ps off at g_slice[3].u_throttle.miss_reg/CLK, ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - setup at SS
+     - hold at FF
+     - port register skew at SS
+   * - fourth pass
+     - -44.7 ps, 6 endpoints, TNS -90.4 ps
+     - -7.6 ps, one scan link
+     - 43.0 ps
+   * - fifth pass, first ECO run
+     - -38.6 ps, 18 endpoints, TNS -345.6 ps
+     - -5.5 ps, one scan link
+     - 67.6 ps (fails)
+   * - fifth pass
+     - -20.7 ps, 11 endpoints, TNS -80.5 ps
+     - -5.6 ps, one scan link
+     - passes
+
+The window and the budgets' reference pull apart here. The reference is the mean arrival at
+all registers, and the registers on port paths sit about 40 ps before it, so a far slice's
+input register can come no later than about the reference itself. The rest of the miss needs a
+larger share of the cycle for those inputs at the top, or their register stage at the pin.
+
 What is open
 ------------
 
-- Setup misses by 44.7 ps on the far slices' credit inputs (Fourth pass). The port register
-  skew step cannot delay the credit registers, whose launch into the throttles' ``allowance``
-  registers has no slack.
-- Hold misses by 7.6 ps at FF on one scan link that the ECO's first round left.
-- The read gate enable of ``u_rf2`` misses by 23.7 ps after detailed route on the flow's
-  extraction, though not at sign-off.
-- Utilisation ends at 62.9% on the final database, above the check's window of 49.8% to 59.0%.
+- Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
+  that slice 3's credit register launches (Fifth pass). Delaying the input registers further
+  would break the port registers' skew limit.
+- Hold misses by 5.6 ps at FF on one scan link that the ECO leaves.
 - The ECO's second round stops with RSZ-0074 on a net that the first round made, so only one
   round has ever run on the sequencer.
-- The first ECO round's figures and a fresh session's agreed on the sequencer in the third
-  pass. The fourth pass's single round gives no second reading.
+- Utilisation ended at 62.9% on the fourth pass's final database, above the check's window of
+  49.8% to 59.0%, and was not measured again in the fifth pass.
+- The read gate enable of ``u_rf2`` missed by 23.7 ps after detailed route on the flow's
+  extraction in the fourth pass, though not at sign-off.

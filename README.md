@@ -8,22 +8,22 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-In this fourth pass the build machine was replaced, and every level was built again from synthesis on 22 December 2026 and signed off with `--record` (figures in `runs/signoff.csv`). The staging bank, built by the flow of commit d7af407, is signed off: its run ends `SIGNOFF PASS` with 27 checks. The sequencer, built by the same flow, ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 44.7 ps on the far slices' credit inputs and hold by 7.6 ps on one scan link. Its clock slew and port buffers, open in the third pass, now pass. The top, in its eighth pass, was placed against both partitions' routed views on 23 December 2026 and built by the flow of commit 9f3a2b4. Its tree clocks the north banks up to 90 ps after its registers, and its placement repair builds a buffer tree under each net of more than 24 loads. It ends `SIGNOFF OPEN` with 24 checks passing. Its routing, DRC, LVS, equivalence, gate simulation and port register skew pass, and slack, slew, clock slew, IR drop and the sequencer's level are open (runs/tpf_top_route.rst, Seventh and eighth passes). It goes to GDS without an ECO round.
+The staging bank was built from synthesis on 22 December 2026 by the flow of commit d7af407 and is signed off: its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`). On 23 December 2026 the sequencer was built again from global placement, and its ECO now clocks the far slices' credit register later, within the skew that its port registers allow. Its run ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 20.7 ps on 11 endpoints, from 44.7 ps, and hold by 5.6 ps on one scan link (runs/tpf_seq_route.rst, Fifth pass). The top, in its ninth pass, was placed against the sequencer's views of that day and built by the flow of commit 5865002. Its placement builds a local tree under each net of more than 128 loads, its repair spaces repeaters at 90 um, and its tree gives far registers a buffer of their own. Its run ends `SIGNOFF FAIL` on the levels check alone, which ran while the sequencer's own run was rewriting its report; run alone afterwards, that check reads the sequencer's `OPEN`. 24 checks pass, and ir, slack, clocks and electrical are open. Setup misses by 58.0 ps on 25 endpoints, from 62.3 ps on 202, hold at FF by 6.1 ps, 11 pins break the slew limit, from 180, and clock slew passes, while the port registers' skew now fails on the skid registers (runs/tpf_top_route.rst, Ninth pass). It goes to GDS without an ECO round.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps and sequencer -44.7 ps (6 endpoints, the worst `sl3_crd_return`), fourth-pass sign-off runs; top -62.3 ps (202 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_data`), eighth pass; flat -106.3 ps (1,687 endpoints), eighth pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank +10.5 ps, sequencer -7.6 ps (one scan link), fourth pass; top -12.8 ps at FF (69 endpoints) and -10.3 ps at SS (12), slice fill inputs and scan links into the fill skids, eighth pass; flat -6.9 ps at FF and -10.3 ps at SS, eighth pass | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth pass; sequencer -20.7 ps (11 endpoints, the worst `sl2_crd_return`), fifth pass; top -58.0 ps (25 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), ninth pass; flat -106.3 ps (1,687 endpoints), eighth pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +10.5 ps, fourth pass; sequencer -5.6 ps (one scan link), fifth pass; top -6.1 ps at FF (40 endpoints, slice fill inputs into the skids) and met at SS, ninth pass; flat -6.9 ps at FF and -10.3 ps at SS, eighth pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
-| utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 62.9% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the fourth pass's final databases |
+| utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 62.9% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the fourth pass's final databases; not measured on the sequencer's fifth pass |
 | channels between partitions at most 12 um | 10.04 um | floorplan of the top |
 | outline about 1.4:1, wide east-west | 401.00 x 283.50 um (1.41:1) | floorplan of the top, fourth pass |
 | SLVT at most 35% of cells per level | 0.4% at every level, routed | layout check |
-| about 108,000 cells | 96,020 synthesised; routed 9,416 per bank and 67,439 sequencer in the fourth pass, 30,980 top in the eighth, 136,083 in all | runs/num_ctx.rst and the records above |
+| about 108,000 cells | 96,020 synthesised; routed 9,416 per bank in the fourth pass, 67,460 sequencer in the fifth, 34,213 top in the ninth, 139,337 in all | runs/num_ctx.rst and the records above |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.20%, sequencer 0.29%, top 5.5% fed over its M6 supply pins alone, pending the chip's feed points | sign-off runs |
-| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the fourth pass's final databases (1,670 and 10,929 flops) and of the top's eighth-pass one (21,780 flops through its 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
+| full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the fourth pass's final databases (1,670 and 10,929 flops) and of the sequencer's fifth-pass and the top's ninth-pass ones (10,929 flops, and 21,780 through the top's 24 chains) | runs/scan_shift.rst, runs/tpf_top_route.rst |
 | mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 in their latest sign-off runs | CI, sign-off runs |
 | coverage 90% of lines and branches | every level in CI; bank 100% and 100%, sequencer 100% and 99.4%, top 99.9% and 99.3% in their latest sign-off runs | CI, sign-off runs |
 | no control output unknown after reset | four-state run passes, 24 outputs | runs/four_state.rst |
@@ -41,27 +41,30 @@ Closed in this repository:
 
 - RTL of every unit at full size, frozen at commit bbf1f92.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port and scan stitched by location, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231, skipped at the top by its settings), fill with port net names checked, GDS and per-corner views.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port, scan stitched by location and a local buffer tree under each net of many nearby loads, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, a buffer of their own for registers far from their clock driver, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, skew buffers ahead of far input registers within the port registers' skew, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231, skipped at the top by its settings), fill with port net names checked, GDS and per-corner views.
 - The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +6.2 ps, hold +10.5 ps, clock slew 53.8 ps at TT, power 31.2 mW, IR drop 0.20%), on the database built from synthesis by the flow of commit d7af407 on this pass's machine (runs/tpf_bank_route.rst, Fourth pass).
 - The sequencer's hold at its slice inputs, its port buffers and its clock slew now pass sign-off, with a 100 ps minimum budget on the far slices' inputs and skew buffers ahead of the throttle registers behind them (runs/tpf_seq_route.rst, Fourth pass).
-- Every level has a routed database, GDS and a full sign-off run from this pass. The top's detailed route ended with no violation in 49 minutes, and its routing, DRC and LVS checks pass.
+- Every level has a routed database, GDS and a full sign-off run. The top's detailed route of the ninth pass ended with no violation in 77.7 minutes, and its routing, DRC and LVS checks pass.
 - The top's tree no longer reaches the sequencer's clock pin through the tree builder's macro tree. Fed from the clock port, it lets the top's registers sit at 549.5 ps at SS instead of 823.9 ps, and the top's setup TNS at sign-off fell from -15.9 ns to -7.0 ns and its failing hold endpoints at FF from 435 to 52 (runs/tpf_top_route.rst, Sixth pass).
-- The top clocks the north banks, whose fill comes from the skids at the south end of the spine, up to 90 ps after its registers, and its placement repair puts a tree of local buffers under each net of more than 24 loads. Setup at sign-off went from -136.9 to -62.3 ps (TNS from -6.98 to -3.36 ns), hold at FF from -25.6 to -12.8 ps, and the slew misses from 249 to 180 pins. The layout check's clock skew now passes (runs/tpf_top_route.rst, Seventh and eighth passes).
-- Flat timing across both levels (`make flat-timing`) ran on the fifth, sixth and eighth passes' sign-off runs with this pass's partitions.
+- The top clocks the north banks, whose fill comes from the skids at the south end of the spine, 80 ps after its registers (bank 1 90 ps in the eighth pass), and its placement repair puts a tree of local buffers under each net of more than 24 loads. Setup at sign-off went from -136.9 to -62.3 ps (TNS from -6.98 to -3.36 ns), hold at FF from -25.6 to -12.8 ps, and the slew misses from 249 to 180 pins. The layout check's clock skew passed in the eighth pass (runs/tpf_top_route.rst, Seventh and eighth passes).
+- The top's placement replaces the repair buffers under each net of 128 or more loads within 120 um by a tree of BUFx6f groups under one BUFx12f, so that each fill pick grant reaches its 277 muxes through two buffers instead of up to seven. With repeaters every 90 um and far registers fed from the net above their old clock driver, sign-off setup went from -62.3 to -58.0 ps and its TNS from -3.36 to -0.43 ns, hold at FF from -12.8 to -6.1 ps, the slew misses from 180 pins to 11, and clock slew now passes (runs/tpf_top_route.rst, Ninth pass).
+- The sequencer's ECO clocks slice 3's credit register one buffer later, within 40 ps of the mean arrival at its port registers, and its setup went from -44.7 to -20.7 ps with the port registers' skew still passing (runs/tpf_seq_route.rst, Fifth pass).
+- Flat timing across both levels (`make flat-timing`) ran on the fifth, sixth and eighth passes' sign-off runs.
 - The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift passes on every level's final database of this pass, and the layout check on both partitions'. The top's layout check passes its SLVT share and M7 reservation.
 
 Open:
 
-- The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 44.7 ps at SS on 6 endpoints, the far slices' `crd_return` inputs into the throttles' credit registers first. Those registers are clocked about 79 ps before the budgets' reference, their own launch into the throttles' `allowance` registers leaves no slack to delay them, and the port buffer takes 30 ps of the path. Hold misses by 7.6 ps at FF on one scan link. Of the 44.7 ps, about 47 ps is the 5% derate on the clock paths that the budgets' reference register and the credit register do not share, so a credit register clocked at the reference would still miss by about 14 ps. A register stage at the pin, an RTL change after the freeze, would give that input a cycle of its own. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fourth pass).
-- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Seventh and eighth passes). Setup misses by 62.3 ps at SS on 202 endpoints, nearly all fill pick paths into the banks' fill inputs, where each pick's grant reaches its 279 muxes through six buffers in series. Hold misses by 10.3 ps at SS and 12.8 ps at FF on 69 endpoints, slice fill inputs and scan links into the fill skids, 180 pins break the slew limit, and clock slew reaches 204 ps at TT on 80 pins, at fill pick registers that the tree builder hung on trunk buffers about 110 um away. The top has no ECO round. In the sixth and seventh passes the round's hold buffers could not be routed where the grant nets cross the skids (41 and 78 violations when stopped), and a round of threshold voltage swaps alone broke hold by up to 45 ps and, in the seventh pass, lost the wires of 69 port nets for a reason we did not find.
+- The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 20.7 ps at SS on 11 endpoints, the far slices' `crd_return` and `hit_miss` inputs and two paths that slice 3's credit register launches, and hold by 5.6 ps at FF on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fifth pass).
+- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Ninth pass). Setup misses by 58.0 ps at SS on 25 endpoints, all fill paths into the banks, the worst into bank 1. Hold misses by 6.1 ps at FF on 40 endpoints, slice fill inputs into the skids, and 11 pins break the slew limit at the inputs of repair's wire buffers on long nets. The port registers' skew fails on 61 skid registers, up to 70.6 ps after the mean where 50 ps is allowed, and the layout check's clock skew fails on the same registers. The top has no ECO round: in the sixth and seventh passes its hold buffers could not be routed where the grant nets crossed the skids, and the round has not been tried on the local trees.
+- The top was placed against the views of the sequencer's first ECO run of the fifth pass, which clocked the credit register three buffers later. Its GDS was streamed again with the final sequencer, and sign-off reads the final views, but make would now place the top again.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
-- Flat timing on the eighth pass's runs fails setup by 106.3 ps at SS on 1,687 endpoints, 44.0 ps worse than the top's own run, the worst at bank 1's inputs, hold by 10.3 ps at SS and 6.9 ps at FF, and the shift mode's `scan_en` bound by 1.55 ns at SS. Why the views hide more of the banks' input paths than in the sixth pass (24.5 ps) has not been traced.
-- In shift mode the top's `scan_en`, timed against `clk`, reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 641 ps. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
-- The top's layout check fails partition_skew on the eighth pass's final database: bank 1 is clocked 86.5 ps after the top's mean, 2.5 ps over the 84 ps that its outputs leave against their budgets, and the sequencer 28.7 ps before it while its own input slack is negative.
+- Flat timing was not run on the ninth pass. On the eighth pass's runs it fails setup by 106.3 ps at SS on 1,687 endpoints, 44.0 ps worse than the top's own run, the worst at bank 1's inputs, hold by 10.3 ps at SS and 6.9 ps at FF, and the shift mode's `scan_en` bound by 1.55 ns at SS. Why the views hide more of the banks' input paths than in the sixth pass (24.5 ps) has not been traced.
+- In shift mode the top's `scan_en`, timed against `clk`, reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 593 ps in the ninth pass. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
+- The top's layout check fails partition_skew on the ninth pass's final database: the sequencer is clocked 23.0 ps before the top's mean while its own input slack is -15.1 ps. Bank 1, at 66 ps after the mean, now passes.
 - The sequencer ends at 62.9% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
 - The first ECO round's session read the bank's third-pass result 14.5 ps better than a fresh session on the same database, for a reason not yet found. The fourth pass's sessions agreed. The detailed router once counted no violation for a net without a route guide that it left open, and only sign-off found it.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- `make signoff` has not been run from a clean checkout as one command, so its time is not known. This pass built every level from synthesis on one machine by stages: the bank in about 40 minutes to GDS at six threads, the sequencer in about 2.5 hours (tree 6.0 minutes, global route 10.3, detailed route 48.5 at twelve threads, ECO 42 plus a stopped second round), and the top in about an hour from its placement in the eighth pass (placement 2.5, tree 2.7, global route 3.1, detailed route 49.0 at twelve threads, fill and GDS about 3). The sign-off runs took 10 minutes (bank, four jobs), 20 (sequencer, six) and 33 (top, eight jobs).
+- `make signoff` has not been run from a clean checkout as one command, so its time is not known. The fourth pass built every level from synthesis on one machine by stages: the bank in about 40 minutes to GDS at six threads, the sequencer in about 2.5 hours (tree 6.0 minutes, global route 10.3, detailed route 48.5 at twelve threads, ECO 42 plus a stopped second round), and the top in about an hour from its placement in the eighth pass (placement 2.5, tree 2.7, global route 3.1, detailed route 49.0 at twelve threads, fill and GDS about 3). The sign-off runs took 10 minutes (bank, four jobs), 20 (sequencer, six) and 33 (top, eight jobs). In the fifth and ninth passes the sequencer's detailed route took 52.2 minutes and its ECO round 36.0, and the top's detailed route 77.7 minutes beside the sequencer's ECO.
 - The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
