@@ -55,7 +55,7 @@ Closed in this repository:
 Open:
 
 - The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 20.7 ps at SS on 11 endpoints, the far slices' `crd_return` and `hit_miss` inputs and two paths that slice 3's credit register launches, and hold by 5.6 ps at FF on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fifth pass).
-- The top's run ends `SIGNOFF OPEN` (runs/tpf_top_route.rst, Ninth pass). Setup misses by 58.0 ps at SS on 25 endpoints, all fill paths into the banks, the worst into bank 1. Hold misses by 6.1 ps at FF on 40 endpoints, slice fill inputs into the skids, and 11 pins break the slew limit, most at the inputs of repair's wire buffers on long nets. The port registers' skew fails on 61 skid registers, up to 70.6 ps after the mean where 50 ps is allowed, and the layout check's clock skew fails on the same registers. The top has no ECO round: in the sixth and seventh passes its hold buffers could not be routed where the grant nets crossed the skids, and the round has not been tried on the local trees.
+- The top's run ends `SIGNOFF FAIL` on its levels check, which ran while the sequencer's run rewrote its report, and is otherwise open (runs/tpf_top_route.rst, Ninth pass). Setup misses by 58.0 ps at SS on 25 endpoints, all fill paths into the banks, the worst into bank 1. Hold misses by 6.1 ps at FF on 40 endpoints, slice fill inputs into the skids, and 11 pins break the slew limit, most at the inputs of repair's wire buffers on long nets. The port registers' skew fails on 61 skid registers, up to 70.6 ps after the mean where 50 ps is allowed, and the layout check's clock skew fails on the same registers. The top has no ECO round: in the sixth and seventh passes its hold buffers could not be routed where the grant nets crossed the skids, and the round has not been tried on the local trees.
 - The top was placed against the views of the sequencer's first ECO run of the fifth pass, which clocked the credit register three buffers later. Its GDS was streamed again with the final sequencer, and sign-off reads the final views, but make would now place the top again.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
 - Flat timing was not run on the ninth pass. On the eighth pass's runs it fails setup by 106.3 ps at SS on 1,687 endpoints, 44.0 ps worse than the top's own run, the worst at bank 1's inputs, hold by 10.3 ps at SS and 6.9 ps at FF, and the shift mode's `scan_en` bound by 1.55 ns at SS. Why the views hide more of the banks' input paths than in the sixth pass (24.5 ps) has not been traced.
