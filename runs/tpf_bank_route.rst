@@ -378,6 +378,23 @@ spread).
 This pass's first ECO round and the fresh session agreed, so the 14.5 ps difference of the
 third pass did not appear.
 
+Fifth pass: make signoff from a clean checkout
+----------------------------------------------
+
+``make signoff`` on a fresh clone of commit 7e1ba34, with an empty build folder, built the bank
+from its RTL to views in 38 minutes at eight threads beside the sequencer. Every stage repeated
+the fourth pass's figures, detailed route at -74.7 ps and the ECO at +16.0 ps after two rounds.
+Its sign-off run, at four jobs, took 10 minutes and again ends ``SIGNOFF PASS`` with 27 checks,
+setup +6.2 ps, hold +10.5 ps and power 31.2 mW.
+
+::
+
+    tpf_bank   route       -74.7   -1386.6     -26.8     -58.2    8757   0.4%                0    11.6
+    tpf_bank   eco          16.0       0.0      10.5       0.0    9416   0.4%                0     7.7
+    SIGNOFF PASS tpf_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The lock check did not apply in the clone's folder, which holds no lock to compare against.
+
 What is open
 ------------
 

@@ -519,6 +519,63 @@ all registers, and the registers on port paths sit about 40 ps before it, so a f
 input register can come no later than about the reference itself. The rest of the miss needs a
 larger share of the cycle for those inputs at the top, or their register stage at the pin.
 
+Sixth pass: make signoff from a clean checkout
+----------------------------------------------
+
+``make signoff`` on a fresh clone of commit 7e1ba34, with an empty build folder, built the
+sequencer from its RTL to views in 2 hours 16 minutes at eight threads, beside the bank. Detailed
+route read -46.1 ps against the fifth pass's -45.0 ps. The ECO's first round routed on its third
+and last attempt. The first attempt stopped after 7 minutes with DRT-1231 on the SE pins of
+``g_ctx[0].u_ctx.next_row_address[34]_reg`` and ``g_ctx[10].u_ctx.slice_valid_reg``, the same
+two that the fifth pass listed by hand, and the second after 23 minutes on the SE pin of
+``g_slice[3].u_throttled.count[7]_reg``. The third took 37 minutes. The second round stopped
+with RSZ-0074 on the credit register's output net, as before, so the first round's database
+stands.
+
+::
+
+    tpf_seq    route       -46.1    -102.7      -1.4      -1.7   66051   0.4%                0    44.9
+    eco: net6420 listed for the next attempt, from g_ctx\[0\].u_ctx.next_row_address\[34\]_reg/SE
+    eco: net6492 listed for the next attempt, from g_ctx\[10\].u_ctx.slice_valid_reg/SE
+    eco: net7121 listed for the next attempt, from g_slice\[3\].u_throttled.count\[7\]_reg/SE
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_slice\[3\].u_throttle.credit_in_reg/QN' and net '_12910_' at grid (68685, 4845): found route to 1 pins, expected 2
+    tpf_seq    eco         -25.7    -136.6      -6.1      -6.1   67397   0.4%                0    37.2
+
+The sign-off run, at four jobs, took 27 minutes and ends ``SIGNOFF OPEN`` with 26 checks
+passing and slack open. Setup misses by 23.4 ps on 10 endpoints, the worst again
+``sl2_crd_return`` into slice 2's credit register and the next four paths that slice 3's
+credit register launches (-18.8 to -15.5 ps), and hold by 6.1 ps at FF, 3.3 ps at TT and
+1.6 ps at SS on the same scan link as before, ``u_config.hash_mask1[27]`` into the SI pin of
+context 0's ``cursor_line[33]``. Power reads 20.7 mW.
+
+::
+
+    fail setup/func/SS: -0.023406 ns (at least 0), sl2_crd_return to g_slice[2].u_throttle.credit_in_reg/D; 10 of 22272 endpoints miss, by 0.1286 ns in all
+    fail hold/func/FF: -0.006096 ns (at least 0), u_config.hash_mask1[27]_reg/QN to g_ctx[0].u_ctx.cursor_line[33]_reg/SI; 1 of 22272 endpoints miss, by 0.006096 ns in all
+    SIGNOFF OPEN tpf_seq (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - fifth pass
+     - sixth pass, clean checkout
+   * - setup at SS
+     - -20.7 ps, 11 endpoints
+     - -23.4 ps, 10 endpoints
+   * - hold at FF
+     - -5.6 ps, 1 endpoint
+     - -6.1 ps, 1 endpoint
+   * - hold at SS
+     - passes
+     - -1.6 ps, 1 endpoint
+   * - cells
+     - 67,460
+     - 67,397
+   * - ECO attempts
+     - 1, two nets listed by hand
+     - 3, no net listed beforehand
+
 What is open
 ------------
 

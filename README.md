@@ -8,12 +8,14 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The staging bank was built from synthesis on 22 December 2026 by the flow of commit d7af407 and is signed off: its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`). On 23 December 2026 the sequencer was built again from global placement, and its ECO now clocks the far slices' credit register later, within the skew that its port registers allow. Its run ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 20.7 ps on 11 endpoints, from 44.7 ps, and hold by 5.6 ps on one scan link (runs/tpf_seq_route.rst, Fifth pass). The top, in its ninth pass, was placed against the sequencer's views of that day and built by the flow of commit 5865002. Its placement builds a local tree under each net of more than 128 loads, its repair spaces repeaters at 90 um, and its tree gives far registers a buffer of their own. Its run ends `SIGNOFF FAIL` on the levels check alone, which ran while the sequencer's own run was rewriting its report; run alone afterwards, that check reads the sequencer's `OPEN`. 24 checks pass, and ir, slack, clocks and electrical are open. Setup misses by 58.0 ps on 25 endpoints, from 62.3 ps on 202, hold at FF by 6.1 ps, 11 pins break the slew limit, from 180, and clock slew passes, while the port registers' skew now fails on the skid registers (runs/tpf_top_route.rst, Ninth pass). It goes to GDS without an ECO round.
+On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder (the tenth pass at the top). It built every level from its RTL in 3 hours 17 minutes at eight threads, after a stray kill had stopped the first command during the top's tree and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass).
+
+The staging bank is signed off: the clean build repeated the fourth pass's figures, and its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`, runs/tpf_bank_route.rst, Fifth pass). The sequencer's run on the clean build ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 23.4 ps on 10 endpoints, the worst at slice 2's credit input, and hold by 6.1 ps on one scan link (runs/tpf_seq_route.rst, Sixth pass). The top's clean build ends detailed route at -79.7 ps of setup and -27.0 ps of hold on the flow's extraction, against -58.0 ps and -5.0 ps in the ninth pass, and its sign-off run was still running at this commit. The top's latest sign-off figures are therefore the ninth pass's, built by the flow of commit 5865002 against the sequencer's views of that day. That run ends `SIGNOFF FAIL` on the levels check alone, which ran while the sequencer's own run was rewriting its report. 24 checks pass, and ir, slack, clocks and electrical are open. Setup misses by 58.0 ps on 25 endpoints, hold at FF by 6.1 ps, 11 pins break the slew limit, and the port registers' skew fails on the skid registers (runs/tpf_top_route.rst, Ninth pass). The top goes to GDS without an ECO round.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth pass; sequencer -20.7 ps (11 endpoints, the worst `sl2_crd_return`), fifth pass; top -58.0 ps (25 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), ninth pass; flat -106.3 ps (1,687 endpoints), eighth pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank +10.5 ps, fourth pass; sequencer -5.6 ps (one scan link), fifth pass; top -6.1 ps at FF (40 endpoints, slice fill inputs into the skids) and met at SS, ninth pass; flat -6.9 ps at FF and -10.3 ps at SS, eighth pass | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth and fifth passes; sequencer -23.4 ps (10 endpoints, the worst `sl2_crd_return`), sixth pass; top -58.0 ps (25 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), ninth pass; flat -106.3 ps (1,687 endpoints), eighth pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +10.5 ps, fourth and fifth passes; sequencer -6.1 ps (one scan link), sixth pass; top -6.1 ps at FF (40 endpoints, slice fill inputs into the skids) and met at SS, ninth pass; flat -6.9 ps at FF and -10.3 ps at SS, eighth pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
@@ -54,9 +56,9 @@ Closed in this repository:
 
 Open:
 
-- The sequencer's run ends `SIGNOFF OPEN`. Setup misses by 20.7 ps at SS on 11 endpoints, the far slices' `crd_return` and `hit_miss` inputs and two paths that slice 3's credit register launches, and hold by 5.6 ps at FF on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round ran (runs/tpf_seq_route.rst, Fifth pass).
+- The sequencer's run ends `SIGNOFF OPEN`. On the clean build setup misses by 23.4 ps at SS on 10 endpoints, the worst `sl2_crd_return` into slice 2's credit register and the next four paths that slice 3's credit register launches, and hold by 6.1 ps at FF, 3.3 ps at TT and 1.6 ps at SS on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round stands (runs/tpf_seq_route.rst, Sixth pass).
 - The top's run ends `SIGNOFF FAIL` on its levels check, which ran while the sequencer's run rewrote its report, and is otherwise open (runs/tpf_top_route.rst, Ninth pass). Setup misses by 58.0 ps at SS on 25 endpoints, all fill paths into the banks, the worst into bank 1. Hold misses by 6.1 ps at FF on 40 endpoints, slice fill inputs into the skids, and 11 pins break the slew limit, most at the inputs of repair's wire buffers on long nets. The port registers' skew fails on 61 skid registers, up to 70.6 ps after the mean where 50 ps is allowed, and the layout check's clock skew fails on the same registers. The top has no ECO round: in the sixth and seventh passes its hold buffers could not be routed where the grant nets crossed the skids, and the round has not been tried on the local trees.
-- The top was placed against the views of the sequencer's first ECO run of the fifth pass, which clocked the credit register three buffers later. Its GDS was streamed again with the final sequencer, and sign-off reads the final views, but make would now place the top again.
+- The ninth pass's top was placed against the views of the sequencer's first ECO run of its fifth pass and streamed again with the final sequencer. The clean build of the tenth pass places the top against its own sequencer's views, and ends detailed route 21.7 ps worse in setup and 22.0 ps worse in hold than the ninth pass on the flow's extraction, with the same fill paths worst. Its sign-off run was still running at this commit.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
 - Flat timing was not run on the ninth pass. On the eighth pass's runs it fails setup by 106.3 ps at SS on 1,687 endpoints, 44.0 ps worse than the top's own run, the worst at bank 1's inputs, hold by 10.3 ps at SS and 6.9 ps at FF, and the shift mode's `scan_en` bound by 1.55 ns at SS. Why the views hide more of the banks' input paths than in the sixth pass (24.5 ps) has not been traced.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 593 ps in the ninth pass. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path through the port between the clocks removes a bound that sign-off requires (the early sign-off in CI failed it).
@@ -64,7 +66,7 @@ Open:
 - The sequencer ends at 62.9% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
 - The first ECO round's session read the bank's third-pass result 14.5 ps better than a fresh session on the same database, for a reason not yet found. The fourth pass's sessions agreed. The detailed router once counted no violation for a net without a route guide that it left open, and only sign-off found it.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- `make signoff` has not been run from a clean checkout as one command, so its time is not known. The fourth pass built every level from synthesis on one machine by stages: the bank in about 40 minutes to GDS at six threads, the sequencer in about 2.5 hours (tree 6.0 minutes, global route 10.3, detailed route 48.5 at twelve threads, ECO 42 plus a stopped second round), and the top in about an hour from its placement in the eighth pass (placement 2.5, tree 2.7, global route 3.1, detailed route 49.0 at twelve threads, fill and GDS about 3). The sign-off runs took 10 minutes (bank, four jobs), 20 (sequencer, six) and 33 (top, eight jobs). In the fifth and ninth passes the sequencer's detailed route took 52.2 minutes and its ECO round 36.0, and the top's detailed route 77.7 minutes beside the sequencer's ECO.
+- `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, so a fourth such pin would stop the build. The first command was stopped by a stray kill during the top's tree, and a second command went on from there, so the whole command has not yet run through in one go. The bank's sign-off run takes 10 minutes and the sequencer's 27, at four jobs.
 - The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
