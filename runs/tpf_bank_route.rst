@@ -394,6 +394,8 @@ setup +6.2 ps, hold +10.5 ps and power 31.2 mW.
     SIGNOFF PASS tpf_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The lock check did not apply in the clone's folder, which holds no lock to compare against.
+Scan shift passes on the three chains (1,670 flops), the floorplan check passes its 11 checks
+and the layout check its three.
 
 What is open
 ------------

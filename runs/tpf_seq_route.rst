@@ -546,7 +546,9 @@ passing and slack open. Setup misses by 23.4 ps on 10 endpoints, the worst again
 ``sl2_crd_return`` into slice 2's credit register and the next four paths that slice 3's
 credit register launches (-18.8 to -15.5 ps), and hold by 6.1 ps at FF, 3.3 ps at TT and
 1.6 ps at SS on the same scan link as before, ``u_config.hash_mask1[27]`` into the SI pin of
-context 0's ``cursor_line[33]``. Power reads 20.7 mW.
+context 0's ``cursor_line[33]``. Power reads 20.7 mW. Scan shift passes on the four chains
+(10,929 flops) and the layout check passes its three checks. The floorplan check fails its
+utilisation at 62.8%, above its window of 49.8% to 59.0%, as in the earlier passes.
 
 ::
 
