@@ -7,18 +7,6 @@ set started [clock seconds]
 set reports $out/reports
 file mkdir $reports
 
-# SKIP
-# A level that sets eco_skip passes its routed database on unchanged.
-if {[info exists eco_skip] && $eco_skip} {
-    file copy -force $out/6_route.odb $out/6_eco.odb
-    file mtime $out/6_eco.odb [clock seconds]
-    set handle [open $reports/eco_summary.rpt w]
-    puts $handle "eco: skipped by the level's settings, the routed database passes on unchanged"
-    close $handle
-    puts "eco: skipped by the level's settings, the routed database passes on unchanged"
-    exit
-}
-
 # SESSION
 # The first round starts from the routed database and the second from the first's. A round
 # reroutes what it changes, and at the bank the first round's rerouted clock leaf came back
@@ -170,6 +158,23 @@ foreach net $leaf_candidates {
 global_connect
 puts "eco: $split_leaves clock leaves given a buffer beside their registers"
 
+# CLOCK BUFFERS WITHOUT A LOAD
+# The tree's far register step can take every register from a clock buffer, which then drives
+# nothing. At the top it left five such buffers. The tree's own dummy loads have no output net
+# and stay.
+set removed_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+    puts "eco: [$inst getName] removed, its clock net [$output getName] has no load"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed_buffers
+}
+puts "eco: $removed_buffers clock buffers without a load removed"
+
 # PORT REGISTER SKEW
 # The sequencer's credit registers behind the far slices' inputs are clocked about 79 ps
 # before the budgets' reference, and sl3_crd_return missed setup by 44.7 ps at sign-off, while
@@ -294,8 +299,27 @@ puts "eco: $skewed buffers ahead of port registers"
 # Slew, capacitance and fanout first, then setup at the slow corner, then hold at the fast
 # one with scan_en freed, as at the earlier stages. Unchanged cells are locked for the
 # legaliser, so that only new and resized cells move.
+# A level that sets eco_hold_only repairs hold alone. At the top every net that repair sized or
+# buffered was routed again round the crowded skids south of the spine, and setup at the round's
+# extraction went from -79.7 to -164.7 ps and, with the estimates below, to -1,099.0 ps.
+set hold_only [expr {[info exists eco_hold_only] && $eco_hold_only}]
+
+# A net that repair makes or changes loses its extracted wires and is then timed without any.
+# Where a level sets eco_estimate_changed_nets, placement estimates are made once the edits
+# above are done and the extraction is read over them, so that each new net is estimated and
+# every other net keeps its extracted wires. Made before those edits, the estimates stopped
+# repair_design with EST-0104.
+if {[info exists eco_estimate_changed_nets] && $eco_estimate_changed_nets} {
+    estimate_parasitics -placement
+    foreach scene {slow fast} {
+        read_spef -corner $scene $out/$source.spef
+    }
+}
+
 # The slew margin covers the difference between this extraction and sign-off's.
-repair_design -slew_margin 10 -cap_margin 10
+if {!$hold_only} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 # The second round only sizes and swaps for setup. On the sequencer its rebuffering of a net
 # that the first round had left alone stopped with RSZ-0074, since the global router's view
 # of that net's wires reached one of its two pins.
@@ -303,12 +327,14 @@ set setup_options {}
 if {$round > 1} {
     set setup_options -skip_buffering
 }
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
+if {!$hold_only} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
+}
 
 # As at the earlier stages, SLVT is let in only where LVT and RVT leave the margin unmet. A
 # swap keeps the cell's wires. The bank's first round ended 4.2 ps over on this extraction and
 # 1.0 ps short at sign-off, on a fill entry gate's enable.
-if {[sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
+if {!$hold_only && [sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
     set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
     unset_dont_use $slvt_cells
     set_dont_use $dont_use_cells
@@ -316,12 +342,35 @@ if {[sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
     set_dont_use $slvt_cells
 }
 unset_case_analysis [get_ports scan_en]
+
+# SCAN LINK HOLD
+# A scan flop's output often drives the next flop's scan input beside its functional loads. At
+# the top, hold repair put two buffers ahead of a fill skid's head_valid register's whole net,
+# and its functional path into bank 2 lost 76 ps. Where a level sets eco_scan_link_buffer, each
+# scan input short of the hold margin on such a shared net first gets a buffer of its own, so
+# that hold repair delays the scan link alone.
+set isolated 0
+if {[info exists eco_scan_link_buffer]} {
+    foreach pin [get_pins */SI] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack >= $eco_hold_margin_ps} continue
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -of_objects $net]] <= 2} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set name "holdlink_[regsub -all {[^A-Za-z0-9_]+} [get_full_name $pin] _]"
+        insert_buffer -buffer_cell $eco_scan_link_buffer -load_pins $pin -location [list [microns $x] [microns $y]] -buffer_name $name -net_name "net_$name"
+        incr isolated
+    }
+}
+puts "eco: $isolated scan inputs given a buffer of their own ahead of hold repair"
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers go into nets that the first pass left within the slew limit, and the bank's
 # second pass had a hold buffer's input at 510 ps at sign-off, so slew is repaired again.
-repair_design -slew_margin 10 -cap_margin 10
+if {!$hold_only} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # DATA SLEW
 # repair_design judges a net by its own wire estimate, which this session does not have, so
@@ -363,7 +412,7 @@ proc next_size {master_name} {
 set slew_target_ps 290
 set_max_transition $slew_target_ps [current_design]
 set stepped 0
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {!$hold_only && $pass <= 6} {incr pass} {
     set slew_report $reports/eco_slew_round${round}_pass$pass.rpt
     report_check_types -max_slew -violators > $slew_report
     set handle [open $slew_report]
@@ -493,4 +542,7 @@ write_stage_summary eco $started "" $violations
 # Half the setup margin is kept, since sign-off's extraction read the bank 5.2 ps slower.
 if {[sta::worst_slack -max -scene slow] >= $eco_setup_margin_ps / 2.0 && [sta::worst_slack -min -scene fast] >= 0} {
     puts "eco: timing met after round $round"
+}
+if {$hold_only} {
+    puts "eco: hold repaired alone in one round"
 }

@@ -53,9 +53,8 @@ $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
 # change are routed again. SKIP_ECO=1 passes the routed database on unchanged, and says so.
 # A stop on DRT-1231 lists the pin's net, and the next of up to three attempts routes it again.
 # A second round starts from the first's database where the first left a miss on its own
-# extraction. If the second round stops, the first round's database stands, since a round
-# writes its database only once it has routed clean. Where the level's settings skip the ECO,
-# the routed database passes on unchanged, and the summary says so.
+# extraction, unless the level repairs hold alone. If the second round stops, the first
+# round's database stands, since a round writes its database only once it has routed clean.
 SKIP_ECO ?=
 
 $(OUT)/stamps/eco.sum: $(OUT)/6_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
@@ -78,7 +77,7 @@ ifeq ($(SKIP_ECO),)
 	        fi; \
 	    done; \
 	    cat $(OUT)/reports/eco_summary.rpt; \
-	    if grep -q "^eco: timing met\|^eco: skipped" $$log; then break; fi; \
+	    if grep -q "^eco: timing met\|^eco: hold repaired alone" $$log; then break; fi; \
 	done
 else
 	cp $(OUT)/6_route.odb $@

@@ -137,11 +137,17 @@ set route_end_iteration 20    ;# the first route kept 852 violations after eight
 set strap_end_gap_um 1.0
 
 # ECO
-# The routed top passes on without an ECO. In the sixth and seventh passes the round's route
-# of its hold buffers kept 41 and 78 violations where the fill pick's grant nets cross the
-# skids south of the spine. A round of threshold voltage swaps alone, tried in the seventh and
-# eighth passes, made setup 21 to 53 ps better and hold at FF 5 to 45 ps worse.
-set eco_skip 1
+# In the sixth and seventh passes the round's route of its hold buffers kept 41 and 78
+# violations where the fill pick's grant nets cross the skids south of the spine. On the
+# tenth pass's routed database a full round routed clean, but the nets that it sized or
+# buffered came back routed far round the skids, and setup fell from -79.7 to -164.7 ps. The
+# top therefore repairs hold alone, with shared scan links given their own buffers first.
+set eco_setup_margin_ps 10
+set eco_clock_slew_ps 65
+set eco_hold_margin_ps 10
+set eco_hold_only 1
+set eco_estimate_changed_nets 1
+set eco_scan_link_buffer BUFx2_ASAP7_75t_R
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
