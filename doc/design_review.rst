@@ -153,7 +153,7 @@ Both partitions were built again, routed and signed off, and the top went throug
 - DR-7. The ports wired straight to the sequencer's pins failed the sign-off's port buffer check and could take no hold buffer. Every port now has a buffer, the sequencer's west ports in a column between it and the die edge, and the top's global route still ends with no overflow.
 - The tree builder treats each clock gate as a macro, so the sequencer's root splits into a half for the 225 gates and one for the 2,159 ungated registers, with no buffer in common. Port budgets count from one register, and a port register on the other half loses the whole derate of both halves. This sets the sequencer's worst setup and hold misses and, through its views, the top's worst paths.
 - DR-10. Scan shift passes on every chain of every level's final database, the top's 24 chains of 21,775 flops included.
-- DR-7. Detailed route of the top left one marker in the south of the spine among the fill skid registers, where the first pass also left one, and the ECO round's reroutes there detoured through the full region. The south of the spine needs more room before the top's repair can work there.
+- DR-7. Detailed route of the top left one marker in the south of the spine among the fill skid registers, where the first pass also left one, and the ECO round's reroutes there detoured through the full region. The south of the spine needs more room before the top's repair can work there. In the eleventh pass two rounds with setup repair again took the nets that they changed far round the skids, and the top's round now repairs hold alone (top run record, Eleventh pass).
 - DR-8. The top's IR drop reads 5.5% fed over its M6 supply pins alone, as in the first pass, and waits for the chip's feed points.
 
 Cases with no fault

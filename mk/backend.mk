@@ -51,7 +51,7 @@ $(OUT)/6_route.odb: $(OUT)/stamps/route.sum
 # ECO
 # Timing is repaired once more on the extracted routed database, and only the nets that
 # change are routed again. SKIP_ECO=1 passes the routed database on unchanged, and says so.
-# A stop on DRT-1231 lists the pin's net, and the next of up to three attempts routes it again.
+# A stop on DRT-1231 lists the pin's net, and the next of up to five attempts routes it again.
 # A second round starts from the first's database where the first left a miss on its own
 # extraction, unless the level repairs hold alone. If the second round stops, the first
 # round's database stands, since a round writes its database only once it has routed clean.
@@ -66,10 +66,10 @@ ifeq ($(SKIP_ECO),)
 	rm -f $(OUT)/reports/eco_access_nets.txt
 	for round in 1 2; do \
 	    log=$(OUT)/logs/6_eco_round$$round.log; \
-	    for attempt in 1 2 3; do \
+	    for attempt in 1 2 3 4 5; do \
 	        ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $$log 2>&1 && break; \
 	        cp $$log $(OUT)/logs/6_eco_round$${round}_attempt$$attempt.log; \
-	        if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $$log; then \
+	        if [ $$attempt -eq 5 ] || ! grep -q "DRT-1231" $$log; then \
 	            tail -20 $$log; \
 	            if [ $$round -eq 1 ]; then exit 1; fi; \
 	            echo "eco: round $$round stopped, the first round's database stands"; \

@@ -10,8 +10,8 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-bank's is from the fourth pass's GDS, the sequencer's from its fifth pass's and the top's from
-the ninth pass's.
+bank's is from the fourth pass's GDS, and the sequencer's and the top's from the clean build
+of ``make signoff`` (the sequencer's sixth pass and the top's tenth).
 
 .. list-table::
    :header-rows: 1
@@ -708,4 +708,76 @@ the ninth pass's.
      - 
      - 0 (drc), 0 (routing)
      - 34,213 cells
+     - :doc:`tpf_top_route`
+   * - tpf_seq
+     - sixth pass, clean build, ECO round 1 after three attempts
+     - -25.7
+     - -136.6
+     - -6.1
+     - 
+     - 0 (detailed route)
+     - 67,397 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - sixth pass, clean build, full sign-off run
+     - -23.4
+     - -128.6
+     - -6.1
+     - 
+     - 0 (drc), 0 (routing)
+     - 67,397 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - tenth pass, clean build, detailed route
+     - -79.7
+     - -853.6
+     - -27.0
+     - 
+     - 0 (detailed route)
+     - 33,829 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - tenth pass, clean build, full sign-off run, no ECO round
+     - -79.7
+     - -841.7
+     - -27.0
+     - 
+     - 0 (drc), 0 (routing)
+     - 33,829 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - eleventh pass, ECO trial with setup repair, not taken
+     - -164.7
+     - -2,602.0
+     - -1.4
+     - 
+     - 0 (detailed route)
+     - 34,736 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - eleventh pass, ECO trial with setup repair, estimated nets and scan link buffers, not taken
+     - -1,099.0
+     - -192,302.3
+     - -175.6
+     - 
+     - 0 (detailed route)
+     - 34,184 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - eleventh pass, hold round alone with scan link buffers, taken
+     - -73.7
+     - -798.3
+     - +5.1
+     - 
+     - 0 (detailed route)
+     - 34,158 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - eleventh pass, full sign-off run after the hold round
+     - -73.7
+     - -797.2
+     - +1.2
+     - 
+     - 0 (drc), 0 (routing)
+     - 34,158 cells
      - :doc:`tpf_top_route`

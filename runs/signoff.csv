@@ -41,16 +41,16 @@ tpf_top,bench_read_latency_bank1,6
 tpf_top,bench_read_latency_bank2,6
 tpf_top,bench_read_latency_bank3,6
 tpf_top,bench_read_pct,167
-tpf_top,cell_area_um2,4509.9
+tpf_top,cell_area_um2,4532.98
 tpf_top,core_area_um2,110746
 tpf_top,die_area_um2,113685
 tpf_top,excepted_endpoints,1328
 tpf_top,exceptions,14
-tpf_top,hold_slack_ns,-0.032215
+tpf_top,hold_slack_ns,0.001203
 tpf_top,max_delays_ns,1
 tpf_top,period_ns,1
-tpf_top,power_mw,167.147
-tpf_top,setup_slack_ns,-0.532144
+tpf_top,power_mw,167.152
+tpf_top,setup_slack_ns,-0.532401
 tpf_top,synth_cells,19780
 tpf_top,timed_endpoints,22816
-tpf_top,wire_length_um,721676
+tpf_top,wire_length_um,722403

@@ -8,14 +8,14 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). The figures below come from that build unless a row names another pass.
+On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). In the eleventh pass the top's ECO stage became a round that repairs hold alone, and we built the top's fill, GDS and views from that build's routed database with make and ran its sign-off again with the flow of commit 4bd894f (runs/tpf_top_route.rst, Eleventh pass). The figures below come from the clean build, and the top's from the eleventh pass, unless a row names another pass.
 
-The staging bank is signed off: the clean build repeated the fourth pass's figures, and its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`, runs/tpf_bank_route.rst, Fifth pass). The sequencer's run ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 23.4 ps on 10 endpoints, the worst at slice 2's credit input, and hold by 6.1 ps on one scan link (runs/tpf_seq_route.rst, Sixth pass). The top's run in `make signoff` ended `SIGNOFF FAIL` on its record check alone, since `runs/signoff.csv` still held the ninth pass's better figures. Run again with `--record`, it ends `SIGNOFF OPEN` with 23 checks passing, and ir, slack, clocks, electrical and levels are open. Setup misses by 79.7 ps on 25 endpoints, all fill paths into the banks, hold at FF by 27.0 ps on 146 endpoints, 13 pins break the slew limit and two clock pins the clock slew limit, and the port registers' skew misses on one register where the ninth pass missed on 61. The top goes to GDS without an ECO round. Flat timing fails setup by 87.9 ps on 41 endpoints.
+The staging bank is signed off: the clean build repeated the fourth pass's figures, and its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`, runs/tpf_bank_route.rst, Fifth pass). The sequencer's run ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 23.4 ps on 10 endpoints, the worst at slice 2's credit input, and hold by 6.1 ps on one scan link (runs/tpf_seq_route.rst, Sixth pass). The top's run ends `SIGNOFF OPEN` with 25 checks passing, and ir, slack, electrical and levels are open. Setup misses by 73.7 ps on 26 endpoints, all fill paths into the banks, and 13 pins break the slew limit, while hold, clock slew and the port registers' skew now pass at every corner. Two ECO rounds that also repaired setup came out worse and were not taken. Flat timing fails setup by 81.9 ps on 42 endpoints and hold at FF by 12.5 ps on 161, at the sequencer's configuration inputs.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth and fifth passes; sequencer -23.4 ps (10 endpoints, the worst `sl2_crd_return`), sixth pass; top -79.7 ps (25 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), tenth pass, and -58.0 ps in the ninth; flat -87.9 ps (41 endpoints), tenth pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
-| hold at FF with 8 ps | bank +10.5 ps, fourth and fifth passes; sequencer -6.1 ps (one scan link), sixth pass; top -27.0 ps at FF (146 endpoints) and -32.2 ps at SS (20), tenth pass, and -6.1 ps at FF in the ninth; flat -27.0 ps at FF and -32.2 ps at SS, tenth pass | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth and fifth passes; sequencer -23.4 ps (10 endpoints, the worst `sl2_crd_return`), sixth pass; top -73.7 ps (26 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), eleventh pass, -79.7 ps in the tenth and -58.0 ps in the ninth; flat -81.9 ps (42 endpoints), eleventh pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
+| hold at FF with 8 ps | bank +10.5 ps, fourth and fifth passes; sequencer -6.1 ps (one scan link), sixth pass; top +1.2 ps at FF and +11.5 ps at SS, eleventh pass, -27.0 ps at FF in the tenth; flat -12.5 ps at FF (161 endpoints, the top's configuration registers into the sequencer) and +6.0 ps at SS, eleventh pass | same |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
@@ -23,7 +23,7 @@ The staging bank is signed off: the clean build repeated the fourth pass's figur
 | channels between partitions at most 12 um | 10.04 um | floorplan of the top |
 | outline about 1.4:1, wide east-west | 401.00 x 283.50 um (1.41:1) | floorplan of the top, fourth pass |
 | SLVT at most 35% of cells per level | 0.4% at every level, routed | layout check |
-| about 108,000 cells | 96,020 synthesised; routed 9,416 per bank, 67,397 sequencer and 33,829 top in the clean build, 138,890 in all | runs/num_ctx.rst and the records above |
+| about 108,000 cells | 96,020 synthesised; routed 9,416 per bank, 67,397 sequencer and 34,158 top (eleventh pass), 139,219 in all | runs/num_ctx.rst and the records above |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.20%, sequencer 0.29%, top 5.5% fed over its M6 supply pins alone, pending the chip's feed points | sign-off runs |
 | full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of every level's final database in the clean build (1,670, 10,929 and 21,780 flops through the top's 24 chains) | runs/scan_shift.rst and the records above |
 | mutants caught (bars 26 of 30 and 14 of 20) | every level passes in CI; bank 27 of 30 and 17 of 20, sequencer 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 in the sign-off runs of the fourth, fifth and ninth passes; the check passes at every level in the clean build | CI, sign-off runs |
@@ -43,7 +43,7 @@ Closed in this repository:
 
 - RTL of every unit at full size, frozen at commit bbf1f92.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port, scan stitched by location and a local buffer tree under each net of many nearby loads, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, a buffer of their own for registers far from their clock driver, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, skew buffers ahead of far input registers within the port registers' skew, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231, skipped at the top by its settings), fill with port net names checked, GDS and per-corner views.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port, scan stitched by location and a local buffer tree under each net of many nearby loads, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, a buffer of their own for registers far from their clock driver, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, skew buffers ahead of far input registers within the port registers' skew, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231; at the top a single round that removes clock buffers left without a load and repairs hold alone, with shared scan links given buffers of their own and new nets estimated), fill with port net names checked, GDS and per-corner views.
 - The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +6.2 ps, hold +10.5 ps, clock slew 53.8 ps at TT, power 31.2 mW, IR drop 0.20%), on the database built from synthesis by the flow of commit d7af407 on this pass's machine (runs/tpf_bank_route.rst, Fourth pass).
 - The sequencer's hold at its slice inputs, its port buffers and its clock slew now pass sign-off, with a 100 ps minimum budget on the far slices' inputs and skew buffers ahead of the throttle registers behind them (runs/tpf_seq_route.rst, Fourth pass).
 - Every level has a routed database, GDS and a full sign-off run, all from one `make signoff` on a clean checkout of commit 7e1ba34. The top's detailed route ended with no violation in 46.8 minutes, and its routing, DRC and LVS checks pass.
@@ -51,22 +51,23 @@ Closed in this repository:
 - The top clocks the north banks, whose fill comes from the skids at the south end of the spine, 80 ps after its registers (bank 1 90 ps in the eighth pass), and its placement repair puts a tree of local buffers under each net of more than 24 loads. Setup at sign-off went from -136.9 to -62.3 ps (TNS from -6.98 to -3.36 ns), hold at FF from -25.6 to -12.8 ps, and the slew misses from 249 to 180 pins. The layout check's clock skew passed in the eighth pass (runs/tpf_top_route.rst, Seventh and eighth passes).
 - The top's placement replaces the repair buffers under each net of 128 or more loads within 120 um by a tree of BUFx6f groups under one BUFx12f, so that each fill pick grant reaches its 277 muxes through two buffers instead of up to seven. With repeaters every 90 um and far registers fed from the net above their old clock driver, sign-off setup went from -62.3 to -58.0 ps and its TNS from -3.36 to -0.43 ns, hold at FF from -12.8 to -6.1 ps, the slew misses from 180 pins to 11, and clock slew now passes (runs/tpf_top_route.rst, Ninth pass).
 - The sequencer's ECO clocks slice 3's credit register one buffer later, within 40 ps of the mean arrival at its port registers, and its setup went from -44.7 to -20.7 ps with the port registers' skew still passing (runs/tpf_seq_route.rst, Fifth pass).
-- Flat timing across both levels (`make flat-timing`) ran on the fifth, sixth and eighth passes' sign-off runs and on the clean build's.
+- The top's ECO round repairs hold alone on the routed database. It gives each scan input on a net with functional loads a buffer of its own first, estimates the nets it makes, swaps slow clock drivers to SLVT and removes clock buffers that drive nothing. Sign-off hold at FF went from -27.0 to +1.2 ps and at SS from -32.2 to +11.5 ps, the port registers' skew from 72.8 to 38.4 ps and clock slew at TT from 118.8 to 41.0 ps, and setup from -79.7 to -73.7 ps (runs/tpf_top_route.rst, Eleventh pass).
+- Flat timing across both levels (`make flat-timing`) ran on the fifth, sixth and eighth passes' sign-off runs, on the clean build's and on the eleventh pass's.
 - The project's own checks: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels, each seen to fail on its bad inputs. Scan shift passes on every level's final database of this pass, and the layout check on both partitions'. The top's layout check passes its SLVT share and M7 reservation.
 
 Open:
 
 - The sequencer's run ends `SIGNOFF OPEN`. On the clean build setup misses by 23.4 ps at SS on 10 endpoints, the worst `sl2_crd_return` into slice 2's credit register and the next four paths that slice 3's credit register launches, and hold by 6.1 ps at FF, 3.3 ps at TT and 1.6 ps at SS on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round stands (runs/tpf_seq_route.rst, Sixth pass).
-- The top's run ends `SIGNOFF OPEN`, recorded from the clean build, after `make signoff`'s own run failed its record check against the ninth pass's figures (runs/tpf_top_route.rst, Tenth pass). Setup misses by 79.7 ps at SS on 25 endpoints, all fill paths into the banks, the worst into bank 1, and `sl2_req_addr[20]` misses its output budget by 9.5 ps. Hold misses by 27.0 ps at FF on 146 endpoints and by 32.2 ps at SS on 20. 13 pins break the slew limit, most at the inputs of repair's wire buffers on long nets, and two register clock pins break the clock slew limit at TT. The port registers' skew fails on one register, slice 0's `skid_valid`, 72.8 ps after the mean. The top has no ECO round: in the sixth and seventh passes its hold buffers could not be routed where the grant nets crossed the skids, and the round has not been tried on the local trees. Power reads 167.2 mW, counting the sequencer's own 20.7 mW, which the ninth pass's run left out.
-- The top's clean build ends 21.7 ps worse in setup and 22.0 ps worse in hold than the ninth pass's at detailed route, with the same fill paths worst, and its hold at sign-off now misses at SS as well as at FF, on scan links from the fill crossbar's `last` registers into the skids. The ninth pass's top had been placed against the views of an earlier sequencer run, so make does not rebuild it. Its run is kept in runs/tpf_top_route.rst for comparison, and the clean build's figures are the recorded ones.
+- The top's run ends `SIGNOFF OPEN` on the eleventh pass (runs/tpf_top_route.rst, Eleventh pass). Setup misses by 73.7 ps at SS on 26 endpoints, all fill paths into the banks, the worst into bank 1, and `sl2_req_addr[20]` misses its output budget by 6.3 ps. 13 pins break the slew limit, most at the inputs of repair's wire buffers on long nets, several of them on wires of 120 um or more that cross bank 0 where no buffer can stand. The top's ECO round repairs hold alone: with setup repair as well, two trials on the clean build routed clean but read -164.7 and -1,099.0 ps of setup on their own extraction, since the nets that repair sized or buffered were routed again far round the crowded skids. Hold, clock slew and the port registers' skew now pass. Power reads 167.2 mW, counting the sequencer's own 20.7 mW.
+- The top's clean build ends 21.7 ps worse in setup and 22.0 ps worse in hold than the ninth pass's at detailed route, with the same fill paths worst, and its hold at sign-off now misses at SS as well as at FF, on scan links from the fill crossbar's `last` registers into the skids. The ninth pass's top had been placed against the views of an earlier sequencer run, so make does not rebuild it. Its run is kept in runs/tpf_top_route.rst for comparison, and the clean build's figures, with the eleventh pass's ECO round, are the recorded ones.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again. The cause inside the router is not known.
-- Flat timing on the clean build fails setup by 87.9 ps at SS on 41 endpoints, 8.2 ps worse than the top's own run, the worst at bank 1's inputs, and hold by 32.2 ps at SS and 27.0 ps at FF. In shift mode the `scan_en` bound misses by 1.57 ns at SS.
+- Flat timing on the eleventh pass fails setup by 81.9 ps at SS on 42 endpoints, 8.2 ps worse than the top's own run, the worst at bank 1's inputs, and hold at FF by 12.5 ps on 161 endpoints, from the top's configuration registers into the sequencer's, which the top's run against the sequencer's views passes. In shift mode the `scan_en` bound misses by 1.57 ns at SS.
 - In shift mode the top's `scan_en`, timed against `clk`, reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and misses by 532 ps in the clean build. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path between the clocks through the port removes a bound that sign-off requires (the early sign-off in CI failed it).
-- The top's layout check fails two checks on the clean build. Its clock skew fails at `bank_rst_n[3]_reg`, 75.8 ps after the mean, which the far register step fed from the net above a clock repair buffer, leaving that repair buffer without a load. Its partition clock arrival fails for the sequencer, clocked 27.5 ps before the top's mean while its own input slack is -14.4 ps.
+- The top's layout check fails its partition clock arrival for the sequencer, clocked 26.8 ps before the top's mean while its own input slack is -14.4 ps. Its clock skew passes on the eleventh pass (farthest 44.6 ps, `seq_rst_n_reg`), where the clean build's `bank_rst_n[3]_reg` sat 75.8 ps after the mean.
 - The sequencer ends at 62.8% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
 - The first ECO round's session read the bank's third-pass result 14.5 ps better than a fresh session on the same database, for a reason not yet found. The fourth pass's sessions agreed. The detailed router once counted no violation for a net without a route guide that it left open, and only sign-off found it.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sign-off runs take 10, 27 and 45 minutes at four jobs and the project's checks 16, 4 hours 56 minutes in all. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, so a fourth such pin would stop the build. The first command was stopped by a stray kill during the top's tree and a second command went on from there, so the command has not yet run through in one go. It ends with make's error while the top's run and flat timing fail.
+- `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sign-off runs take 10, 27 and 45 minutes at four jobs and the project's checks 16, 4 hours 56 minutes in all. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, and make now allows five attempts, since the top's round also stops on two such pins before it routes. Every such stop so far, in the sequencer and in the top's trials, fell on a scan flop's SE pin. The first command was stopped by a stray kill during the top's tree and a second command went on from there, so the command has not yet run through in one go. It ends with make's error while the top's run and flat timing fail. The top's hold round of the eleventh pass ran on a copy and was carried into the build folder, not yet built by `make signoff` from a clean checkout.
 - The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
