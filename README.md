@@ -8,7 +8,7 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). In the eleventh pass the top's ECO stage became a round that repairs hold alone, and we built the top's fill, GDS and views from that build's routed database with make and ran its sign-off again with the flow of commit 4bd894f (runs/tpf_top_route.rst, Eleventh pass). The figures below come from the clean build, and the top's from the eleventh pass, unless a row names another pass.
+On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). In the eleventh pass the top's ECO stage became a round that repairs hold alone, and we built the top's fill, GDS and views from that build's routed database with make and ran its sign-off again with the flow of commit 4bd894f (runs/tpf_top_route.rst, Eleventh pass). The figures below come from the clean build, and the top's from the eleventh pass, unless a row names another pass. In the twelfth pass the build folder did not come over to a new machine, whose stages run about three times slower, and `make signoff` on a clean checkout of commit 0b65d71 rebuilt the bank with the same figures but had not reached the top when the pass stopped (runs/tpf_top_route.rst, Twelfth pass).
 
 The staging bank is signed off: the clean build repeated the fourth pass's figures, and its run ends `SIGNOFF PASS` with 27 checks (figures in `runs/signoff.csv`, runs/tpf_bank_route.rst, Fifth pass). The sequencer's run ends `SIGNOFF OPEN` with 26 checks passing and slack open: setup misses by 23.4 ps on 10 endpoints, the worst at slice 2's credit input, and hold by 6.1 ps on one scan link (runs/tpf_seq_route.rst, Sixth pass). The top's run ends `SIGNOFF OPEN` with 25 checks passing, and ir, slack, electrical and levels are open. Setup misses by 73.7 ps on 26 endpoints, all fill paths into the banks, and 13 pins break the slew limit, while hold, clock slew and the port registers' skew now pass at every corner. Two ECO rounds that also repaired setup came out worse and were not taken. Flat timing fails setup by 81.9 ps on 42 endpoints and hold at FF by 12.5 ps on 161, at the sequencer's configuration inputs.
 
@@ -67,7 +67,9 @@ Open:
 - The sequencer ends at 62.8% utilisation, above its check's window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core. The bank ends at 56.9%, inside its window.
 - The first ECO round's session read the bank's third-pass result 14.5 ps better than a fresh session on the same database, for a reason not yet found. The fourth pass's sessions agreed. The detailed router once counted no violation for a net without a route guide that it left open, and only sign-off found it.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
-- `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sign-off runs take 10, 27 and 45 minutes at four jobs and the project's checks 16, 4 hours 56 minutes in all. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, and make now allows five attempts, since the top's round also stops on two such pins before it routes. Every such stop so far, in the sequencer and in the top's trials, fell on a scan flop's SE pin. The first command was stopped by a stray kill during the top's tree and a second command went on from there, so the command has not yet run through in one go. It ends with make's error while the top's run and flat timing fail. The top's hold round of the eleventh pass ran on a copy and was carried into the build folder, not yet built by `make signoff` from a clean checkout.
+- `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sign-off runs take 10, 27 and 45 minutes at four jobs and the project's checks 16, 4 hours 56 minutes in all. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, and make now allows five attempts, since the top's round also stops on two such pins before it routes. Every such stop up to the eleventh pass, in the sequencer and in the top's trials, fell on a scan flop's SE pin. The first command was stopped by a stray kill during the top's tree and a second command went on from there, so the command has not yet run through in one go. It ends with make's error while the top's run and flat timing fail. The top's hold round of the eleventh pass ran on a copy and was carried into the build folder, not yet built by `make signoff` from a clean checkout.
+- On the twelfth pass's machine every stage ran about three times slower than before: the sequencer's detailed route took 140.8 minutes against 44.9, and its ECO's first two attempts stopped with DRT-1231, the second on a scan flop's SI pin. `make signoff` from a clean checkout did not reach the top within the pass, so the sequencer's and the top's figures above still come from the previous machine's build. The sequencer's route read -45.0 ps against -46.1 ps there, so it does not repeat exactly across machines.
+- Threshold voltage swaps ahead of the top's hold repair, the one setup move that keeps every wire, were tried on copies and are not in the flow. On the bank's routed database they gained 95 ps in the session but the round ended at -8.8 ps against +9.8 ps for the flow's own round, after hold repair put two buffers on the worst path. On a trial top at global route they took the sequencer's far inputs from -86.2 to -42.0 ps. A swap step needs a hold guard, since the banks' fill inputs carry a minimum budget, and has not run on a routed top (runs/tpf_top_route.rst, Twelfth pass).
 - The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
