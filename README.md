@@ -69,7 +69,7 @@ Open:
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
 - `make signoff` from a clean checkout builds every level in 3 hours 17 minutes at eight threads: the bank in 38 minutes beside the sequencer's 136, then the top in 61, of which detailed route takes 47. The sign-off runs take 10, 27 and 45 minutes at four jobs and the project's checks 16, 4 hours 56 minutes in all. The sequencer's ECO round needed all three of its attempts, two of them stopped by DRT-1231, and make now allows five attempts, since the top's round also stops on two such pins before it routes. Every such stop up to the eleventh pass, in the sequencer and in the top's trials, fell on a scan flop's SE pin. The first command was stopped by a stray kill during the top's tree and a second command went on from there, so the command has not yet run through in one go. It ends with make's error while the top's run and flat timing fail. The top's hold round of the eleventh pass ran on a copy and was carried into the build folder, not yet built by `make signoff` from a clean checkout.
 - On the twelfth pass's machine every stage ran about three times slower than before: the sequencer's detailed route took 140.8 minutes against 44.9, and its ECO's first two attempts stopped with DRT-1231, the second on a scan flop's SI pin. `make signoff` from a clean checkout did not reach the top within the pass, so the sequencer's and the top's figures above still come from the previous machine's build. The sequencer's route read -45.0 ps against -46.1 ps there, so it does not repeat exactly across machines.
-- Threshold voltage swaps ahead of the top's hold repair, the one setup move that keeps every wire, were tried on copies and are not in the flow. On the bank's routed database they gained 95 ps in the session but the round ended at -8.8 ps against +9.8 ps for the flow's own round, after hold repair put two buffers on the worst path. On a trial top at global route they took the sequencer's far inputs from -86.2 to -42.0 ps. A swap step needs a hold guard, since the banks' fill inputs carry a minimum budget, and has not run on a routed top (runs/tpf_top_route.rst, Twelfth pass).
+- Threshold voltage swaps ahead of the top's hold repair, the one setup move that keeps every wire, were tried on copies and are not in the flow. On the bank's routed database they gained 95 ps in the session but the round ended at -8.8 ps against +9.8 ps for the flow's own round, after hold repair put two buffers on the worst path. On a trial top at global route they took the sequencer's far inputs from -86.2 to -42.0 ps. Taking back swaps that left a cell short of the hold margin changed nothing at the bank (-9.6 ps), where hold repair delays SRAM write data for shorter paths and the flow's own round gains by sizing. The swaps have not run on a routed top, where hold repair may likewise delay fill paths that carry the banks' minimum budget (runs/tpf_top_route.rst, Twelfth pass).
 - The sequencer's placement gave two different databases from the same inputs at eight threads in the first pass, so its runs may not repeat exactly. This pass's placement repeated the previous machine's figures.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
