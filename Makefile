@@ -2,7 +2,13 @@ LEVEL ?= tpf_seq
 THREADS := 8
 PARTITIONS := tpf_bank tpf_seq
 OUT := build/$(LEVEL)
+# A bank reads only its own files, so that a change elsewhere in the RTL does not rebuild it.
+BANK_RTL_FILES := $(sort $(wildcard rtl/tpf_bank*.sv) rtl/tpf_sram_256x128.sv rtl/tpf_clock_gate.sv)
+ifeq ($(LEVEL),tpf_bank)
+RTL_FILES ?= $(BANK_RTL_FILES)
+else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
 LEVEL_SETTINGS := flow/settings/$(LEVEL).tcl
 FUNC_SDC := constraints/$(LEVEL)_func.sdc
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
