@@ -244,7 +244,9 @@ module tpf_apb_regs (
 
     // RESPONSE
 
-    assign apb_pready  = ~status_read | status_done;
+    // No access completes while the slave is in reset. A write waits and takes effect in the first
+    // cycle after it, where the word's reset value would otherwise win.
+    assign apb_pready  = apb_rst_n & (~status_read | status_done);
     assign apb_pslverr = access & ~config_hit & ~(status_hit & ~apb_pwrite);
 
     always_comb begin

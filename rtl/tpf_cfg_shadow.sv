@@ -125,11 +125,16 @@ module tpf_cfg_shadow (
         .q     (status_req_sync)
     );
 
-    assign status_capture = status_req_sync & ~status_ack;
+    // The word changes only at a capture, which needs the acknowledge low and the clk logic out of
+    // reset. A reset can end the acknowledge but never raise it, so an acknowledged read keeps its
+    // word through a clk reset until the APB side has taken it, and a read not yet acknowledged
+    // waits for the reset to end. The acknowledge has no reset of its own: it follows the request,
+    // which the APB reset clears.
+    assign status_capture = status_req_sync & ~status_ack & rst_n;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            status_ack <= 1'b0;
+            status_ack <= status_ack & status_req_sync;
         end else begin
             status_ack <= status_req_sync;
         end

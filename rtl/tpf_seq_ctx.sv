@@ -14,7 +14,7 @@ module tpf_seq_ctx #(
     input  logic [1:0]    load_quarters_m1,
     input  logic [9:0]    load_line,
     input  logic [5:0]    load_slot,
-    output logic          cursor_free,      // walk ended, a new descriptor may load
+    output logic          cursor_free,      // walk ended, the next descriptor may be read
     output logic          active,
 
     // MASKS IN FORCE

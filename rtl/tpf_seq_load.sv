@@ -1,4 +1,4 @@
-// Context loader: reads the oldest queued descriptor into a context whose walk has ended.
+// Context loader: reads the oldest queued descriptor into a context that holds no request.
 module tpf_seq_load #(
     parameter int NUM_CTX = 8
 ) (
@@ -23,23 +23,43 @@ module tpf_seq_load #(
     output logic [3:0]         active_count
 );
 
-    logic [NUM_CTX-1:0] reserved;          // read issued, load pending
+    // A context whose walk has ended may still hold the old descriptor's last request, which can
+    // wait on its slice for as long as the slice has no credit or allowance. The read starts on a
+    // context whose walk has ended, so that a context can take its next descriptor in the cycle
+    // after its last request leaves, but the load goes only to a context that holds no request. Until one does, the read data is held and
+    // the load waits, and a held load moves to the first context that is idle.
+    logic [NUM_CTX-1:0] idle;
+    logic [NUM_CTX-1:0] target;            // read issued, load pending
     logic [NUM_CTX-1:0] available;
+    logic [NUM_CTX-1:0] available_idle;
     logic [NUM_CTX-1:0] available_below;
+    logic [NUM_CTX-1:0] idle_below;
     logic [NUM_CTX-1:0] pick;
-    logic [NUM_CTX-1:0] target;
+    logic [NUM_CTX-1:0] pick_idle;
     logic               read_pending;
+    logic               held;
     logic               start;
 
-    assign available = cursor_free & ~reserved;
+    assign idle = ~context_active;
+    assign available = cursor_free & ~target;
+    assign available_idle = available & idle;
 
     tpf_seq_prefix #(.WIDTH(NUM_CTX)) u_prefix (
         .bits  (available),
         .below (available_below)
     );
 
-    assign pick = available & ~available_below;
-    assign start = ~order_empty & (|available);
+    tpf_seq_prefix #(.WIDTH(NUM_CTX)) u_idle_prefix (
+        .bits  (available_idle),
+        .below (idle_below)
+    );
+
+    // Idle contexts first
+    assign pick_idle = available_idle & ~idle_below;
+    assign pick = (|available_idle) ? pick_idle : available & ~available_below;
+
+    assign held = read_pending & ~(|(target & idle));
+    assign start = ~order_empty & ~held & (|available);
 
     // READ
     assign order_pop = start;
@@ -50,11 +70,15 @@ module tpf_seq_load #(
         if (!rst_n) begin
             read_pending <= 1'b0;
             target <= '0;
-            reserved <= '0;
         end else begin
-            read_pending <= start;
-            target <= start ? pick : '0;
-            reserved <= (reserved & ~load) | (start ? pick : '0);
+            read_pending <= start | held;
+            if (start) begin
+                target <= pick;
+            end else if (held & (|available_idle)) begin
+                target <= pick_idle;
+            end else if (!held) begin
+                target <= '0;
+            end
         end
     end
 
@@ -65,7 +89,7 @@ module tpf_seq_load #(
     end
 
     // LOAD
-    assign load = read_pending ? target : '0;
+    assign load = read_pending ? target & idle : '0;
 
     // ACTIVE CONTEXTS
     logic [3:0] active_sum;

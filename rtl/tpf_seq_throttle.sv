@@ -123,11 +123,23 @@ module tpf_seq_throttle (
     assign tokens_idle = (sum_idle > {1'b0, capacity}) ? capacity : sum_idle[11:0];
     assign tokens_issue = (sum_issue > {1'b0, capacity}) ? capacity : sum_issue[11:0];
 
-    // The bucket is held full while RUN is clear, which also fills it after reset.
+    // After reset the bucket is held full, from the shadow's BURST itself, since the set that
+    // brings RUN may also bring BURST and the capacity register follows it one cycle late. From
+    // the first cycle with RUN set it follows the rule, also while RUN is clear again.
+    logic fresh;
+
     always_ff @(posedge clk) begin
-        if (!run) begin
-            tokens <= capacity;
-            allowance <= |capacity[11:4];
+        if (!rst_n) begin
+            fresh <= 1'b1;
+        end else begin
+            fresh <= fresh & ~run;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fresh & ~run) begin
+            tokens <= {burst, 4'b0000};
+            allowance <= |burst;
         end else if (issue) begin
             tokens <= tokens_issue;
             allowance <= |tokens_issue[11:4];
