@@ -42,7 +42,7 @@ Every port except the APB ports is sampled and driven on the rising edge of ``cl
 Resets
 ------
 
-``rst_n`` resets the ``clk`` logic and ``apb_presetn`` the APB slave. Either can be asserted alone, at any time and asynchronously to its clock, and the tile synchronises both. The internal reset starts and ends a few cycles after the port, so the neighbours must follow ``link_up`` and not the reset port.
+``rst_n`` resets the ``clk`` logic and ``apb_presetn`` the APB slave. Either can be asserted alone, at any time and asynchronously to its clock, and the tile synchronises both. The internal reset starts and ends a few cycles after the port, so the neighbours must follow ``link_up`` and not the reset port. A pulse on ``rst_n`` or ``apb_presetn`` that spans no rising edge of its clock may be missed, and one that spans a single edge resets the logic for two cycles, as a longer one would.
 
 - ``slN_link_up`` and ``mu_link_up`` are register outputs, low from the start of the internal ``clk`` reset until the cycle after it ends.
 - When ``slN_link_up`` falls, slice N drops every request of this tile that it holds and every fill beat of this tile not yet accepted.

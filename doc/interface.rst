@@ -173,19 +173,19 @@ Descriptor and probe ports
 
 ``dsc_ready`` is high when a queue slot is free, the ``clk`` logic is out of reset, the configuration set has arrived from the APB side since the last ``clk`` reset, and ``CTRL.RUN`` is set in it.
 
-Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once, and the repeats are counted in neither ``PROBES`` nor ``PROBES_SKIPPED``. Outside resets, every probe candidate is counted exactly once, in ``PROBES`` when it is sent or in ``PROBES_SKIPPED`` when it is dropped. Probes of different descriptors interleave in a round-robin order over the contexts that have a candidate to offer. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request. When a context takes its next descriptor, the probes of the old descriptor that it has not yet offered are dropped and counted in ``PROBES_SKIPPED``, even if the last request of the old descriptor has not yet left. Candidates held while ``RUN`` falls are dropped and counted too.
+Probes are hints. For each active descriptor the sequencer offers probes for the lines of its next 16 requests, the next request included, in request order. Consecutive requests of one descriptor to the same line (rows less than a line apart) are probed once, and the repeats are counted in neither ``PROBES`` nor ``PROBES_SKIPPED``. Outside resets, every probe candidate is counted exactly once, in ``PROBES`` when it is sent or in ``PROBES_SKIPPED`` when it is dropped. Probes of different descriptors interleave in a round-robin order over the contexts that have a candidate to offer. A context has no candidate in the cycle after each step of its walk, nor while it steps over a repeated line. A stalled probe port never stalls issue. A probe can be taken up to the edge at which its line request is loaded into the slice request register. A probe not taken by that edge is dropped and counted in ``PROBES_SKIPPED``, so every probe that is sent is taken at least one edge before the slice samples its request. A context takes its next descriptor only once the last request of the old one has left. The probes of the old descriptor that it has not yet offered are then dropped and counted in ``PROBES_SKIPPED``. Candidates held while ``RUN`` falls are dropped and counted too.
 
 Queue, issue and throttling
 ---------------------------
 
-The sequencer holds up to 64 descriptors. ``NUM_CTX`` of them (12 in this build) are active at once, in contexts, and are loaded in arrival order. A slot is freed by its completion. A request to slice N is issued only when slice N has a credit and an allowance. The allowance is a token bucket in sixteenths of a line: each cycle adds ``RATE`` tokens up to ``BURST`` lines, and each request takes 16. The miss window counts cycles up to ``MISS_WINDOW``. When more than ``MISS_THRESHOLD_N`` misses from slice N arrive in one window, slice N uses ``REDUCED_RATE`` in place of ``RATE`` for the whole next window. With two or more contexts active and no slice short of credit or allowance, one request leaves in every cycle.
+The sequencer holds up to 64 descriptors. ``NUM_CTX`` of them (12 in this build) are active at once, in contexts, and are loaded in arrival order. A slot is freed by its completion. A request to slice N is issued only when slice N has a credit and an allowance. The allowance is a token bucket in sixteenths of a line: each cycle adds ``RATE`` tokens up to ``BURST`` lines, and each request takes 16. In a cycle with a request, the 16 are taken before the cap applies. The miss window counts cycles up to ``MISS_WINDOW``. When more than ``MISS_THRESHOLD_N`` misses from slice N arrive in one window, slice N uses ``REDUCED_RATE`` in place of ``RATE`` for the whole next window. Each miss is compared with the threshold in force when it is counted. With two or more contexts active and no slice short of credit or allowance, one request leaves in every cycle.
 
-While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. The bucket is full after reset. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. After a ``clk`` reset every cycle is a miss window until the configuration set arrives. Windows then follow one another without gaps, and a new ``MISS_WINDOW`` takes effect when the current window ends. Rates, bursts and thresholds may change while ``RUN`` is set, and a new value takes effect one cycle after it reaches the shadow registers. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. ``RUN`` takes effect in the sequencer two cycles after the set arrives, and a request decided before that leaves up to three cycles after the set arrives.
+While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe leaves. Fills of requests already issued are still written and counted, and their tiles complete. After reset the bucket is full, and until ``RUN`` is first set it holds ``BURST`` lines of each set that arrives. From then on it follows the rule above, and while ``RUN`` is clear it fills at ``RATE`` as in any other cycle. A slice whose ``RATE`` is 0 is issued to only until its bucket is empty, and a slice whose ``BURST`` is 0 is never issued to. A ``MISS_WINDOW`` of 0 is taken as 1 cycle. After a ``clk`` reset every cycle is a miss window until the configuration set arrives. Windows then follow one another without gaps, and a new ``MISS_WINDOW`` takes effect when the current window ends. Rates, bursts and thresholds may change while ``RUN`` is set, and a new value takes effect one cycle after it reaches the shadow registers. Software clears ``RUN`` before it changes the hash masks and sets it again after the last mask write. Requests issued after ``RUN`` rises use the new masks only. When the shadow registers take a set at edge T, ``RUN`` takes effect in the sequencer at edge T + 1, and a request decided before that leaves at edge T + 2 at the latest.
 
 APB registers
 -------------
 
-Configuration registers live in the ``apb_pclk`` domain. Reads and writes of them complete without wait states. After every write, and after either reset ends, the whole configuration set is copied into a transfer register and moved to shadow registers in the ``clk`` domain by a four-phase handshake. The ``clk`` side takes a set only as a whole. A write during a transfer is sent by the next transfer, so the last set written always arrives.
+Configuration registers live in the ``apb_pclk`` domain. Reads and writes of them complete without wait states, except while the APB slave is in reset, which lasts until two ``apb_pclk`` cycles after ``apb_presetn`` rises. An access made then waits with ``apb_pready`` low and takes effect in the first cycle after the reset. After every write, and after either reset ends, the whole configuration set is copied into a transfer register and moved to shadow registers in the ``clk`` domain by a four-phase handshake. The ``clk`` side takes a set only as a whole. A write during a transfer is sent by the next transfer, so the last set written always arrives.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ Configuration registers live in the ``apb_pclk`` domain. Reads and writes of the
      - 0xFFFF
      - misses per window above which slice N is slowed
 
-Status registers live in the ``clk`` domain. A read of one holds ``apb_pready`` low while the request crosses to the ``clk`` domain and the value comes back, and for as long as the ``clk`` logic is in reset. Counters wrap and are cleared by a ``clk`` reset. A counter counts each event one cycle after the event.
+Status registers live in the ``clk`` domain. A read of one holds ``apb_pready`` low while the request crosses to the ``clk`` domain and the value comes back. If the ``clk`` side has already taken the value when a ``clk`` reset starts, the read returns that value and completes as usual. Any other read waits for as long as the ``clk`` logic is in reset and returns the value after it. Counters wrap and are cleared by a ``clk`` reset. A counter includes an event within three cycles of the edge at which the event is seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ An access to any other offset, and a write to a status register, completes with 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` logic and ``apb_presetn`` the APB slave. Both are asynchronous inputs, synchronised inside the tile, so the internal reset starts and ends a few cycles after the port.
+``rst_n`` resets the ``clk`` logic and ``apb_presetn`` the APB slave. Both are asynchronous inputs, synchronised inside the tile, so the internal reset starts and ends a few cycles after the port. A pulse that spans one rising edge of its clock or more gives an internal reset of at least two cycles. A pulse that spans no rising edge may be missed.
 
 - While the ``clk`` logic is in reset, ``dsc_ready``, ``slN_fill_ready`` and ``muN_rd_ready`` are low, credit returns are not counted, and no request, probe, fill write, read response or completion leaves.
 - ``slN_link_up`` and ``mu_link_up`` are low from the start of the internal reset until the cycle after it ends. When ``slN_link_up`` falls, the slice drops every request of this tile that it holds and every fill beat not yet accepted, and returns its full credit count only after ``slN_link_up`` rises. When ``mu_link_up`` falls, the matrix unit takes every outstanding descriptor and read as lost.
