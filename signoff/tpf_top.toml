@@ -80,7 +80,7 @@ reason = "the twelve reserved bits of sts_progress are tied low inside the seque
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_shadow.status_word*"]
-reason = "the status word is held while the acknowledge is high, and the APB side takes it only once the synchronised acknowledge has risen"
+reason = "the status word changes only at a capture, which needs the acknowledge low and the clk logic out of reset, and a clk reset can end the acknowledge but never raise it, so the word is held from the acknowledge until the request falls, and the APB side takes it only once the synchronised acknowledge has risen"
 
 # PORT BUDGETS
 # The locked budgets bind the functional ports in func. Port budgets, Shift mode derives the rest.
