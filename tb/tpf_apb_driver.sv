@@ -14,6 +14,9 @@ module tpf_apb_driver (
     localparam int WAIT_LIMIT = 2000;
 
     int errors = 0;
+    bit hold_in_reset = 1'b0;   // a master not reset with the slave keeps its transfer
+    int waited_last = 0;        // wait states of the last transfer
+    realtime completed_last;    // the edge that ended the last transfer
 
     initial begin
         apb_psel = 1'b0;
@@ -23,7 +26,8 @@ module tpf_apb_driver (
         apb_pwdata = '0;
     end
 
-    // One transfer. It ends early, with error set, when apb_presetn falls.
+    // One transfer. Unless hold_in_reset is set, it ends early, with error
+    // set, when apb_presetn falls.
     // Signals change 1 ns after a pclk edge, so that no simulator orders
     // them against the slave's sampling edge.
     task automatic transfer(
@@ -49,9 +53,10 @@ module tpf_apb_driver (
         error = 1'b1;
         forever begin
             @(posedge apb_pclk);
-            if (!apb_presetn)
+            if (!apb_presetn && !hold_in_reset)
                 break;
             if (apb_pready) begin
+                completed_last = $realtime;
                 read_data = apb_prdata;
                 error = apb_pslverr;
                 break;
@@ -63,6 +68,7 @@ module tpf_apb_driver (
                          address, WAIT_LIMIT);
             end
         end
+        waited_last = waited;
         #1.0;
         apb_psel = 1'b0;
         apb_penable = 1'b0;

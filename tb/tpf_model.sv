@@ -318,6 +318,28 @@ module tpf_model
         endcase
     endfunction
 
+    // The slave's own reset follows apb_presetn by two apb_pclk edges on both sides, so an access
+    // may complete at the first two edges of a long apb_presetn pulse but not at the first two
+    // edges after it. Pulses of one or two edges are not judged here.
+    int apb_low_edges = 0;
+    int apb_high_edges = 0;
+
+    always @(posedge apb_pclk) begin
+        bit slave_in_reset;
+        if (!apb_presetn) begin
+            if (apb_high_edges > 0)
+                apb_low_edges = 0;
+            apb_low_edges++;
+            apb_high_edges = 0;
+        end else begin
+            apb_high_edges++;
+        end
+        slave_in_reset = apb_low_edges >= 3 && (!apb_presetn || apb_high_edges <= 2);
+        if (slave_in_reset && apb_psel && apb_penable && apb_pready === 1'b1)
+            fail($sformatf("APB %s of %03h completed while the APB slave was in reset",
+                           apb_pwrite ? "write" : "read", apb_paddr));
+    end
+
     bit apb_in_reset = 1'b0;
 
     always @(posedge apb_pclk) begin

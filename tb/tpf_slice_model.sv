@@ -44,6 +44,8 @@ module tpf_slice_model
     int          beat_count = 0;
 
     int          owed = 0;
+    int          credits_returned = 0;   // since link_up rose
+    int          requests_taken = 0;     // since link_up rose
     bit          link_before = 1'b0;
     longint      cycle = 0;
     logic [31:0] random_state = 32'h0;
@@ -109,6 +111,8 @@ module tpf_slice_model
             beat_count = 0;
             presented = -1;
             owed = 0;
+            credits_returned = 0;
+            requests_taken = 0;
             fill_valid <= 1'b0;
             crd_return <= 1'b0;
             hit_valid <= 1'b0;
@@ -119,6 +123,12 @@ module tpf_slice_model
             // TAKE REQUESTS
             if (req_valid) begin
                 requests_seen++;
+                requests_taken++;
+                if (requests_taken > credits_returned) begin
+                    errors++;
+                    $display("ERROR: slice %0d took %0d requests since link_up rose against %0d credits returned",
+                             INDEX, requests_taken, credits_returned);
+                end
                 if (request_tail - request_head >= REQUESTS) begin
                     errors++;
                     $display("ERROR: slice %0d holds more than %0d requests", INDEX, REQUESTS);
@@ -157,8 +167,10 @@ module tpf_slice_model
 
             // CREDIT RETURN
             crd_return <= owed > 0;
-            if (owed > 0)
+            if (owed > 0) begin
                 owed--;
+                credits_returned++;
+            end
 
             // OFFER A BEAT
             if (presented < 0 && beat_count > 0 && !fill_hold && roll(100) < fill_percent) begin

@@ -623,7 +623,8 @@ module tpf_tb;
 
     // START
 
-    task automatic start_up();
+    // Both resets, with RUN left clear.
+    task automatic power_up();
         rst_n = 1'b0;
         apb_presetn = 1'b0;
         wait_cycles(16);
@@ -634,6 +635,10 @@ module tpf_tb;
         #2.1;
         rst_n = 1'b1;
         wait_cycles(8);
+    endtask
+
+    task automatic start_up();
+        power_up();
         set_run(1'b1);
         wait_intake(2000);
     endtask
@@ -1012,6 +1017,53 @@ module tpf_tb;
         sweep("backpressure");
     endtask
 
+    // A TILE LOADED BEHIND A WAITING REQUEST
+    // Slice 0 has a BURST of 0 and the other slices their full allowance.
+    // Twelve long tiles on slices 1 to 3 fill every context. Tile P then
+    // sends row 0 to slice 1 and leaves row 1 waiting for slice 0 in its
+    // context, whose walk has ended. Tile Q, all on slice 2, comes next and
+    // must issue and complete once a context is free.
+    task automatic test_blocked_context();
+        logic [31:0] value;
+        int rows;
+        int waited;
+        int sent;
+        start_up();
+        set_rate(0, 16, 4, 0);
+        for (int i = 0; i < NUM_CTX; i++) begin
+            rows = 40 + 6 * i;
+            send(base_in_slice(1 + i % 3), 32'h100, rows, 4, take_lines(rows));
+        end
+        send(base_in_slice(1), 32'hC0, 2, 4, take_lines(2));
+        send(base_in_slice(2), 32'h100, 10, 4, take_lines(10));
+
+        // long tiles complete
+        waited = 0;
+        while (waited < 20000 && (u_source.waiting() > 0 || u_model.held() > 2)) begin
+            wait_cycles(1);
+            waited++;
+        end
+        if (u_model.held() > 2)
+            fail($sformatf("the long tiles did not complete: %0d descriptors held", u_model.held()));
+
+        // tile Q must follow
+        waited = 0;
+        while (waited < 4000 && u_model.held() > 1) begin
+            wait_cycles(1);
+            waited++;
+        end
+        read_status(STATUS, value);
+        sent = 10 - (u_model.pending_requests() - 1);
+        $display("NOTE tile behind a waiting request: STATUS %0d held and %0d active, %0d of 10 requests sent",
+                 value[6:0], value[11:8], sent);
+        if (u_model.held() > 1)
+            fail($sformatf("tile Q sent %0d of 10 requests in %0d cycles after the long tiles completed (%0d held, %0d active)",
+                           sent, waited, value[6:0], value[11:8]));
+
+        set_rate(0, 16, 4, 16);
+        wait_quiet(20000, "tile behind a waiting request");
+    endtask
+
     // THROTTLE
     // Both masks are zero, so every request goes to slice 0 and its rate can
     // be counted at the port.
@@ -1285,6 +1337,78 @@ module tpf_tb;
         expect_status(ISSUED, u_model.issued_count, "ISSUED after a write to it");
     endtask
 
+    // TOKEN BUCKET AROUND RUN AND RESET
+    // With a RATE of 0 each slice takes exactly BURST requests of a tile,
+    // after power-up with RUN written last and again after a clk reset, whose
+    // set brings RUN and BURST together. Each slice gets its own tile under
+    // the default masks.
+
+    task automatic expect_burst(input int burst, input string what);
+        longint start_count [4];
+        longint count;
+        for (int n = 0; n < 4; n++) begin
+            start_count[n] = slice_requests(n);
+            send(base_in_slice(n), 32'h100, 30, 4, take_lines(30));
+        end
+        wait_cycles(300);
+        for (int n = 0; n < 4; n++) begin
+            count = slice_requests(n) - start_count[n];
+            $display("NOTE %s: slice %0d took %0d requests at a RATE of 0", what, n, count);
+            if (count != burst)
+                fail($sformatf("%s: slice %0d took %0d requests at a RATE of 0 and a BURST of %0d",
+                               what, n, count, burst));
+        end
+    endtask
+
+    // Every line goes to slice 0. At a RATE of 1 the bucket is empty after a
+    // while, and a request leaves every 16 cycles. RUN is then cleared and set
+    // again three times, as for a mask change. The bucket keeps filling at
+    // RATE while RUN is clear, so the requests over the whole stretch stay
+    // within two of one per 16 cycles.
+    task automatic test_bucket_run();
+        longint start_count;
+        longint start_cycle;
+        longint count;
+        longint expected;
+        set_rate(0, 1, 1, 16);
+        for (int i = 0; i < 3; i++)
+            send_tile(64, 4, 0, 32'h40);
+        wait_cycles(400);
+        start_count = slice_requests(0);
+        start_cycle = cycle_count;
+        for (int i = 0; i < 3; i++) begin
+            set_run(1'b0);
+            set_run(1'b1);
+            wait_cycles(100);
+        end
+        count = slice_requests(0) - start_count;
+        expected = (cycle_count - start_cycle) / 16;
+        $display("NOTE RUN cleared three times at a RATE of 1: %0d requests in %0d cycles, rate allows %0d",
+                 count, cycle_count - start_cycle, expected);
+        if (count < expected - 2 || count > expected + 2)
+            fail($sformatf("RUN cleared three times: slice 0 took %0d requests in %0d cycles at a RATE of 1, expected %0d",
+                           count, cycle_count - start_cycle, expected));
+        set_rate(0, 16, 4, 16);
+    endtask
+
+    task automatic test_token_bucket();
+        power_up();
+        for (int n = 0; n < 4; n++)
+            set_rate(n, 0, 0, 5);
+        set_run(1'b1);
+        wait_intake(2000);
+        expect_burst(5, "after power-up");
+        clk_reset(6);
+        wait_intake(3000);
+        expect_burst(5, "after a clk reset");
+        for (int n = 0; n < 4; n++)
+            set_rate(n, 16, 4, 16);
+        wait_quiet(20000, "token bucket after reset");
+        change_masks(42'h0, 42'h0);
+        test_bucket_run();
+        wait_quiet(20000, "token bucket around RUN");
+    endtask
+
     // COLLISIONS
 
     task automatic fill_staging();
@@ -1483,9 +1607,9 @@ module tpf_tb;
 
     // CLK RESET
 
-    // ONE-CYCLE RESET IN A BURST OF COMPLETIONS
-    // rst_n is low at one clk edge only, so the internal reset lasts one
-    // cycle. It falls while completions leave back to back and while probes
+    // ONE-EDGE RESET IN A BURST OF COMPLETIONS
+    // rst_n is low at one clk edge only, which gives the shortest internal
+    // reset. It falls while completions leave back to back and while probes
     // wait at a stalled port. Afterwards no descriptor is offered, so no
     // probe may leave and every status counter must read zero.
     task automatic test_short_reset();
@@ -1598,6 +1722,123 @@ module tpf_tb;
         sweep("clk reset");
     endtask
 
+    // ONE-EDGE RESET WHILE A SLICE RETURNS CREDITS
+    // Slice 0 serves nothing, and after a clk reset returns its 64 credits
+    // one per cycle. rst_n is then low for 1.0 ns across exactly one clk
+    // edge. The slice stops returning credits at the edge at which it sees
+    // link_up low, so a return that the tile counted after that edge would
+    // let a 65th request through. Afterwards slice 0 must take exactly the
+    // 64 requests of its own credits.
+    task automatic test_single_edge_reset();
+        longint taken;
+        int low_cycles;
+        int waited;
+        power_up();
+        set_masks(42'h0, 42'h0);
+        set_run(1'b1);
+        wait_intake(2000);
+        u_slice0.serve_hold = 1'b1;
+        clk_reset(6);
+        while (!sl0_link_up)
+            @(negedge clk);
+        wait_cycles(10);
+        if (!sl0_crd_return)
+            fail("slice 0 returns no credit as the one-edge reset starts");
+        #0.1;
+        rst_n = 1'b0;
+        #1.0;
+        rst_n = 1'b1;
+
+        waited = 0;
+        while (sl0_link_up && waited < 20) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (sl0_link_up)
+            fail("the tile did not act on rst_n low across one clk edge");
+        low_cycles = 0;
+        while (!sl0_link_up) begin
+            @(negedge clk);
+            low_cycles++;
+        end
+        $display("NOTE link_up low for %0d cycles after rst_n low across one edge", low_cycles);
+
+        taken = slice_requests(0);
+        wait_intake(3000);
+        for (int i = 0; i < 3; i++)
+            send_tile(32, 4, 0, 32'h40);
+        wait_cycles(300);
+        taken = slice_requests(0) - taken;
+        $display("NOTE slice 0 took %0d requests on the credits returned after the one-edge reset", taken);
+        if (taken != 64)
+            fail($sformatf("slice 0 took %0d requests after a one-edge reset, against its 64 credits", taken));
+        u_slice0.serve_hold = 1'b0;
+        wait_quiet(20000, "one-edge reset");
+        expect_counters("one-edge reset");
+    endtask
+
+    // STATUS READ ACROSS A CLK RESET
+    // A status read crosses to the clk domain, is captured and acknowledged
+    // there, and the APB side takes the word one apb_pclk cycle after it has
+    // seen the acknowledge. rst_n falls at 40 offsets 0.5 ns apart, from
+    // before the capture to after the APB side has taken the word, so that
+    // the clk reset starts in every phase of the handshake. It stays low for
+    // 40 cycles, longer than the rest of the read. A read of ISSUED must
+    // return the count from before the reset, or wait until the clk logic is
+    // out of reset and return the count after it, which is 0 because nothing
+    // issues in between.
+    localparam int STATUS_STEPS = 40;
+    localparam real STATUS_FIRST_NS = 15.0;
+
+    realtime link_rise = 0.0;
+
+    always @(posedge mu_link_up)
+        link_rise = $realtime;
+
+    task automatic test_status_reset();
+        logic [31:0] value;
+        logic [31:0] expected;
+        realtime fall;
+        real offset;
+        int kept;
+        int waited;
+        start_up();
+        kept = 0;
+        waited = 0;
+        for (int step = 0; step < STATUS_STEPS; step++) begin
+            send_tile(13, 4, int'(roll(4)), 32'h40);
+            wait_tiles(2000, "status read across a clk reset");
+            expected = 32'(u_model.issued_count);
+            offset = STATUS_FIRST_NS + 0.5 * step;
+            fork
+                u_apb.read(ISSUED, value);
+                begin
+                    @(posedge apb_pclk);
+                    #(offset);
+                    rst_n = 1'b0;
+                    fall = $realtime;
+                    wait_cycles(40);
+                    #0.21;
+                    rst_n = 1'b1;
+                    while (link_rise < fall)
+                        @(negedge clk);
+                end
+            join
+            if (value === expected) begin
+                kept++;
+            end else if (value === 32'h0 && u_apb.completed_last > link_rise) begin
+                waited++;
+            end else begin
+                fail($sformatf("rst_n fell %0.1f ns after a read of ISSUED started: read %0d at %0t, expected %0d, or 0 after mu_link_up rose at %0t",
+                               offset, value, u_apb.completed_last, expected, link_rise));
+            end
+            wait_intake(3000);
+        end
+        $display("NOTE status reads across a clk reset: %0d kept the count, %0d waited for the reset to end",
+                 kept, waited);
+        wait_quiet(2000, "status read across a clk reset");
+    endtask
+
     // APB RESET
 
     task automatic traffic(input int count);
@@ -1655,6 +1896,68 @@ module tpf_tb;
         end
         wait_quiet(20000, "mask changes");
         sweep("apb reset");
+    endtask
+
+    // ACCESSES AS THE APB RESET ENDS
+    // The master is not reset with the slave and keeps its transfer. The
+    // slave's own reset ends two apb_pclk edges after apb_presetn rises, so a
+    // write set up in the cycle of the release must wait one cycle, and a
+    // write made in the reset must wait for its end. Both must take effect.
+    task automatic test_apb_reset_access();
+        logic [31:0] value;
+        start_up();
+        u_apb.hold_in_reset = 1'b1;
+
+        // setup in the cycle of the release
+        @(posedge apb_pclk);
+        #1.0;
+        apb_presetn = 1'b0;
+        repeat (3)
+            @(posedge apb_pclk);
+        #2.0;
+        fork
+            u_apb.write(HASH0_LO, 32'h0F0F_3C3C);
+            begin
+                @(posedge apb_pclk);
+                #0.2;
+                apb_presetn = 1'b1;
+            end
+        join
+        $display("NOTE write set up as apb_presetn rose: %0d wait states", u_apb.waited_last);
+        if (u_apb.waited_last < 1)
+            fail("a write set up as apb_presetn rose completed without a wait state, in the APB slave's reset");
+        u_apb.read(HASH0_LO, value);
+        if (value !== 32'h0F0F_3C3C)
+            fail($sformatf("HASH0_LO reads %08h after a write set up as apb_presetn rose, expected 0F0F3C3C", value));
+
+        // write made in the reset
+        @(posedge apb_pclk);
+        #1.0;
+        apb_presetn = 1'b0;
+        repeat (2)
+            @(posedge apb_pclk);
+        #2.0;
+        fork
+            u_apb.write(HASH1_LO, 32'h0000_0C30);
+            begin
+                repeat (4)
+                    @(posedge apb_pclk);
+                #0.2;
+                apb_presetn = 1'b1;
+            end
+        join
+        $display("NOTE write made in the APB reset: %0d wait states", u_apb.waited_last);
+        u_apb.read(HASH1_LO, value);
+        if (value !== 32'h0000_0C30)
+            fail($sformatf("HASH1_LO reads %08h after a write made in the APB reset, expected 00000C30", value));
+        u_apb.hold_in_reset = 1'b0;
+
+        // the set with both masks arrives
+        set_run(1'b1);
+        wait_intake(3000);
+        wait_settle();
+        traffic(16);
+        wait_quiet(20000, "accesses as the APB reset ends");
     endtask
 
     // RANDOM MIX
@@ -1744,28 +2047,45 @@ module tpf_tb;
         probe_random = 32'(seed) * 32'h1B87_3593 + 32'h1;
         $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+        // The bench may have no more than twelve runs, so the later tests of
+        // an area follow its first in the same run. Each can also run alone.
         if (test_name == "workload")
             test_workload();
         else if (test_name == "geometry")
             test_geometry();
         else if (test_name == "illegal")
             test_illegal();
-        else if (test_name == "backpressure")
+        else if (test_name == "backpressure") begin
             test_backpressure();
-        else if (test_name == "throttle")
+            test_blocked_context();
+        end else if (test_name == "throttle") begin
             test_throttle();
-        else if (test_name == "collision")
+            test_token_bucket();
+        end else if (test_name == "collision")
             test_collision();
         else if (test_name == "starve")
             test_starve();
         else if (test_name == "events")
             test_events();
-        else if (test_name == "clk_reset")
+        else if (test_name == "clk_reset") begin
             test_clk_reset();
-        else if (test_name == "apb_reset")
+            test_single_edge_reset();
+            test_status_reset();
+        end else if (test_name == "apb_reset") begin
             test_apb_reset();
-        else if (test_name == "random")
+            test_apb_reset_access();
+        end else if (test_name == "random")
             test_random();
+        else if (test_name == "apb_reset_access")
+            test_apb_reset_access();
+        else if (test_name == "single_edge_reset")
+            test_single_edge_reset();
+        else if (test_name == "blocked_context")
+            test_blocked_context();
+        else if (test_name == "token_bucket")
+            test_token_bucket();
+        else if (test_name == "status_reset")
+            test_status_reset();
         else
             fail($sformatf("unknown test %s", test_name));
 
