@@ -397,6 +397,31 @@ The lock check did not apply in the clone's folder, which holds no lock to compa
 Scan shift passes on the three chains (1,670 flops), the floorplan check passes its 11 checks
 and the layout check its three.
 
+Thirteenth pass: the bank under the mended RTL
+----------------------------------------------
+
+The mends of commit d77b037 touch the sequencer and the top's own logic, not the bank. Since
+commit 0ab1f13 a bank's synthesis reads only the bank's own files, so the mends leave its
+stamps as they were. The build folder did not come over to this pass's machine, so we built
+the bank again from synthesis with ``make backend LEVEL=tpf_bank`` at eight threads, beside
+the sequencer at eight and later twelve. It repeated every figure of the fourth pass, and
+detailed route took 32.0 minutes and the ECO's rounds 40.1 and 24.0 minutes, since this
+machine routes about three times slower than the one of the fourth pass.
+
+::
+
+    tpf_bank   route       -74.7   -1386.6     -26.8     -58.2    8757   0.4%                0    32.0
+    tpf_bank   eco           9.8       0.0      10.2       0.0    9402   0.4%                0    40.1
+    tpf_bank   eco          16.0       0.0      10.5       0.0    9416   0.4%                0    24.0
+    SIGNOFF PASS tpf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The sign-off run (``signoff run signoff/tpf_bank.toml -j 3``, 32 minutes beside the
+sequencer's ECO) ran in the repository at commit 44345e7, so the lock check applied and
+passed, and the run ends ``SIGNOFF PASS`` with 28 checks: setup +6.2 ps, hold +10.5 ps and
+31.2 mW, the figures of ``runs/signoff.csv``. Its bench was the one before the tests of
+commit 41cb501, which add runs for the sequencer and the top's own logic. We did not run scan
+shift, the floorplan check or the layout check on this pass's bank.
+
 What is open
 ------------
 

@@ -578,9 +578,50 @@ utilisation at 62.8%, above its window of 49.8% to 59.0%, as in the earlier pass
      - 1, two nets listed by hand
      - 3, no net listed beforehand
 
+Thirteenth pass: the sequencer from the mended RTL
+--------------------------------------------------
+
+Commit d77b037 changes two of the sequencer's units. The loader now loads a descriptor only
+into a context that holds no request, and the token bucket is held full from the shadow's
+``BURST`` from reset until ``RUN`` is first set. We built the sequencer again from synthesis
+with the committed flow, at eight threads up to global route and at twelve from detailed
+route on, once the bank no longer needed its cores. The build folder did not come over to this
+pass's machine, so every stage ran.
+
+::
+
+    tpf_seq       53234    53009      225        0    0.0%    10921       3
+    tpf_seq          8.2       0.0       4.9   53793    0.0%   54.9%
+    tpf_seq    cts         -22.6     -24.9     -22.2    -110.4   64739   0.4%                     14.0
+    tpf_seq    grt         -16.5     -30.2      -2.3      -4.9   65144   0.4%         0           32.9
+    tpf_seq    route       -20.7     -45.5      -6.6      -8.3   65144   0.4%                0   126.5
+
+Synthesis gives 53,234 cells against 53,322 for the frozen RTL, and placement leaves the same
+54.9% utilisation. Setup is better at every stage than in the sixth pass, by 25.4 ps at
+detailed route (-20.7 against -46.1 ps), and hold at detailed route is 5.2 ps worse (-6.6
+against -1.4 ps). We have not traced which paths gave the gain. Detailed route took 126.5
+minutes at twelve threads on this machine, against 44.9 minutes at eight on the sixth pass's.
+
+The ECO's first round stopped twice with DRT-1231 after detailed route had run for most of an
+hour, on the SE pins of ``g_ctx[4].u_ctx.probe_more_reg`` and
+``u_cpl.g_slot[32].id[5]_reg``, and then on the SI pin of
+``u_cpl.g_slot[44].remaining[3]_reg``. Each stop costs a full attempt, about 70 minutes here.
+
+::
+
+    eco: net6829 listed for the next attempt, from g_ctx\[4\].u_ctx.probe_more_reg/SE
+    eco: net6773 listed for the next attempt, from u_cpl.g_slot\[32\].id\[5\]_reg/SE
+    eco: _07966_ listed for the next attempt, from u_cpl.g_slot\[44\].remaining\[3\]_reg/SI
+
+The third attempt was running when we wrote this record, so the sequencer has no ECO result,
+views, GDS or sign-off run from the mended RTL yet. The sixth pass's sign-off figures describe
+the RTL of commit bbf1f92, before the mends.
+
 What is open
 ------------
 
+- The sequencer from the mended RTL of commit d77b037 has no ECO result and no sign-off run
+  yet (Thirteenth pass). The items below come from the layouts of the earlier RTL.
 - Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
   that slice 3's credit register launches (Fifth pass). Delaying the input registers further
   would break the port registers' skew limit.
