@@ -319,4 +319,4 @@ Where requests meet
    * - several completions in one cycle
      - sent one per cycle; their order is free
    * - an APB access while the ``clk`` logic is in reset
-     - configuration accesses complete; status reads wait until the ``clk`` logic is out of reset
+     - configuration accesses complete, and a status read waits until the ``clk`` logic is out of reset unless its value was taken before the reset started

@@ -18,7 +18,7 @@ The staging bank is signed off: this pass and the clean build repeated the fourt
 |---|---|---|
 | clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +6.2 ps, fourth and fifth passes; sequencer -23.4 ps (10 endpoints, the worst `sl2_crd_return`), sixth pass; top -73.7 ps (26 endpoints, the worst a fill skid's `head_tag` into bank 1's `fill_tag`), eleventh pass, -79.7 ps in the tenth and -58.0 ps in the ninth; flat -81.9 ps (42 endpoints), eleventh pass | runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst |
 | hold at FF with 8 ps | bank +10.5 ps, fourth and fifth passes; sequencer -6.1 ps (one scan link), sixth pass; top +1.2 ps at FF and +11.5 ps at SS, eleventh pass, -27.0 ps at FF in the tenth; flat -12.5 ps at FF (161 endpoints, the top's configuration registers into the sequencer) and +6.0 ps at SS, eleventh pass | same |
-| one line request per cycle with two or more contexts active | `bench_issue_pct` 100 | bench, test=workload |
+| one line request per cycle with two or more contexts active | `bench_issue_pct` 100 at `NUM_CTX` 12; at `NUM_CTX` 4 the mended loader gives 98, and 19 to 22 cycles without a request among 370 to 508 (see Open) | bench, test=workload; runs/num_ctx.rst |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
 | utilisation: bank 54%, sequencer 56% | bank 56.9% and sequencer 62.8% routed (with the tree and repair), 54.7% and 54.9% placed | floorplan and scan check on the clean build's final databases |
@@ -67,6 +67,7 @@ Closed in this repository:
 
 Open:
 
+- The loader's mend keeps one request per cycle at `NUM_CTX` 12, the value built, but not at 4, the smallest value the specification accepts: with one-row tiles that straddle two lines, 370 requests took 392 cycles and 508 took 527, where the RTL before the mends lost none, and the workload run reads `issue_pct` 98. A load that waits for a context's last request also holds the next read. The patch `tests/cases/issue_rate_num_ctx4.patch` sets `NUM_CTX` to 4 and adds the failing run. A loader that keeps the read descriptor in a register of its own is the planned fix and is not built (runs/num_ctx.rst, Issue rate at NUM_CTX 4 after the loader mend).
 - The sequencer and the top hold units that commit d77b037 mended, and neither is laid out and signed off from the mended RTL. The sequencer's detailed route reads -20.7 ps of setup and -6.6 ps of hold, 25.4 ps better in setup than the sixth pass's, and its ECO's first round stopped twice with DRT-1231 about 70 minutes into each attempt, so its third attempt was running when this pass landed. The top waits for the sequencer's views. Every sequencer and top figure below, and in the table above, comes from the layouts of commit bbf1f92's RTL (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Thirteenth pass).
 - The sequencer's run ends `SIGNOFF OPEN`. On the clean build setup misses by 23.4 ps at SS on 10 endpoints, the worst `sl2_crd_return` into slice 2's credit register and the next four paths that slice 3's credit register launches, and hold by 6.1 ps at FF, 3.3 ps at TT and 1.6 ps at SS on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round stands (runs/tpf_seq_route.rst, Sixth pass).
 - The top's run ends `SIGNOFF OPEN` on the eleventh pass (runs/tpf_top_route.rst, Eleventh pass). Setup misses by 73.7 ps at SS on 26 endpoints, all fill paths into the banks, the worst into bank 1, and `sl2_req_addr[20]` misses its output budget by 6.3 ps. 13 pins break the slew limit, most at the inputs of repair's wire buffers on long nets, several of them on wires of 120 um or more that cross bank 0 where no buffer can stand. The top's ECO round repairs hold alone: with setup repair as well, two trials on the clean build routed clean but read -164.7 and -1,099.0 ps of setup on their own extraction, since the nets that repair sized or buffered were routed again far round the crowded skids. Hold, clock slew and the port registers' skew now pass. Power reads 167.2 mW, counting the sequencer's own 20.7 mW.
