@@ -212,6 +212,13 @@ module tpf_seq #(
     logic [NUM_CTX-1:0]       context_active;
     logic [NUM_CTX-1:0]       context_load;
     logic [5:0]               context_load_slot;
+    logic [47:4]              context_load_base;
+    logic [31:4]              context_load_stride;
+    logic [7:0]               context_load_rows_m1;
+    logic [1:0]               context_load_quarters_m1;
+    logic [9:0]               context_load_line;
+    logic [47:4]              context_load_next_row_address;
+    logic [47:6]              context_load_next_line;
 
     logic [NUM_CTX-1:0]       request_valid;
     logic [NUM_CTX-1:0][3:0]  request_slice;
@@ -234,55 +241,66 @@ module tpf_seq #(
     logic [NUM_CTX-1:0][9:0]  probe_flush;
 
     tpf_seq_load #(.NUM_CTX(NUM_CTX)) u_load (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .order_empty    (order_empty),
-        .order_head     (order_head),
-        .order_pop      (order_pop),
-        .read_enable    (queue_read_enable),
-        .read_address   (queue_read_address),
-        .cursor_free    (cursor_free),
-        .context_active (context_active),
-        .load           (context_load),
-        .load_slot      (context_load_slot),
-        .active_count   (sts_active)
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .order_empty           (order_empty),
+        .order_head            (order_head),
+        .order_pop             (order_pop),
+        .read_enable           (queue_read_enable),
+        .read_address          (queue_read_address),
+        .read_data             (queue_read_data),
+        .cursor_free           (cursor_free),
+        .context_active        (context_active),
+        .grant                 (grant),
+        .load                  (context_load),
+        .load_base             (context_load_base),
+        .load_stride           (context_load_stride),
+        .load_rows_m1          (context_load_rows_m1),
+        .load_quarters_m1      (context_load_quarters_m1),
+        .load_line             (context_load_line),
+        .load_slot             (context_load_slot),
+        .load_next_row_address (context_load_next_row_address),
+        .load_next_line        (context_load_next_line),
+        .active_count          (sts_active)
     );
 
     for (genvar index = 0; index < NUM_CTX; index++) begin : g_ctx
         tpf_seq_ctx #(.PROBE_LEAD(PROBE_LEAD)) u_ctx (
-            .clk                  (clk),
-            .rst_n                (rst_n),
-            .scan_en              (scan_en),
-            .load                 (context_load[index]),
-            .load_base            (queue_read_data[47:4]),
-            .load_stride          (queue_read_data[79:52]),
-            .load_rows_m1         (queue_read_data[87:80]),
-            .load_quarters_m1     (queue_read_data[89:88]),
-            .load_line            (queue_read_data[99:90]),
-            .load_slot            (context_load_slot),
-            .cursor_free          (cursor_free[index]),
-            .active               (context_active[index]),
-            .hash_mask0           (hash_mask0),
-            .hash_mask1           (hash_mask1),
-            .mask_change          (mask_change),
-            .request_valid        (request_valid[index]),
-            .request_slice        (request_slice[index]),
-            .request_address      (request_address[index]),
-            .request_tag          (request_tag[index]),
-            .request_row_end      (request_row_end[index]),
-            .request_generation   (request_generation[index]),
-            .request_rows_before  (request_rows_before[index]),
-            .request_lines_before (request_lines_before[index]),
-            .grant                (grant[index]),
-            .issued               (issued_context[index]),
-            .probe_valid          (probe_valid[index]),
-            .probe_skip           (probe_skip[index]),
-            .probe_address        (probe_address[index]),
-            .probe_lead           (probe_lead[index]),
-            .probe_generation     (probe_generation[index]),
-            .probe_issue          (probe_issue[index]),
-            .probe_take           (probe_take[index]),
-            .probe_flush          (probe_flush[index])
+            .clk                   (clk),
+            .rst_n                 (rst_n),
+            .scan_en               (scan_en),
+            .load                  (context_load[index]),
+            .load_base             (context_load_base),
+            .load_stride           (context_load_stride),
+            .load_rows_m1          (context_load_rows_m1),
+            .load_quarters_m1      (context_load_quarters_m1),
+            .load_line             (context_load_line),
+            .load_slot             (context_load_slot),
+            .load_next_row_address (context_load_next_row_address),
+            .load_next_line        (context_load_next_line),
+            .cursor_free           (cursor_free[index]),
+            .active                (context_active[index]),
+            .hash_mask0            (hash_mask0),
+            .hash_mask1            (hash_mask1),
+            .mask_change           (mask_change),
+            .request_valid         (request_valid[index]),
+            .request_slice         (request_slice[index]),
+            .request_address       (request_address[index]),
+            .request_tag           (request_tag[index]),
+            .request_row_end       (request_row_end[index]),
+            .request_generation    (request_generation[index]),
+            .request_rows_before   (request_rows_before[index]),
+            .request_lines_before  (request_lines_before[index]),
+            .grant                 (grant[index]),
+            .issued                (issued_context[index]),
+            .probe_valid           (probe_valid[index]),
+            .probe_skip            (probe_skip[index]),
+            .probe_address         (probe_address[index]),
+            .probe_lead            (probe_lead[index]),
+            .probe_generation      (probe_generation[index]),
+            .probe_issue           (probe_issue[index]),
+            .probe_take            (probe_take[index]),
+            .probe_flush           (probe_flush[index])
         );
     end
 

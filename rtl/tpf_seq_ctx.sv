@@ -14,6 +14,8 @@ module tpf_seq_ctx #(
     input  logic [1:0]    load_quarters_m1,
     input  logic [9:0]    load_line,
     input  logic [5:0]    load_slot,
+    input  logic [47:4]   load_next_row_address,
+    input  logic [47:6]   load_next_line,
     output logic          cursor_free,      // walk ended, the next descriptor may be read
     output logic          active,
 
@@ -68,7 +70,8 @@ module tpf_seq_ctx #(
     logic        walk_clk;
     logic        prepare;                   // the walk moved at the last edge
 
-    // The walk waits one cycle after a load, while its next addresses are prepared.
+    // The loader brings the next addresses of a new descriptor, so the walk can move in the
+    // cycle after a load.
     assign fill = more & ~buffer_valid & ~prepare;
     assign cursor_free = ~more;
     assign active = more | buffer_valid;
@@ -126,21 +129,26 @@ module tpf_seq_ctx #(
         if (!rst_n) begin
             prepare <= 1'b0;
         end else begin
-            prepare <= load | fill;
+            prepare <= fill;
         end
     end
 
     tpf_clock_gate u_prepare_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (prepare),
+        .enable    (load | prepare),
         .scan_en   (scan_en),
         .gated_clk (prepare_clk)
     );
 
     always_ff @(posedge prepare_clk) begin
-        next_row_address <= row_address + {16'b0, stride};
-        next_line <= cursor_line + 42'd1;
+        if (load) begin
+            next_row_address <= load_next_row_address;
+            next_line <= load_next_line;
+        end else begin
+            next_row_address <= row_address + {16'b0, stride};
+            next_line <= cursor_line + 42'd1;
+        end
     end
 
     // Walk registers
@@ -316,21 +324,26 @@ module tpf_seq_ctx #(
         if (!rst_n) begin
             probe_prepare <= 1'b0;
         end else begin
-            probe_prepare <= load | probe_advance;
+            probe_prepare <= probe_advance & ~load;
         end
     end
 
     tpf_clock_gate u_probe_prepare_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (probe_prepare),
+        .enable    (load | probe_prepare),
         .scan_en   (scan_en),
         .gated_clk (probe_prepare_clk)
     );
 
     always_ff @(posedge probe_prepare_clk) begin
-        probe_next_row_address <= probe_row_address + {16'b0, stride};
-        probe_next_line <= probe_address + 42'd1;
+        if (load) begin
+            probe_next_row_address <= load_next_row_address;
+            probe_next_line <= load_next_line;
+        end else begin
+            probe_next_row_address <= probe_row_address + {16'b0, stride};
+            probe_next_line <= probe_address + 42'd1;
+        end
     end
 
     // The probe walk repeats the request walk on its own registers.

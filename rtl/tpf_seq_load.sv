@@ -1,4 +1,4 @@
-// Context loader: reads the oldest queued descriptor into a context that holds no request.
+// Context loader: reads the oldest queued descriptor, prepares its first walk step and loads it into a context that holds no request.
 module tpf_seq_load #(
     parameter int NUM_CTX = 8
 ) (
@@ -13,83 +13,101 @@ module tpf_seq_load #(
     // QUEUE READ (SRAM 0 AND 1)
     output logic               read_enable,
     output logic [5:0]         read_address,
+    input  logic [127:0]       read_data,
 
     // CONTEXTS
     input  logic [NUM_CTX-1:0] cursor_free,
     input  logic [NUM_CTX-1:0] context_active,
+    input  logic [NUM_CTX-1:0] grant,           // the context's request leaves at this edge
     output logic [NUM_CTX-1:0] load,
+    output logic [47:4]        load_base,
+    output logic [31:4]        load_stride,
+    output logic [7:0]         load_rows_m1,
+    output logic [1:0]         load_quarters_m1,
+    output logic [9:0]         load_line,
     output logic [5:0]         load_slot,
+    output logic [47:4]        load_next_row_address,
+    output logic [47:6]        load_next_line,
 
     output logic [3:0]         active_count
 );
 
     // A context whose walk has ended may still hold the old descriptor's last request, which can
-    // wait on its slice for as long as the slice has no credit or allowance. The read starts on a
-    // context whose walk has ended, so that a context can take its next descriptor in the cycle
-    // after its last request leaves, but the load goes only to a context that holds no request. Until one does, the read data is held and
-    // the load waits, and a held load moves to the first context that is idle.
-    logic [NUM_CTX-1:0] idle;
-    logic [NUM_CTX-1:0] target;            // read issued, load pending
-    logic [NUM_CTX-1:0] available;
-    logic [NUM_CTX-1:0] available_idle;
-    logic [NUM_CTX-1:0] available_below;
-    logic [NUM_CTX-1:0] idle_below;
-    logic [NUM_CTX-1:0] pick;
-    logic [NUM_CTX-1:0] pick_idle;
-    logic               read_pending;
-    logic               held;
-    logic               start;
-
-    assign idle = ~context_active;
-    assign available = cursor_free & ~target;
-    assign available_idle = available & idle;
-
-    tpf_seq_prefix #(.WIDTH(NUM_CTX)) u_prefix (
-        .bits  (available),
-        .below (available_below)
-    );
-
-    tpf_seq_prefix #(.WIDTH(NUM_CTX)) u_idle_prefix (
-        .bits  (available_idle),
-        .below (idle_below)
-    );
-
-    // Idle contexts first
-    assign pick_idle = available_idle & ~idle_below;
-    assign pick = (|available_idle) ? pick_idle : available & ~available_below;
-
-    assign held = read_pending & ~(|(target & idle));
-    assign start = ~order_empty & ~held & (|available);
+    // wait on its slice for as long as the slice has no credit or allowance, so a descriptor is
+    // loaded only into a context that holds no request or whose last request leaves at the same
+    // edge. The read starts as soon as a walk has ended, and the descriptor waits in the staging
+    // register with its next addresses already added, so that the context can walk in the cycle
+    // after the load. That stage takes the place of the cycle in which a context used to prepare
+    // them, so a context turns round as fast as when it took a descriptor beside a waiting
+    // request.
 
     // READ
+    logic read_pending;                    // read data valid
+    logic staged;
+    logic idle_any;
+    logic take;
+    logic move;
+    logic start;
+
+    assign idle_any = |(~context_active);
+
+    // The grant comes late in the cycle, so the next read waits for a load that needs it.
+    assign start = ~order_empty & (|cursor_free) & ~(read_pending & staged & ~idle_any);
+
     assign order_pop = start;
     assign read_enable = start;
     assign read_address = order_head;
 
+    logic [5:0] read_slot;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            read_slot <= order_head;
+        end
+    end
+
+    // STAGING
+    logic [NUM_CTX-1:0] idle;
+    logic [NUM_CTX-1:0] idle_below;
+    logic [NUM_CTX-1:0] leaving;
+
+    assign idle = ~context_active;
+
+    tpf_seq_prefix #(.WIDTH(NUM_CTX)) u_prefix (
+        .bits  (idle),
+        .below (idle_below)
+    );
+
+    // The arbiter grants one context a cycle.
+    assign leaving = grant & cursor_free;
+    assign take = staged & (idle_any | (|leaving));
+    assign move = read_pending & (~staged | take);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
-            target <= '0;
+            staged <= 1'b0;
         end else begin
-            read_pending <= start | held;
-            if (start) begin
-                target <= pick;
-            end else if (held & (|available_idle)) begin
-                target <= pick_idle;
-            end else if (!held) begin
-                target <= '0;
-            end
+            read_pending <= start | (read_pending & ~move);
+            staged <= move | (staged & ~take);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (start) begin
-            load_slot <= order_head;
+        if (move) begin
+            load_base <= read_data[47:4];
+            load_stride <= read_data[79:52];
+            load_rows_m1 <= read_data[87:80];
+            load_quarters_m1 <= read_data[89:88];
+            load_line <= read_data[99:90];
+            load_slot <= read_slot;
+            load_next_row_address <= read_data[47:4] + {16'b0, read_data[79:52]};
+            load_next_line <= read_data[47:6] + 42'd1;
         end
     end
 
     // LOAD
-    assign load = read_pending ? target & idle : '0;
+    assign load = take ? (idle_any ? idle & ~idle_below : leaving) : '0;
 
     // ACTIVE CONTEXTS
     logic [3:0] active_sum;
