@@ -33,34 +33,37 @@ Issue rate at NUM_CTX 4 after the loader mend
 ---------------------------------------------
 
 Commit d77b037 changed the loader so that a descriptor is loaded only into a context that holds
-no request. The read of the next descriptor still starts on a context whose walk has ended, but
-when that context's last request has not left by the next cycle the load is held, and no other
-read starts until it is done. The bench runs with ``NUM_CTX`` at 12, where the workload run
-still reads ``issue_pct`` 100. At 4, the smallest value the specification accepts, the mend
-costs issue cycles.
+no request. The read of the next descriptor still started on a context whose walk had ended, but
+when that context's last request had not left by the next cycle the load was held, and no other
+read started until it was done. The bench runs with ``NUM_CTX`` at 12, where the workload run
+still read ``issue_pct`` 100. At 4, the smallest value the specification accepts, the mend cost
+issue cycles.
 
 The patch ``tests/cases/issue_rate_num_ctx4.patch`` sets ``NUM_CTX`` to 4 in the sequencer and
 the bench, adds a run ``one_line`` that queues 300 one-row tiles behind eight long ones and
 fails on any cycle without a request, and puts two such runs in place of the random ones. We
-applied it to a copy of the repository and ran ``make bench``, once with the RTL of d77b037 and
-once with the RTL of 0ab1f13, before the mends. On the older RTL the runs of the mends' tests
-fail, as they must, and the ``one_line`` runs pass.
+applied it to a copy of the repository and ran ``make bench`` with the RTL before the mends
+(commit 0ab1f13), with that of d77b037, and with the loader of commit 98b477f.
 
 .. list-table::
    :header-rows: 1
 
    * - run at NUM_CTX 4
      - RTL before the mends
-     - RTL of d77b037
+     - d77b037
+     - staged loader
    * - ``one_line``, tiles of two quarters
-     - 370 requests in 370 cycles, 0 gaps
-     - 370 requests in 392 cycles, 22 gaps
+     - 370 requests in 370 cycles
+     - 370 in 392, 22 gaps
+     - 370 in 370
    * - ``one_line``, tiles of four quarters
-     - 508 requests in 508 cycles, 0 gaps
-     - 508 requests in 527 cycles, 19 gaps
+     - 508 in 508
+     - 508 in 527, 19 gaps
+     - 508 in 508
    * - ``workload``, ``issue_pct``
      - 100
      - 98
+     - 100
 
 ::
 
@@ -70,14 +73,20 @@ fail, as they must, and the ``one_line`` runs pass.
     ERROR: cycle 875 (875000): one-row tiles: 19 gaps in issue
 
 A tile whose row straddles two lines gives contexts of different lengths, so their requests
-meet at the arbiter, and a request that waits there holds the load and the next read.
+meet at the arbiter, and a request that waits there held the load and the next read. The loader
+before the mends kept the rate because it loaded a context while the old request waited and let
+the new walk prepare its next addresses meanwhile, which is also what let a tile hang behind a
+request that never leaves. Loading also into a context whose request leaves at the same edge,
+tried on a copy, cut the gaps to 6 and 8 but did not remove them.
 
-Two changes to the loader, tried on a copy of the RTL in a local build of the same bench and
-not committed, showed where the cycles go. Loading also into a context whose request leaves at the same edge, and preferring such a
-context when the read starts, cut the gaps to 6 and 8 for tiles of two and four quarters. It
-puts the arbiter's grant in front of every context's load and of the loader's target register,
-which we have not timed, and still misses the rate. The old loader kept the rate because it
-loaded a context while the old request waited and let the new walk prepare meanwhile, which is
-what let a tile hang behind a request that never leaves. A loader that keeps a read descriptor
-in a register of its own, so that reads go on while a load waits, and that prepares the first
-addresses there, would remove the wait without that hazard. It is not built.
+The staged loader removes the wait without that hazard. It reads the next descriptor as soon
+as a walk ends, adds the first step of its walk (the next row address and the next line) into
+a staging register, and loads it into the first context that holds no request, or into the
+context whose last request the arbiter grants at that edge. The context then walks in the cycle
+after the load, with no cycle of its own to prepare, so the stage costs no issue cycle. With it
+the mends' tests pass, the twelve runs pass at ``NUM_CTX`` 12 with ``issue_pct`` 100, and the
+patched runs at 4 lose no cycle. With the sequencer at 8 and the patch otherwise unchanged, the two ``one_line`` runs lose no cycle either, and the backpressure run fails only its count of active contexts, which the patched bench expects to be 4.
+
+The load now depends on the arbiter's grant in the same cycle, and a context's walk and probe
+clock gates take the load as an enable. That path has not been timed yet. The sequencer's layout
+of this pass was started from d77b037 and does not hold the staged loader.

@@ -613,7 +613,7 @@ hour, on the SE pins of ``g_ctx[4].u_ctx.probe_more_reg`` and
     eco: net6773 listed for the next attempt, from u_cpl.g_slot\[32\].id\[5\]_reg/SE
     eco: _07966_ listed for the next attempt, from u_cpl.g_slot\[44\].remaining\[3\]_reg/SI
 
-The third attempt was running when we wrote this record, so the sequencer has no ECO result,
+Commit 98b477f then changed the loader again, so this layout no longer matches the RTL and serves only as a guide to the mended sequencer's timing. The third attempt was running when we wrote this record, so the sequencer has no ECO result,
 views, GDS or sign-off run from the mended RTL yet. The sixth pass's sign-off figures describe
 the RTL of commit bbf1f92, before the mends.
 
