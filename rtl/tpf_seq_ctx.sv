@@ -314,8 +314,9 @@ module tpf_seq_ctx #(
         .gated_clk (probe_walk_clk)
     );
 
-    // The probe walk also moves at most every other cycle and prepares its
-    // next addresses as the request walk does.
+    // The probe walk also moves at most every other cycle. It prepares its
+    // next addresses in the cycle after each move and after a load, so a new
+    // descriptor's first probe comes a cycle after its load.
     logic [47:4] probe_next_row_address;
     logic [47:6] probe_next_line;
     logic        probe_prepare_clk;
@@ -324,26 +325,21 @@ module tpf_seq_ctx #(
         if (!rst_n) begin
             probe_prepare <= 1'b0;
         end else begin
-            probe_prepare <= probe_advance & ~load;
+            probe_prepare <= load | probe_advance;
         end
     end
 
     tpf_clock_gate u_probe_prepare_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (load | probe_prepare),
+        .enable    (probe_prepare),
         .scan_en   (scan_en),
         .gated_clk (probe_prepare_clk)
     );
 
     always_ff @(posedge probe_prepare_clk) begin
-        if (load) begin
-            probe_next_row_address <= load_next_row_address;
-            probe_next_line <= load_next_line;
-        end else begin
-            probe_next_row_address <= probe_row_address + {16'b0, stride};
-            probe_next_line <= probe_address + 42'd1;
-        end
+        probe_next_row_address <= probe_row_address + {16'b0, stride};
+        probe_next_line <= probe_address + 42'd1;
     end
 
     // The probe walk repeats the request walk on its own registers.
