@@ -43,7 +43,7 @@ The patch ``tests/cases/issue_rate_num_ctx4.patch`` sets ``NUM_CTX`` to 4 in the
 the bench, adds a run ``one_line`` that queues 300 one-row tiles behind eight long ones and
 fails on any cycle without a request, and puts two such runs in place of the random ones. We
 applied it to a copy of the repository and ran ``make bench`` with the RTL before the mends
-(commit 0ab1f13), with that of d77b037, and with the loader of commit 98b477f.
+(commit 0ab1f13), with that of d77b037, and with the staged loader of commits 98b477f and 510966c.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,14 @@ context whose last request the arbiter grants at that edge. The context then wal
 after the load, with no cycle of its own to prepare, so the stage costs no issue cycle. With it
 the mends' tests pass, the twelve runs pass at ``NUM_CTX`` 12 with ``issue_pct`` 100, and the
 patched runs at 4 lose no cycle. With the sequencer at 8 and the patch otherwise unchanged, the two ``one_line`` runs lose no cycle either, and the backpressure run fails only its count of active contexts, which the patched bench expects to be 4.
+
+Synthesis of commit 98b477f gave the sequencer 57,510 cells against 53,234 for d77b037, about
+half of the growth in the muxes that let the probe walk take the staged addresses as well.
+Commit 510966c leaves the probe walk its own cycle after a load, as before, so a new
+descriptor's first probe comes a cycle after the load while its first request still comes at
+once. The sequencer then synthesises to 56,081 cells, 2,847 more than d77b037, with 173 more
+flops in the staging register. The bench's twelve runs and the patched runs at ``NUM_CTX`` 4
+still pass with no lost cycle.
 
 The load now depends on the arbiter's grant in the same cycle, and a context's walk and probe
 clock gates take the load as an enable. That path has not been timed yet. The sequencer's layout

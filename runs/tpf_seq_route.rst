@@ -616,14 +616,14 @@ hour, on the SE pins of ``g_ctx[4].u_ctx.probe_more_reg`` and
 Commit 98b477f then changed the loader again, so this layout no longer matches the RTL and
 serves only as a guide to the mended sequencer's timing. We stopped the third attempt about an
 hour in, at 1,213 violations in detailed route, and started the sequencer again from synthesis
-on commit 98b477f. That build was still running when we wrote this record, so the sequencer has
+on commit 510966c. That build was still running when we wrote this record, so the sequencer has
 no ECO result, views, GDS or sign-off run from the mended RTL yet. The sixth pass's sign-off
 figures describe the RTL of commit bbf1f92, before the mends.
 
 What is open
 ------------
 
-- The sequencer from the mended RTL of commit 98b477f has no layout and no sign-off run
+- The sequencer from the mended RTL of commit 510966c has no layout and no sign-off run
   yet (Thirteenth pass). The items below come from the layouts of the earlier RTL.
 - Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
   that slice 3's credit register launches (Fifth pass). Delaying the input registers further
