@@ -616,7 +616,16 @@ hour, on the SE pins of ``g_ctx[4].u_ctx.probe_more_reg`` and
 Commit 98b477f then changed the loader again, so this layout no longer matches the RTL and
 serves only as a guide to the mended sequencer's timing. We stopped the third attempt about an
 hour in, at 1,213 violations in detailed route, and started the sequencer again from synthesis
-on commit 510966c. That build was still running when we wrote this record, so the sequencer has
+on commit 510966c. Its synthesis and placement read as below, against 53,234 cells, +8.2 ps and
+54.9% for d77b037, so the staged loader costs half a point of utilisation and leaves setup met
+at placement.
+
+::
+
+    tpf_seq       56081    55856      225        0    0.0%    11094       3
+    tpf_seq          0.0       0.0       5.0   57290    0.0%   55.4%
+
+That build was still running when we wrote this record, so the sequencer has
 no ECO result, views, GDS or sign-off run from the mended RTL yet. The sixth pass's sign-off
 figures describe the RTL of commit bbf1f92, before the mends.
 
