@@ -363,6 +363,18 @@ if {[info exists eco_scan_link_buffer]} {
     }
 }
 puts "eco: $isolated scan inputs given a buffer of their own ahead of hold repair"
+
+# SCAN ENABLE HOLD
+# Both sign-off modes hold the scan flops' SE pins constant, so their hold is never judged.
+# On the sequencer the routed scan enable tree read up to 60 ps short at FF, hold repair put
+# 65 buffers into it, and detailed route then stopped twice with DRT-1231 on SE and SI pins of
+# nets that those buffers had split. Where a level sets eco_skip_scan_enable_hold, the SE pins
+# are left out of hold repair in this session.
+if {[info exists eco_skip_scan_enable_hold] && $eco_skip_scan_enable_hold} {
+    set scan_enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+    set_false_path -hold -to $scan_enable_pins
+    puts "eco: [llength $scan_enable_pins] scan enable pins left out of hold repair"
+}
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 
