@@ -251,7 +251,6 @@ module tpf_seq #(
         .read_data             (queue_read_data),
         .cursor_free           (cursor_free),
         .context_active        (context_active),
-        .grant                 (grant),
         .load                  (context_load),
         .load_base             (context_load_base),
         .load_stride           (context_load_stride),

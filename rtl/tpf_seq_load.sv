@@ -18,7 +18,6 @@ module tpf_seq_load #(
     // CONTEXTS
     input  logic [NUM_CTX-1:0] cursor_free,
     input  logic [NUM_CTX-1:0] context_active,
-    input  logic [NUM_CTX-1:0] grant,           // the context's request leaves at this edge
     output logic [NUM_CTX-1:0] load,
     output logic [47:4]        load_base,
     output logic [31:4]        load_stride,
@@ -34,12 +33,16 @@ module tpf_seq_load #(
 
     // A context whose walk has ended may still hold the old descriptor's last request, which can
     // wait on its slice for as long as the slice has no credit or allowance, so a descriptor is
-    // loaded only into a context that holds no request or whose last request leaves at the same
-    // edge. The read starts as soon as a walk has ended, and the descriptor waits in the staging
-    // register with its next addresses already added, so that the context can walk in the cycle
-    // after the load. That stage takes the place of the cycle in which a context used to prepare
-    // them, so a context turns round as fast as when it took a descriptor beside a waiting
-    // request.
+    // loaded only into a context that holds no request. The read starts as soon as a walk has
+    // ended, and the descriptor waits in the staging register with its next addresses already
+    // added, so that the context can walk in the cycle after the load. That stage takes the place
+    // of the cycle in which a context used to prepare them, so a context turns round as fast as
+    // when it took a descriptor beside a waiting request.
+
+    // The load follows registers alone. Loading also into the context whose last request the
+    // arbiter grants at the same edge put the grant ahead of the contexts' clock gate enables,
+    // 270 ps over the cycle after the clock tree, and the bench's issue rate runs lose no cycle
+    // without it.
 
     // READ
     logic read_pending;                    // read data valid
@@ -51,7 +54,7 @@ module tpf_seq_load #(
 
     assign idle_any = |(~context_active);
 
-    // The grant comes late in the cycle, so the next read waits for a load that needs it.
+    // A read waits while the last one's data and the staged descriptor both wait for a context.
     assign start = ~order_empty & (|cursor_free) & ~(read_pending & staged & ~idle_any);
 
     assign order_pop = start;
@@ -69,7 +72,6 @@ module tpf_seq_load #(
     // STAGING
     logic [NUM_CTX-1:0] idle;
     logic [NUM_CTX-1:0] idle_below;
-    logic [NUM_CTX-1:0] leaving;
 
     assign idle = ~context_active;
 
@@ -78,9 +80,7 @@ module tpf_seq_load #(
         .below (idle_below)
     );
 
-    // The arbiter grants one context a cycle.
-    assign leaving = grant & cursor_free;
-    assign take = staged & (idle_any | (|leaving));
+    assign take = staged & idle_any;
     assign move = read_pending & (~staged | take);
 
     always_ff @(posedge clk) begin
@@ -107,7 +107,7 @@ module tpf_seq_load #(
     end
 
     // LOAD
-    assign load = take ? (idle_any ? idle & ~idle_below : leaving) : '0;
+    assign load = take ? idle & ~idle_below : '0;
 
     // ACTIVE CONTEXTS
     logic [3:0] active_sum;

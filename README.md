@@ -39,7 +39,7 @@ The RTL stands as of commit 510966c, the last change to `rtl/`. Commits d77b037,
 
 - An APB access no longer completes while the APB slave is in reset. It waits with `apb_pready` low and takes effect in the first cycle after the reset (`tpf_apb_regs`).
 - A reset pulse that one clock edge sampled now gives an internal reset of two cycles, so a slice sees `link_up` low before credit returns count again (`tpf_reset_sync`).
-- A descriptor is loaded only into a context that holds no request or whose last request leaves at that edge, so a request waiting on its slice no longer holds back the next tile. The loader keeps the descriptor in a staging register with the first step of its walk added, so issue stays at one request per cycle at every `NUM_CTX` from 4 to 12 (`tpf_seq_load`, `tpf_seq_ctx`, commits 98b477f and 510966c).
+- A descriptor is loaded only into a context that holds no request, so a request waiting on its slice no longer holds back the next tile. The loader keeps the descriptor in a staging register with the first step of its walk added, so issue stays at one request per cycle at every `NUM_CTX` from 4 to 12 (`tpf_seq_load`, `tpf_seq_ctx`, commits 98b477f, 510966c and the loader change of this pass).
 - The token bucket is full after reset with the `BURST` that arrives with `RUN`, and follows its rule while `RUN` is clear (`tpf_seq_throttle`).
 - The status word no longer changes during a `clk` reset while the APB side may take it (`tpf_cfg_shadow`).
 
