@@ -341,6 +341,20 @@ if {!$hold_only && [sta::worst_slack -max -scene slow] < $eco_setup_margin_ps} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options
     set_dont_use $slvt_cells
 }
+
+# THRESHOLD VOLTAGE SWAPS
+# A swap between flavours keeps the cell's wires, so a level that repairs hold alone may still
+# take setup this way where it sets eco_vt_swap_setup. The scan flops' SLVT flavour is let in,
+# since the top's worst fill paths start at a skid's head register.
+if {$hold_only && [info exists eco_vt_swap_setup] && $eco_vt_swap_setup} {
+    set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
+    repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps -repair_tns 100
+    set_dont_use $slvt_cells
+    puts "eco: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps after threshold voltage swaps"
+}
 unset_case_analysis [get_ports scan_en]
 
 # SCAN LINK HOLD

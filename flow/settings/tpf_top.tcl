@@ -142,10 +142,12 @@ set strap_end_gap_um 1.0
 # tenth pass's routed database a full round routed clean, but the nets that it sized or
 # buffered came back routed far round the skids, and setup fell from -79.7 to -164.7 ps. The
 # top therefore repairs hold alone, with shared scan links given their own buffers first.
+# Setup is taken by threshold voltage swaps alone, which keep every wire.
 set eco_setup_margin_ps 10
 set eco_clock_slew_ps 65
 set eco_hold_margin_ps 10
 set eco_hold_only 1
+set eco_vt_swap_setup 1
 set eco_estimate_changed_nets 1
 set eco_scan_link_buffer BUFx2_ASAP7_75t_R
 
