@@ -95,6 +95,49 @@ once. The sequencer then synthesises to 56,081 cells, 2,847 more than d77b037, w
 flops in the staging register. The bench's twelve runs and the patched runs at ``NUM_CTX`` 4
 still pass with no lost cycle.
 
-The load now depends on the arbiter's grant in the same cycle, and a context's walk and probe
-clock gates take the load as an enable. That path has not been timed yet. The sequencer's layout
-of this pass was started from d77b037 and does not hold the staged loader.
+The load then depended on the arbiter's grant in the same cycle, and a context's walk and probe
+clock gates took the load as an enable.
+
+The grant off the clock gates
+-----------------------------
+
+The sequencer's clock tree stage on commit 510966c timed that path for the first time. Before
+its repair, setup read -270.8 ps at SS on 4,589 endpoints. The worst ended at the enables of
+the contexts' prepare and walk clock gates, from slice 0's credit register through the arbiter,
+the grant and the load. The gates are clocked 200 ps before the registers behind them and
+the ICG's enable needs 85 ps of setup, while the path takes 955 ps. At placement, with ideal
+clocks, the endpoints nearest to failing were the contexts' walk registers, whose load mux
+follows the same grant. We stopped that build in its tree stage.
+
+::
+
+    Endpoint: g_ctx[5].u_ctx.u_prepare_gate.u_icg    -270.76   slack (VIOLATED)
+    Endpoint: g_ctx[10].u_ctx.u_walk_gate.u_icg      -255.64   slack (VIOLATED)
+
+Commit 400e085 loads a staged descriptor only into a context that holds no request, so the
+load follows registers alone and the grant reaches neither the gates nor the load muxes. A
+context becomes free in the cycle after its last grant and takes the staged descriptor at the
+next edge, one cycle later than before. The staged next addresses still let it walk in the
+cycle after the load, and that is what kept the rate. We ran the bench on copies of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grant in the load (510966c)
+     - idle contexts only (400e085)
+   * - twelve runs at ``NUM_CTX`` 12, ``issue_pct``
+     - 100
+     - 100
+   * - ``one_line`` at 4, tiles of two quarters
+     - 370 requests in 370 cycles
+     - 370 in 370
+   * - ``one_line`` at 4, tiles of four quarters
+     - 508 in 508
+     - 508 in 508
+   * - patched runs at 8
+     - no lost cycle
+     - no lost cycle, all 16 items pass
+
+The sequencer synthesises to 56,369 cells from commit 400e085.

@@ -629,6 +629,48 @@ That build was still running when we wrote this record, so the sequencer has
 no ECO result, views, GDS or sign-off run from the mended RTL yet. The sixth pass's sign-off
 figures describe the RTL of commit bbf1f92, before the mends.
 
+Fourteenth pass: the grant off the clock gates
+----------------------------------------------
+
+The build from commit 510966c reached the tree stage and read -270.8 ps of setup at SS before
+repair, on 4,589 endpoints. The worst ended at the contexts' prepare and walk clock gates. Their
+enables took the load, which followed the arbiter's grant in the same cycle, and the gates are
+clocked about 200 ps before the registers behind them (runs/num_ctx.rst, The grant off the
+clock gates). No repair closes that, so we stopped the build in its tree stage. Commit 400e085
+loads a staged descriptor only into a context that holds no request, and the bench's rate runs
+lose no cycle without the grant.
+
+The ECO's first round on commit d77b037 had stopped twice with DRT-1231. With ``scan_en`` freed,
+its hold repair found 1,427 endpoints, the worst the SE pin of ``u_cpl.written[228]_reg`` at
+-60.2 ps at FF, while with ``scan_en`` held at 0 the round's report read -6.6 ps. Neither
+sign-off mode times the scan flops' SE pins, since both hold them constant. Hold repair put 65
+buffers into the routed design, and the router then stopped on SE pins and on one SI pin. We
+have not proved that those buffers caused the stops, but every stop since the sixth pass fell
+on a scan flop, most on an SE pin. Commit bf326a6 leaves the SE pins out of the ECO's hold repair where a level sets
+``eco_skip_scan_enable_hold``, as the sequencer now does. The earlier stages still repair them.
+
+We built the sequencer from synthesis on commit 400e085 at twelve threads, beside the top from
+the sequencer's clock tree views at six.
+
+::
+
+    tpf_seq       56369    56144      225        0    0.0%    11094       3
+    tpf_seq         10.7       0.0       5.3   56940    0.0%   54.9%
+    tpf_seq    cts         -36.4     -67.8     -25.9    -129.8   67919   0.4%                     15.8
+    tpf_seq    grt         -23.8     -99.9       1.3       0.0   68502   0.4%        38           39.8
+
+Placement meets setup with 10.7 ps to spare at 54.9%, against 0.0 ps and 55.4% with the grant
+in the load. After the tree the worst path is ``cfg_progress_slot[3]`` into the read gate of
+``u_rf2``, at -36.4 ps. The gate is clocked 300 ps before the registers, and its input budget
+counts from their mean arrival. The next are the far slices' credit inputs at -18.5 and
+-12.8 ps. Hold misses by 25.9 ps at ``g_slice[3].u_throttle.miss_reg``, which the tree stage
+had clocked two buffers later for its own input. Global route repairs hold to +1.3 ps and
+leaves setup at -23.8 ps, on the same read gate, on two contexts' prepare gates, whose enables
+come from every context's ``buffer_valid`` through the idle prefix, and on
+``sl3_crd_return``. The first global route left 38 edges over capacity along the north edge,
+where the ``sts_errors`` and ``cfg_`` pins come in on M3 and M5, and the repair's incremental
+route kept them.
+
 What is open
 ------------
 
