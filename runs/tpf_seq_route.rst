@@ -669,13 +669,38 @@ leaves setup at -23.8 ps, on the same read gate, on two contexts' prepare gates,
 come from every context's ``buffer_valid`` through the idle prefix, and on
 ``sl3_crd_return``. The first global route left 38 edges over capacity along the north edge,
 where the ``sts_errors`` and ``cfg_`` pins come in on M3 and M5, and the repair's incremental
-route kept them.
+route kept them. We let detailed route run on it.
+
+::
+
+    tpf_seq    route       -19.5    -542.6       2.1       0.0   68502   0.4%                0   176.4
+
+Detailed route ended with no violation after 176.4 minutes, beside the top's route. Its last
+nine violations, kept for four iterations, were M5 spacing between the south edge's slice pins
+and the VSS strap ends at y = 0.52 um. Setup reads -19.5 ps, from context 1's ``buffer_valid``
+through the idle prefix and the load into context 0's walk registers, and hold +2.1 ps with
+``scan_en`` held at 0.
+
+The ECO's first round clocked both far slices' credit registers one buffer later, repaired
+setup to +9.0 ps on its own session, and left the 11,094 SE pins out of hold repair. With
+``scan_en`` freed it still found 1,310 endpoints short of its 12 ps hold margin and put in
+1,328 hold buffers, so its route took up 2,990 nets. That route's first iteration ended at 5,781
+violations after about 20 minutes, and the round was still routing when this pass landed.
+
+::
+
+    eco: 1 buffers ahead of g_slice\[3\].u_throttle.credit_in_reg, setup -13.0 ps, hold 77.7 ps, launch 24.9 ps, clock -6.0 ps from the mean
+    eco: 1 buffers ahead of g_slice\[2\].u_throttle.credit_in_reg, setup 2.6 ps, hold 64.0 ps, launch 11.8 ps, clock +11.4 ps from the mean
+    eco: 11094 scan enable pins left out of hold repair
+    [INFO RSZ-0046] Found 1310 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1328 hold buffers.
+    eco: 2990 nets to route again
 
 What is open
 ------------
 
-- The sequencer from the mended RTL of commit 510966c has no layout and no sign-off run
-  yet (Thirteenth pass). The items below come from the layouts of the earlier RTL.
+- The sequencer from the mended RTL of commit 400e085 has no ECO result, views, GDS or
+  sign-off run yet (Fourteenth pass). The items below come from the layouts of the earlier RTL.
 - Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
   that slice 3's credit register launches (Fifth pass). Delaying the input registers further
   would break the port registers' skew limit.

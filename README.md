@@ -8,6 +8,8 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
+On 25 December 2026, in the fourteenth pass, the sequencer's tree stage on commit 510966c timed the staged loader for the first time and read -270.8 ps of setup at SS, from the arbiter's grant into the contexts' clock gate enables. Commit 400e085 loads a staged descriptor only into a context that holds no request, so the grant reaches neither the gates nor the load muxes, and the bench's twelve runs and the rate runs at `NUM_CTX` 4 and 8 still lose no cycle (runs/num_ctx.rst, The grant off the clock gates). Commit bf326a6 leaves the scan flops' SE pins, which neither sign-off mode times, out of the sequencer ECO's hold repair, since hold buffers in the routed design had stopped its route twice with DRT-1231, and commit 83d8e8b lets the top's hold round take setup by threshold voltage swaps. We built the sequencer from synthesis on commit 400e085, through detailed route with no violation at -19.5 ps of setup and +2.1 ps of hold, and its ECO round was routing its 1,328 hold buffers when this pass landed. The top was built from synthesis on the same RTL against the sequencer's clock tree views, since its routed views did not yet exist, and routed with no violation at -99.4 ps, the worst at `sl3_crd_return` into the sequencer's view (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Fourteenth pass). **Neither the mended sequencer nor the mended top has a sign-off run yet, and the sequencer's and the top's sign-off figures below still come from the layouts of commit bbf1f92's RTL.** CI from a clean clone with an empty home passed 10 of 10 steps on commit 83d8e8b, the last change to RTL, flow or tests, in 29.0 minutes beside two detailed routes.
+
 On 24 December 2026, in the thirteenth pass, commit d77b037 mended five defects seen at the ports, in the APB slave, the reset synchronisers, the sequencer's loader and token bucket and the status read's `clk` side, commit 41cb501 added a bench test for each, which fails on the RTL before the mends, and commits 98b477f and 510966c staged the loader's descriptor so that issue keeps one request per cycle at `NUM_CTX` 4 (see RTL and outline below). The bank's RTL did not change. The build folder did not come over to this pass's machine, so we built the bank again from synthesis, and its sign-off run at commit 44345e7 ends `SIGNOFF PASS` with 28 checks, the lock check among them, with the same figures as before (runs/tpf_bank_route.rst, Thirteenth pass). The sequencer was laid out again from commit d77b037, before the staged loader, through detailed route, at -20.7 ps of setup and -6.6 ps of hold, and its ECO round stopped twice with DRT-1231. Since the staged loader changed the sequencer again, we stopped the ECO's third attempt and started the sequencer from synthesis on commit 510966c, which was still running when this pass landed (runs/tpf_seq_route.rst, Thirteenth pass). The top waits for the sequencer's views and has not been laid out from the mended RTL. **The sequencer's and the top's sign-off figures below therefore come from the layouts of the RTL before the mends (commit bbf1f92), and the mended sequencer and top are not signed off.**
 
 On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). In the eleventh pass the top's ECO stage became a round that repairs hold alone, and we built the top's fill, GDS and views from that build's routed database with make and ran its sign-off again with the flow of commit 4bd894f (runs/tpf_top_route.rst, Eleventh pass). The figures below come from the clean build, and the top's from the eleventh pass, unless a row names another pass. In the twelfth pass the build folder did not come over to a new machine, whose stages run about three times slower, and `make signoff` on a clean checkout of commit 0b65d71 rebuilt the bank with the same figures but had not reached the top when the pass stopped (runs/tpf_top_route.rst, Twelfth pass).
@@ -35,15 +37,15 @@ The staging bank is signed off: this pass and the clean build repeated the fourt
 
 ## RTL and outline
 
-The RTL stands as of commit 510966c, the last change to `rtl/`. Commits d77b037, 98b477f and 510966c mend five defects seen at the ports, after the earlier layouts had been made from commit bbf1f92:
+The RTL stands as of commit 400e085, the last change to `rtl/`. Commits d77b037, 98b477f, 510966c and 400e085 mend five defects seen at the ports, after the earlier layouts had been made from commit bbf1f92:
 
 - An APB access no longer completes while the APB slave is in reset. It waits with `apb_pready` low and takes effect in the first cycle after the reset (`tpf_apb_regs`).
 - A reset pulse that one clock edge sampled now gives an internal reset of two cycles, so a slice sees `link_up` low before credit returns count again (`tpf_reset_sync`).
-- A descriptor is loaded only into a context that holds no request, so a request waiting on its slice no longer holds back the next tile. The loader keeps the descriptor in a staging register with the first step of its walk added, so issue stays at one request per cycle at every `NUM_CTX` from 4 to 12 (`tpf_seq_load`, `tpf_seq_ctx`, commits 98b477f, 510966c and the loader change of this pass).
+- A descriptor is loaded only into a context that holds no request, so a request waiting on its slice no longer holds back the next tile. The loader keeps the descriptor in a staging register with the first step of its walk added, so issue stays at one request per cycle at every `NUM_CTX` from 4 to 12 (`tpf_seq_load`, `tpf_seq_ctx`, commits 98b477f, 510966c and 400e085).
 - The token bucket is full after reset with the `BURST` that arrives with `RUN`, and follows its rule while `RUN` is clear (`tpf_seq_throttle`).
 - The status word no longer changes during a `clk` reset while the APB side may take it (`tpf_cfg_shadow`).
 
-The bank's RTL did not change, and since commit 0ab1f13 a bank reads only its own files, so its layout stands. The sequencer and the top hold the mended units and have to be laid out again from synthesis. This pass laid out the sequencer from commit d77b037, before the staged loader (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Thirteenth pass). The first pass of every level through routing had called for two RTL changes in the top's own logic. Gate simulation of the top's synthesis netlist showed that the `clk` side captured a configuration request left high at power-up, and commit 970dfbf made it capture only a request seen low since its reset (runs/power_up_transfer.rst). The top's tree missed setup by up to 148 ps on `slN_fill_valid` into the fill skid gates' enables, and commit bbf1f92 opens those gates on the skid's own state (runs/tpf_top_route.rst, Fourth pass). The sequencer's clock gates missed their enable setup from `rst_n`, and we moved that port's budget instead (doc/budgets.rst, Sequencer).
+The bank's RTL did not change, and since commit 0ab1f13 a bank reads only its own files, so its layout stands. The sequencer and the top hold the mended units and have to be laid out again from synthesis. The thirteenth pass laid out the sequencer from commit d77b037, before the staged loader, and the fourteenth from commit 400e085 (runs/tpf_seq_route.rst, Thirteenth and Fourteenth passes). The first pass of every level through routing had called for two RTL changes in the top's own logic. Gate simulation of the top's synthesis netlist showed that the `clk` side captured a configuration request left high at power-up, and commit 970dfbf made it capture only a request seen low since its reset (runs/power_up_transfer.rst). The top's tree missed setup by up to 148 ps on `slN_fill_valid` into the fill skid gates' enables, and commit bbf1f92 opens those gates on the skid's own state (runs/tpf_top_route.rst, Fourth pass). The sequencer's clock gates missed their enable setup from `rst_n`, and we moved that port's budget instead (doc/budgets.rst, Sequencer).
 
 The specification's utilisation (bank 54%, sequencer 56%) gives a bank of 118.04 x 107.46 um and a sequencer of 97.52 x 176.58 um. With the planned channels, spine, strips and core margin, and the 3.024 um column for the port buffers west of the sequencer that the second pass added, the die is 401.00 x 283.50 um, 113,685 um2 at 1.41:1 (doc/plan.rst, Outline at RTL freeze). We propose 113,685 um2 as the top's die-area goal.
 
@@ -51,9 +53,9 @@ The specification's utilisation (bank 54%, sequencer 56%) gives a bank of 118.04
 
 Closed in this repository:
 
-- RTL of every unit at full size, with the five mends of commits d77b037, 98b477f and 510966c, a bench test for each mend that fails on the RTL before it (commit 41cb501), and a patch of the bench that checks the issue rate at `NUM_CTX` 4.
+- RTL of every unit at full size, with the five mends of commits d77b037, 98b477f, 510966c and 400e085, a bench test for each mend that fails on the RTL before it (commit 41cb501), and a patch of the bench that checks the issue rate at `NUM_CTX` 4.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
-- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port, scan stitched by location and a local buffer tree under each net of many nearby loads, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, a buffer of their own for registers far from their clock driver, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, skew buffers ahead of far input registers within the port registers' skew, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair, and a route retried on DRT-1231; at the top a single round that removes clock buffers left without a load and repairs hold alone, with shared scan links given buffers of their own and new nets estimated), fill with port net names checked, GDS and per-corner views.
+- Constraints for both modes at every level, sign-off configurations, and the flow from RTL to GDS: synthesis with the top's reset registers kept apart, floorplan, grid, placement with a tie cell for each tied output, a buffer beside each port, scan stitched by location and a local buffer tree under each net of many nearby loads, a `scan_en` tree at the top, clock tree with SRAM and partition clock pins, the branches behind clock gates aligned to the registers' median, early leaves delayed where a level asks, skew buffers ahead of a clock gate whose enable is late and ahead of a far port register that misses setup, a buffer of their own for registers far from their clock driver, global route with repair (at the top on placement estimates, followed by a second full route), detailed route with the supply straps cut back from the partitions' pins, an ECO of up to two rounds on the extracted database (SLVT swaps for slow clock drivers, skew buffers ahead of far input registers within the port registers' skew, a buffer beside the registers of a far clock leaf, slow data drivers stepped up, setup and hold repair with the sequencer's scan enable pins left out, and a route retried on DRT-1231; at the top a single round that removes clock buffers left without a load, takes setup by threshold voltage swaps alone and repairs hold, with shared scan links given buffers of their own and new nets estimated), fill with port net names checked, GDS and per-corner views.
 - The staging bank is signed off: `signoff run signoff/tpf_bank.toml --record` ends `SIGNOFF PASS` with 27 checks (setup +6.2 ps, hold +10.5 ps, clock slew 53.8 ps at TT, power 31.2 mW, IR drop 0.20%), on the database built from synthesis by the flow of commit d7af407 (runs/tpf_bank_route.rst, Fourth pass). The thirteenth pass built it again from synthesis with the same figures, and its run at commit 44345e7 ends `SIGNOFF PASS` with 28 checks, the lock check passing as well.
 - The sequencer's hold at its slice inputs, its port buffers and its clock slew now pass sign-off, with a 100 ps minimum budget on the far slices' inputs and skew buffers ahead of the throttle registers behind them (runs/tpf_seq_route.rst, Fourth pass).
 - Every level has a routed database, GDS and a full sign-off run, all from one `make signoff` on a clean checkout of commit 7e1ba34. The top's detailed route ended with no violation in 46.8 minutes, and its routing, DRC and LVS checks pass.
@@ -67,8 +69,8 @@ Closed in this repository:
 
 Open:
 
-- The staged loader of commits 98b477f and 510966c adds 2,847 cells to the sequencer's synthesis (56,081 against 53,234) and follows the arbiter's grant in the same cycle and feeds the contexts' clock gate enables. That path has not been timed, since no layout holds it yet.
-- The sequencer and the top hold units that commits d77b037, 98b477f and 510966c mended, and neither is laid out and signed off from the mended RTL. This pass's sequencer layout is of d77b037, before the staged loader, so it serves only as a guide. Its detailed route reads -20.7 ps of setup and -6.6 ps of hold, 25.4 ps better in setup than the sixth pass's, and its ECO's first round stopped twice with DRT-1231 about 70 minutes into each attempt, and we stopped its third attempt when the staged loader changed the RTL. A build of the sequencer from commit 510966c was running when this pass landed. The top waits for the sequencer's views. Every sequencer and top figure below, and in the table above, comes from the layouts of commit bbf1f92's RTL (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Thirteenth pass).
+- The staged loader adds 3,135 cells to the sequencer's synthesis (56,369 at commit 400e085 against 53,234 at d77b037). After the tree the worst paths of the sequencer at commit 400e085 are `cfg_progress_slot` into `u_rf2`'s read gate (-36.4 ps) and every context's `buffer_valid` through the idle prefix into the walk registers and prepare gates, -19.5 ps after detailed route.
+- The sequencer and the top hold the mended units of commits d77b037, 98b477f, 510966c and 400e085, and neither is signed off from the mended RTL. The sequencer's build from commit 400e085 was in its ECO round when the fourteenth pass landed, and the top from the same RTL was placed and routed against the sequencer's clock tree views, so make would place it again once the sequencer's routed views replace them. Every sequencer and top figure below, and in the table above, comes from the layouts of commit bbf1f92's RTL (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Fourteenth pass).
 - The sequencer's run ends `SIGNOFF OPEN`. On the clean build setup misses by 23.4 ps at SS on 10 endpoints, the worst `sl2_crd_return` into slice 2's credit register and the next four paths that slice 3's credit register launches, and hold by 6.1 ps at FF, 3.3 ps at TT and 1.6 ps at SS on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round stands (runs/tpf_seq_route.rst, Sixth pass).
 - The top's run ends `SIGNOFF OPEN` on the eleventh pass (runs/tpf_top_route.rst, Eleventh pass). Setup misses by 73.7 ps at SS on 26 endpoints, all fill paths into the banks, the worst into bank 1, and `sl2_req_addr[20]` misses its output budget by 6.3 ps. 13 pins break the slew limit, most at the inputs of repair's wire buffers on long nets, several of them on wires of 120 um or more that cross bank 0 where no buffer can stand. The top's ECO round repairs hold alone: with setup repair as well, two trials on the clean build routed clean but read -164.7 and -1,099.0 ps of setup on their own extraction, since the nets that repair sized or buffered were routed again far round the crowded skids. Hold, clock slew and the port registers' skew now pass. Power reads 167.2 mW, counting the sequencer's own 20.7 mW.
 - The top's clean build ends 21.7 ps worse in setup and 22.0 ps worse in hold than the ninth pass's at detailed route, with the same fill paths worst, and its hold at sign-off now misses at SS as well as at FF, on scan links from the fill crossbar's `last` registers into the skids. The ninth pass's top had been placed against the views of an earlier sequencer run, so make does not rebuild it. Its run is kept in runs/tpf_top_route.rst for comparison, and the clean build's figures, with the eleventh pass's ECO round, are the recorded ones.
