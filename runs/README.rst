@@ -10,8 +10,8 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-bank's is from the fourth pass's GDS, and the sequencer's and the top's from the clean build
-of ``make signoff`` (the sequencer's sixth pass and the top's tenth).
+bank's is from the fourth pass's GDS, the sequencer's from the fourteenth pass's, of commit
+400e085's RTL, and the top's from the clean build of ``make signoff`` (the tenth pass).
 
 .. list-table::
    :header-rows: 1

@@ -685,7 +685,32 @@ The ECO's first round clocked both far slices' credit registers one buffer later
 setup to +9.0 ps on its own session, and left the 11,094 SE pins out of hold repair. With
 ``scan_en`` freed it still found 1,310 endpoints short of its 12 ps hold margin and put in
 1,328 hold buffers, so its route took up 2,990 nets. That route's first iteration ended at 5,781
-violations after about 20 minutes, and the round was still routing when this pass landed.
+violations after about 20 minutes. It ended with no violation after 19 iterations, and the
+round took 107.3 minutes. On its own extraction it read -27.2 ps of setup and -13.1 ps of hold,
+both worse than the routed database it started from.
+
+::
+
+    tpf_seq    eco         -27.2    -278.1     -13.1     -42.4   69866   0.4%                0   107.3
+    tpf_seq    final       -27.2    -278.1     -13.1     -42.4   69866   0.4%                      3.5
+
+The worst setup paths now run from ``prb_ready`` into ``u_probe.output_entry``, which the
+routed database did not list among its worst, and the worst hold paths from the loader's
+``load_stride`` registers into context 11's ``stride`` registers. The nets rerouted round the
+hold buffers took both. The second round stopped with a segmentation fault inside
+``repair_timing``'s buffer removal move, so the first round's database stands, as make
+provides. Fill, GDS and the routed views followed.
+
+::
+
+    Startpoint: prb_ready (input port clocked by clk)   Endpoint: u_probe.output_entry[10]_reg   -27.19   slack (VIOLATED)
+    Startpoint: u_load.load_stride[18]_reg   Endpoint: g_ctx[11].u_ctx.stride[19]_reg   -13.07   slack (VIOLATED)
+
+The thirteenth pass's first attempt, on commit d77b037 and with the SE pins in, had put in 65
+hold buffers for 1,427 endpoints. Here each endpoint took about one buffer, and their route ran
+over the whole block at about 20 minutes an iteration. We have not found why the two rounds
+differ so much, and the change of bf326a6 has not been compared on one database. No DRT-1231
+stop came in this round.
 
 ::
 
@@ -699,8 +724,9 @@ violations after about 20 minutes, and the round was still routing when this pas
 What is open
 ------------
 
-- The sequencer from the mended RTL of commit 400e085 has no ECO result, views, GDS or
-  sign-off run yet (Fourteenth pass). The items below come from the layouts of the earlier RTL.
+- The sequencer from the mended RTL of commit 400e085 ends its ECO at -27.2 ps of setup and
+  -13.1 ps of hold on the flow's extraction, worse than its routed database, and its second
+  round crashed (Fourteenth pass). The items below come from the layouts of the earlier RTL.
 - Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
   that slice 3's credit register launches (Fifth pass). Delaying the input registers further
   would break the port registers' skew limit.
