@@ -712,6 +712,38 @@ over the whole block at about 20 minutes an iteration. We have not found why the
 differ so much, and the change of bf326a6 has not been compared on one database. No DRT-1231
 stop came in this round.
 
+The sign-off run on the final database, from the repository at commit 03f6c5f, ends
+``SIGNOFF OPEN``. Setup misses by 49.3 ps at SS on 64 endpoints, 22.1 ps worse than the flow's
+extraction, on the same ``prb_ready`` paths. Hold misses at every corner on up to six scan
+links from ``u_load.load_stride`` into context 11's ``stride`` registers, by 13.1 ps at FF.
+The port registers' skew fails at slice 2's miss register, clocked 64.7 ps after the port
+registers' mean at SS where 50 ps is allowed. The tree stage gave it two buffers for its own
+input, and that step, unlike the ECO's, has no bound on the distance from the mean. Scan shift
+passes on the final database (4 chains, 11,094 flops), and the layout check fails its clock
+skew on the same register (62.9 ps from the mean at SS).
+
+::
+
+    fail setup/func/SS: -0.049319 ns (at least 0), prb_ready to u_probe.output_entry[10]_reg/D; 64 of 22602 endpoints miss
+    fail hold/func/FF: -0.013075 ns (at least 0), u_load.load_stride[18]_reg/QN to g_ctx[11].u_ctx.stride[19]_reg/SI; 6 of 22602 endpoints miss
+    fail port_skew/func/SS/clk: 0.064669 ns (at most 0.05), g_slice[2].u_throttle.miss_reg/CLK at 0.5143, mean 0.4496
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - sixth pass, commit bbf1f92
+     - fourteenth pass, commit 400e085
+   * - setup at SS
+     - -23.4 ps, 10 endpoints
+     - -49.3 ps, 64 endpoints
+   * - hold at FF
+     - -6.1 ps, 1 endpoint
+     - -13.1 ps, 6 endpoints
+   * - port registers' skew at SS
+     - passes
+     - 64.7 ps, 1 register
+
 ::
 
     eco: 1 buffers ahead of g_slice\[3\].u_throttle.credit_in_reg, setup -13.0 ps, hold 77.7 ps, launch 24.9 ps, clock -6.0 ps from the mean
@@ -726,7 +758,14 @@ What is open
 
 - The sequencer from the mended RTL of commit 400e085 ends its ECO at -27.2 ps of setup and
   -13.1 ps of hold on the flow's extraction, worse than its routed database, and its second
-  round crashed (Fourteenth pass). The items below come from the layouts of the earlier RTL.
+  round crashed. Its sign-off run misses setup by 49.3 ps, hold by 13.1 ps and the port
+  registers' skew by 14.7 ps (Fourteenth pass). The items below come from the layouts of the
+  earlier RTL.
+- The tree stage's skew buffers ahead of a far port register have no bound on its distance
+  from the port registers' mean, and slice 2's miss register ended 64.7 ps after it.
+- The ECO's hold repair on the routed database put in 1,328 buffers and its route made new
+  setup and hold misses. Hold repair before detailed route with a larger margin on the scan
+  links would leave the round less to do, and has not been tried.
 - Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
   that slice 3's credit register launches (Fifth pass). Delaying the input registers further
   would break the port registers' skew limit.
