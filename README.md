@@ -8,7 +8,7 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-On 25 December 2026, in the fourteenth pass, the sequencer's tree stage on commit 510966c timed the staged loader for the first time and read -270.8 ps of setup at SS, from the arbiter's grant into the contexts' clock gate enables. Commit 400e085 loads a staged descriptor only into a context that holds no request, so the grant reaches neither the gates nor the load muxes, and the bench's twelve runs and the rate runs at `NUM_CTX` 4 and 8 still lose no cycle (runs/num_ctx.rst, The grant off the clock gates). Commit bf326a6 leaves the scan flops' SE pins, which neither sign-off mode times, out of the sequencer ECO's hold repair, since hold buffers in the routed design had stopped its route twice with DRT-1231, and commit 83d8e8b lets the top's hold round take setup by threshold voltage swaps. We built the sequencer from synthesis on commit 400e085, through detailed route with no violation at -19.5 ps of setup and +2.1 ps of hold. Its ECO round put in 1,328 hold buffers, routed clean after 107 minutes and ended worse, at -27.2 ps and -13.1 ps on its own extraction, and its second round crashed inside `repair_timing`, so the first round's database stands. The sequencer's sign-off run on that layout ends `SIGNOFF OPEN`: setup misses by 49.3 ps at SS on 64 endpoints from `prb_ready` into the probe output registers, hold by 13.1 ps at FF on a scan link from the loader's `load_stride` into context 11's `stride`, and the port registers' skew by 14.7 ps at slice 2's miss register, which the tree stage had clocked two buffers later (runs/tpf_seq_route.rst, Fourteenth pass). The top was built from synthesis on the same RTL against the sequencer's clock tree views, since its routed views did not yet exist. It routed with no violation at -99.4 ps, its hold round took setup to -67.2 ps by threshold voltage swaps and hold to +2.3 ps, and its final database reads -77.5 ps against the sequencer's routed views, the worst at the far slices' inputs into the sequencer (runs/tpf_top_route.rst, Fourteenth pass). The top has no GDS or sign-off run from the mended RTL. **The mended sequencer is not signed off and the mended top has no sign-off run, so the top's sign-off figures below still come from the layout of commit bbf1f92's RTL.** CI from a clean clone with an empty home passed 10 of 10 steps on commit 83d8e8b, the last change to RTL, flow or tests, in 29.0 minutes beside two detailed routes.
+On 25 December 2026, in the fourteenth pass, the sequencer's tree stage on commit 510966c timed the staged loader for the first time and read -270.8 ps of setup at SS, from the arbiter's grant into the contexts' clock gate enables. Commit 400e085 loads a staged descriptor only into a context that holds no request, so the grant reaches neither the gates nor the load muxes, and the bench's twelve runs and the rate runs at `NUM_CTX` 4 and 8 still lose no cycle (runs/num_ctx.rst, The grant off the clock gates). Commit bf326a6 leaves the scan flops' SE pins, which neither sign-off mode times, out of the sequencer ECO's hold repair, since hold buffers in the routed design had stopped its route twice with DRT-1231, and commit 83d8e8b lets the top's hold round take setup by threshold voltage swaps. We built the sequencer from synthesis on commit 400e085, through detailed route with no violation at -19.5 ps of setup and +2.1 ps of hold. Its ECO round put in 1,328 hold buffers, routed clean after 107 minutes and ended worse, at -27.2 ps and -13.1 ps on its own extraction, and its second round crashed inside `repair_timing`, so the first round's database stands. The sequencer's sign-off run on that layout ends `SIGNOFF OPEN`: setup misses by 49.3 ps at SS on 64 endpoints from `prb_ready` into the probe output registers, hold by 13.1 ps at FF on a scan link from the loader's `load_stride` into context 11's `stride`, and the port registers' skew by 14.7 ps at slice 2's miss register, which the tree stage had clocked two buffers later (runs/tpf_seq_route.rst, Fourteenth pass, figures in `runs/signoff.csv`). The run ends `SIGNOFF FAIL` with 25 checks passing, clocks failed and slack open, and scan shift passes on every chain of that database. The top was built from synthesis on the same RTL against the sequencer's clock tree views, since its routed views did not yet exist. It routed with no violation at -99.4 ps, its hold round took setup to -67.2 ps by threshold voltage swaps and hold to +2.3 ps, and its final database reads -77.5 ps against the sequencer's routed views, the worst at the far slices' inputs into the sequencer (runs/tpf_top_route.rst, Fourteenth pass). The top has no GDS or sign-off run from the mended RTL. **The mended sequencer is not signed off and the mended top has no sign-off run, so the top's sign-off figures below still come from the layout of commit bbf1f92's RTL.** CI from a clean clone with an empty home passed 10 of 10 steps on commit 83d8e8b, the last change to RTL, flow or tests, in 29.0 minutes beside two detailed routes.
 
 On 24 December 2026, in the thirteenth pass, commit d77b037 mended five defects seen at the ports, in the APB slave, the reset synchronisers, the sequencer's loader and token bucket and the status read's `clk` side, commit 41cb501 added a bench test for each, which fails on the RTL before the mends, and commits 98b477f and 510966c staged the loader's descriptor so that issue keeps one request per cycle at `NUM_CTX` 4 (see RTL and outline below). The bank's RTL did not change. The build folder did not come over to this pass's machine, so we built the bank again from synthesis, and its sign-off run at commit 44345e7 ends `SIGNOFF PASS` with 28 checks, the lock check among them, with the same figures as before (runs/tpf_bank_route.rst, Thirteenth pass). The sequencer was laid out again from commit d77b037, before the staged loader, through detailed route, at -20.7 ps of setup and -6.6 ps of hold, and its ECO round stopped twice with DRT-1231. Since the staged loader changed the sequencer again, we stopped the ECO's third attempt and started the sequencer from synthesis on commit 510966c, which was still running when this pass landed (runs/tpf_seq_route.rst, Thirteenth pass). The top waits for the sequencer's views and has not been laid out from the mended RTL. **The sequencer's and the top's sign-off figures below therefore come from the layouts of the RTL before the mends (commit bbf1f92), and the mended sequencer and top are not signed off.**
 
