@@ -10,7 +10,7 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 On 25 December 2026, in the fourteenth pass, the sequencer's tree stage on commit 510966c timed the staged loader for the first time and read -270.8 ps of setup at SS, from the arbiter's grant into the contexts' clock gate enables. Commit 400e085 loads a staged descriptor only into a context that holds no request, so the grant reaches neither the gates nor the load muxes, and the bench's twelve runs and the rate runs at `NUM_CTX` 4 and 8 still lose no cycle (runs/num_ctx.rst, The grant off the clock gates). Commit bf326a6 leaves the scan flops' SE pins, which neither sign-off mode times, out of the sequencer ECO's hold repair, since hold buffers in the routed design had stopped its route twice with DRT-1231, and commit 83d8e8b lets the top's hold round take setup by threshold voltage swaps. We built the sequencer from synthesis on commit 400e085, through detailed route with no violation at -19.5 ps of setup and +2.1 ps of hold. Its ECO round put in 1,328 hold buffers, routed clean after 107 minutes and ended worse, at -27.2 ps and -13.1 ps on its own extraction, and its second round crashed inside `repair_timing`, so the first round's database stands. The sequencer's sign-off run on that layout ends `SIGNOFF OPEN`: setup misses by 49.3 ps at SS on 64 endpoints from `prb_ready` into the probe output registers, hold by 13.1 ps at FF on a scan link from the loader's `load_stride` into context 11's `stride`, and the port registers' skew by 14.7 ps at slice 2's miss register, which the tree stage had clocked two buffers later (runs/tpf_seq_route.rst, Fourteenth pass, figures in `runs/signoff.csv`). The run ends `SIGNOFF FAIL` with 25 checks passing, clocks failed and slack open, and scan shift passes on every chain of that database. The top was built from synthesis on the same RTL against the sequencer's clock tree views, since its routed views did not yet exist. It routed with no violation at -99.4 ps, its hold round took setup to -67.2 ps by threshold voltage swaps and hold to +2.3 ps, and its final database reads -77.5 ps against the sequencer's routed views, the worst at the far slices' inputs into the sequencer (runs/tpf_top_route.rst, Fourteenth pass). The top has no GDS or sign-off run from the mended RTL. **The mended sequencer is not signed off and the mended top has no sign-off run, so the top's sign-off figures below still come from the layout of commit bbf1f92's RTL.** CI from a clean clone with an empty home passed 10 of 10 steps on commit 83d8e8b, the last change to RTL, flow or tests, in 29.0 minutes beside two detailed routes.
 
-On 24 December 2026, in the thirteenth pass, commit d77b037 mended five defects seen at the ports, in the APB slave, the reset synchronisers, the sequencer's loader and token bucket and the status read's `clk` side, commit 41cb501 added a bench test for each, which fails on the RTL before the mends, and commits 98b477f and 510966c staged the loader's descriptor so that issue keeps one request per cycle at `NUM_CTX` 4 (see RTL and outline below). The bank's RTL did not change. The build folder did not come over to this pass's machine, so we built the bank again from synthesis, and its sign-off run at commit 44345e7 ends `SIGNOFF PASS` with 28 checks, the lock check among them, with the same figures as before (runs/tpf_bank_route.rst, Thirteenth pass). The sequencer was laid out again from commit d77b037, before the staged loader, through detailed route, at -20.7 ps of setup and -6.6 ps of hold, and its ECO round stopped twice with DRT-1231. Since the staged loader changed the sequencer again, we stopped the ECO's third attempt and started the sequencer from synthesis on commit 510966c, which was still running when this pass landed (runs/tpf_seq_route.rst, Thirteenth pass). The top waits for the sequencer's views and has not been laid out from the mended RTL. **The sequencer's and the top's sign-off figures below therefore come from the layouts of the RTL before the mends (commit bbf1f92), and the mended sequencer and top are not signed off.**
+On 24 December 2026, in the thirteenth pass, commit d77b037 mended five defects seen at the ports, in the APB slave, the reset synchronisers, the sequencer's loader and token bucket and the status read's `clk` side, commit 41cb501 added a bench test for each, which fails on the RTL before the mends, and commits 98b477f and 510966c staged the loader's descriptor so that issue keeps one request per cycle at `NUM_CTX` 4 (see RTL and outline below). The bank's RTL did not change. The build folder did not come over to this pass's machine, so we built the bank again from synthesis, and its sign-off run at commit 44345e7 ends `SIGNOFF PASS` with 28 checks, the lock check among them, with the same figures as before (runs/tpf_bank_route.rst, Thirteenth pass). The sequencer was laid out again from commit d77b037, before the staged loader, through detailed route, at -20.7 ps of setup and -6.6 ps of hold, and its ECO round stopped twice with DRT-1231. Since the staged loader changed the sequencer again, we stopped the ECO's third attempt and started the sequencer from synthesis on commit 510966c, which was still running when this pass landed (runs/tpf_seq_route.rst, Thirteenth pass). The top waits for the sequencer's views and has not been laid out from the mended RTL.
 
 On 23 December 2026 we ran `make signoff` on a fresh clone of commit 7e1ba34 with an empty build folder, the tenth pass at the top. It built every level from its RTL in 3 hours 17 minutes at eight threads, and with the three sign-off runs and the project's checks the two commands took 4 hours 56 minutes: a stray kill had stopped the first command during the top's tree, and a second `make signoff` went on from there (runs/tpf_top_route.rst, Tenth pass). In the eleventh pass the top's ECO stage became a round that repairs hold alone, and we built the top's fill, GDS and views from that build's routed database with make and ran its sign-off again with the flow of commit 4bd894f (runs/tpf_top_route.rst, Eleventh pass). The figures below come from the clean build, and the top's from the eleventh pass, unless a row names another pass. In the twelfth pass the build folder did not come over to a new machine, whose stages run about three times slower, and `make signoff` on a clean checkout of commit 0b65d71 rebuilt the bank with the same figures but had not reached the top when the pass stopped (runs/tpf_top_route.rst, Twelfth pass).
 
@@ -70,7 +70,7 @@ Closed in this repository:
 Open:
 
 - The staged loader adds 3,135 cells to the sequencer's synthesis (56,369 at commit 400e085 against 53,234 at d77b037). After the tree the worst paths of the sequencer at commit 400e085 are `cfg_progress_slot` into `u_rf2`'s read gate (-36.4 ps) and every context's `buffer_valid` through the idle prefix into the walk registers and prepare gates, -19.5 ps after detailed route.
-- The sequencer and the top hold the mended units of commits d77b037, 98b477f, 510966c and 400e085, and neither is signed off from the mended RTL. The sequencer's build from commit 400e085 was in its ECO round when the fourteenth pass landed, and the top from the same RTL was placed and routed against the sequencer's clock tree views, so make would place it again once the sequencer's routed views replace them. Every sequencer and top figure below, and in the table above, comes from the layouts of commit bbf1f92's RTL (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Fourteenth pass).
+- The sequencer and the top hold the mended units of commits d77b037, 98b477f, 510966c and 400e085, and neither is signed off from the mended RTL. The sequencer's run on its layout from commit 400e085 ends `SIGNOFF FAIL`: setup misses by 49.3 ps at SS, hold by 13.1 ps at FF and the port registers' skew by 14.7 ps, all worse than on the RTL before the mends. Its ECO round's 1,328 hold buffers and their route made the setup and hold misses, and the tree stage's skew buffers ahead of slice 2's miss register, which have no bound on the distance from the port registers' mean, made the skew miss. The top from the same RTL was placed and routed against the sequencer's clock tree views, so make would place it again now that the sequencer's routed views have replaced them, and it has no GDS or sign-off run. The other sequencer and top figures below come from the layouts of commit bbf1f92's RTL (runs/tpf_seq_route.rst and runs/tpf_top_route.rst, Fourteenth pass).
 - The sequencer's run ends `SIGNOFF OPEN`. On the clean build setup misses by 23.4 ps at SS on 10 endpoints, the worst `sl2_crd_return` into slice 2's credit register and the next four paths that slice 3's credit register launches, and hold by 6.1 ps at FF, 3.3 ps at TT and 1.6 ps at SS on one scan link. The port registers sit about 40 ps before the budgets' reference, the mean arrival at all registers, and the ECO may delay an input register only to 40 ps after the port registers' mean, so the far slices' inputs need a larger share of the cycle at the top or a register stage at the pin, an RTL change after the freeze. Its ECO's second round stops with RSZ-0074 on a net that the first round made, so one round stands (runs/tpf_seq_route.rst, Sixth pass).
 - The top's run ends `SIGNOFF OPEN` on the eleventh pass (runs/tpf_top_route.rst, Eleventh pass). Setup misses by 73.7 ps at SS on 26 endpoints, all fill paths into the banks, the worst into bank 1, and `sl2_req_addr[20]` misses its output budget by 6.3 ps. 13 pins break the slew limit, most at the inputs of repair's wire buffers on long nets, several of them on wires of 120 um or more that cross bank 0 where no buffer can stand. The top's ECO round repairs hold alone: with setup repair as well, two trials on the clean build routed clean but read -164.7 and -1,099.0 ps of setup on their own extraction, since the nets that repair sized or buffered were routed again far round the crowded skids. Hold, clock slew and the port registers' skew now pass. Power reads 167.2 mW, counting the sequencer's own 20.7 mW.
 - The top's clean build ends 21.7 ps worse in setup and 22.0 ps worse in hold than the ninth pass's at detailed route, with the same fill paths worst, and its hold at sign-off now misses at SS as well as at FF, on scan links from the fill crossbar's `last` registers into the skids. The ninth pass's top had been placed against the views of an earlier sequencer run, so make does not rebuild it. Its run is kept in runs/tpf_top_route.rst for comparison, and the clean build's figures, with the eleventh pass's ECO round, are the recorded ones.
