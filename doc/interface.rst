@@ -185,7 +185,7 @@ While ``CTRL.RUN`` is clear, no descriptor is accepted and no request or probe l
 APB registers
 -------------
 
-Configuration registers live in the ``apb_pclk`` domain. Reads and writes of them complete without wait states, except while the APB slave is in reset, which lasts until two ``apb_pclk`` cycles after ``apb_presetn`` rises. An access made then waits with ``apb_pready`` low and takes effect in the first cycle after the reset. After every write, and after either reset ends, the whole configuration set is copied into a transfer register and moved to shadow registers in the ``clk`` domain by a four-phase handshake. The ``clk`` side takes a set only as a whole. A write during a transfer is sent by the next transfer, so the last set written always arrives.
+Configuration registers live in the ``apb_pclk`` domain. Reads and writes of them complete without wait states, except while the APB slave is in reset, which lasts until two ``apb_pclk`` cycles after ``apb_presetn`` rises, or three after a pulse that spans a single rising edge. An access made then waits with ``apb_pready`` low and takes effect in the first cycle after the reset. After every write, and after either reset ends, the whole configuration set is copied into a transfer register and moved to shadow registers in the ``clk`` domain by a four-phase handshake. The ``clk`` side takes a set only as a whole. A write during a transfer is sent by the next transfer, so the last set written always arrives.
 
 .. list-table::
    :header-rows: 1
