@@ -12,9 +12,6 @@ read_libraries {slow fast}
 read_db $out/5_global_route.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
 
 # SUPPLY STRAP ENDS AT PARTITIONS
 # The core grid ends its M6 straps, and the supply pins drawn over them, 0.1 um from a
@@ -131,6 +128,15 @@ write_db $out/6_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_route.spef
+
+# The SDC picks the register that its port budgets count from as it is read, so it is read
+# once the wires are, and the wires again for the port loads that it sets.
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/6_route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 foreach scene {slow fast} {
     read_spef -corner $scene $out/6_route.spef
 }

@@ -18,14 +18,21 @@ read_db $out/$source.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 # EXTRACTED PARASITICS
-# The route stage extracts its wires into one file, which both corners read.
+# The route stage extracts its wires into one file, which both corners read. The SDC picks the
+# register that its port budgets count from as it is read, so it is read after the wires, and
+# the wires again for the port loads that it sets. Read before them, it picked a register that
+# sign-off found 22 ps later at SS, and the sequencer's ECO took prb_ready's paths for -27.2 ps
+# where sign-off read -49.3 ps.
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/$source.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 foreach scene {slow fast} {
     read_spef -corner $scene $out/$source.spef
 }
@@ -186,6 +193,10 @@ puts "eco: $removed_buffers clock buffers without a load removed"
 # port path must also stay within eco_port_skew_window_ps of the mean clock arrival at all such
 # registers. Without that bound the slice 3 miss register came 67.6 ps after that mean at
 # sign-off, where 50 ps is allowed.
+# Sign-off measures each register's latency midway between its early and late arrival and
+# compares it with the mean over all registers at SS. The late arrival over the SDC's late
+# derate gives that midpoint, and mean_clock_arrival gives the mean.
+set late_derate 1.05
 proc pin_slack {pins kind} {
     set worst ""
     foreach pin $pins {
@@ -203,7 +214,7 @@ proc clock_arrival {cell} {
         if {[get_property $pin lib_pin_name] ne "CLK"} continue
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival]} {
-            return $arrival
+            return [expr {$arrival / $::late_derate}]
         }
     }
     return ""
@@ -237,6 +248,7 @@ if {$round == 1 && [info exists eco_port_skew_inputs]} {
         lappend port_pins [get_property $path_end startpoint]
     }
     set port_registers [dict create]
+    set port_cells [dict create]
     foreach pin $port_pins {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell] == 0} continue
@@ -245,14 +257,50 @@ if {$round == 1 && [info exists eco_port_skew_inputs]} {
         set arrival [clock_arrival $cell]
         if {$arrival ne ""} {
             dict set port_registers [get_full_name $cell] $arrival
+            dict set port_cells [get_full_name $cell] $cell
         }
     }
-    set arrival_sum 0.0
+    set port_mean [mean_clock_arrival clk slow]
+    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $port_mean] ps at all registers"
+
+    # The tree stage's skew buffers ahead of a port register count only its setup at placement.
+    # Where the routed register sits beyond the window, the buffers nearest it are taken out, one
+    # for each step of a BUFx4 at SS beyond. Slice 2's miss register kept two of them and ended
+    # 64.7 ps after the mean at sign-off.
+    set unskewed 0
     dict for {name arrival} $port_registers {
-        set arrival_sum [expr {$arrival_sum + $arrival}]
+        set beyond [expr {$arrival - $port_mean - $eco_port_skew_window_ps}]
+        if {$beyond <= 0} continue
+        set count [expr {int(ceil($beyond / $sram_delay_step_ps))}]
+        set cell [dict get $port_cells $name]
+        set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+        set taken 0
+        while {$taken < $count} {
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clkskew_port_* [$driver getName]]} break
+            set feed [[$driver findITerm A] getNet]
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal]} {
+                    $sink disconnect
+                    $sink connect $feed
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr taken
+        }
+        if {$taken == 0} continue
+        puts "eco: $taken tree skew buffers taken out ahead of $name, clock [format %+.1f [expr {$arrival - $port_mean}]] ps from the mean"
+        incr unskewed $taken
+        dict set port_registers $name [clock_arrival $cell]
     }
-    set port_mean [expr {$arrival_sum / max(1, [dict size $port_registers])}]
-    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $port_mean] ps"
+    puts "eco: $unskewed tree skew buffers taken out ahead of port registers"
     foreach name [dict keys $registers] {
         # The scan pins are left out, since a scan link's hold is cheap to repair.
         set data_pins {}
@@ -323,9 +371,10 @@ if {!$hold_only} {
 # The second round only sizes and swaps for setup. On the sequencer its rebuffering of a net
 # that the first round had left alone stopped with RSZ-0074, since the global router's view
 # of that net's wires reached one of its two pins.
+# Its buffer removal move crashed there once the first round had put in 1,328 hold buffers.
 set setup_options {}
 if {$round > 1} {
-    set setup_options -skip_buffering
+    set setup_options {-skip_buffering -skip_buffer_removal}
 }
 if {!$hold_only} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_options

@@ -13,9 +13,6 @@ read_db $out/6_eco.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
 
 # FILL
 # Every gap in every row gets a filler, so each n-well reaches a tap. The fillers come in
@@ -48,6 +45,15 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL*] $out/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+
+# The SDC picks the register that its port budgets count from as it is read, so it is read
+# once the wires are, and the wires again for the port loads that it sets.
+foreach scene {slow fast} {
+    read_spef -corner $scene $out/final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 foreach scene {slow fast} {
     read_spef -corner $scene $out/final.spef
 }

@@ -13,9 +13,6 @@ read_db $out/5_cts.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
@@ -48,6 +45,14 @@ puts "global route: overflow $overflow"
 # REPAIR AT GLOBAL ROUTE
 # Timing is repaired once more on global-route parasitics, and the cells that move
 # are routed again incrementally.
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# as it is read, so it is read once the wires are estimated. Read before, it picked a register
+# that sign-off, with the routed wires, found 22 ps later at SS. Its port loads are timed
+# wrongly until the wires are estimated again.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/global_route_setup_unrepaired.rpt
 puts "global route: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -scene fast]] ps at global route"

@@ -86,7 +86,10 @@ set route_end_iteration 64
 # ECO
 set eco_setup_margin_ps 20     ;# the bank lost 14 ps between repair and sign-off twice
 set eco_clock_slew_ps 65     ;# 85 left a slice register at 71.5 ps at TT
-set eco_hold_margin_ps 12     ;# the bank's scan links lost 10 ps to the ECO's own routing
+# At 12 ps the first round of commit 400e085 found 1,310 endpoints short and put in 1,328 hold
+# buffers, whose route took up 2,990 nets and cost setup. 8 ps, as at global route, left 118
+# endpoints on the same routed database.
+set eco_hold_margin_ps 8
 set eco_skip_scan_enable_hold 1
 # The far slices' credit and miss registers are clocked later on the routed database. Their
 # inputs keep about 56 to 88 ps of hold at FF, and 12 ps stays for the hold repair's margin.
