@@ -222,7 +222,7 @@ An input's minimum budget is the least delay outside the partition, counted from
      - 40
      - at least 53.9 ps of hold slack at these sequencer pins at FF, on the same routed top
 
-The sequencer's slice inputs took 40 ps first, and its third-pass sign-off run still missed hold there by 20.3 ps, so they took 60 ps. With 60 ps the far slices' throttle registers were left about 2 ps between setup and hold together at SS, since the tree clocks them up to 68 ps before the reference and the input budget spans 60 to 820 ps. The far slices therefore take 100 ps, and the sequencer's tree delays the clock of each register behind those inputs that misses setup, within the hold that the larger minimum gives (Sequencer, clock tree and routing, Fourth pass). The fourth pass met hold at every slice input that way, but the credit registers could not be delayed, since their own launch has no slack, and ``sl3_crd_return`` still misses setup by 44.7 ps at sign-off. The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
+The far slices' inputs take 100 ps and the near slices' 60 ps. The sequencer's tree clocks its throttle registers up to 68 ps before the reference, and with 60 ps at the far slices those registers were left about 2 ps between setup and hold together at SS, since the input budget spans the minimum to 820 ps. With 100 ps the sequencer's tree and ECO may delay the clock of a register behind those inputs that misses setup, within the hold that the larger minimum gives and within 40 ps of the mean clock arrival, since sign-off allows the port registers 50 ps. The credit registers cannot be delayed far, since their own launch has little slack, so ``sl3_crd_return`` is among the sequencer's worst setup paths. The partitions' views carry the hold that their pins then need, so the top's hold repair adds buffers at the top wherever its own wires give less.
 
 Shift mode
 ----------

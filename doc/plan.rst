@@ -462,7 +462,7 @@ The sequencer is taller than the south half of the west column, so the top's APB
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit bbf1f92, the last change to ``rtl/`` and ``models/``. The first pass of every level through routing called for two RTL changes, both in the top's own logic. Gate simulation of the synthesis netlist failed from one random start, where a request left high at power-up was captured as the ``clk`` reset ended, and the ``clk`` side now captures only a request that it has seen low since its reset (run record Configuration captured at power-up). The top's tree missed setup by up to 148 ps from ``slN_fill_valid`` into the fill skid gates' enables, since a gate's clock pin comes well before its registers', and the skid gates now open on the skid's own state (run record Top level, clock tree and routing, Fourth pass). The sequencer's clock gates missed their enable setup from ``rst_n``, and we moved that port's budget rather than the logic (Port budgets, Sequencer). Later fixes are ECOs on the frozen design.
+The outline below was fixed from the RTL at commit bbf1f92. The RTL changed since only inside the sequencer and the top's configuration and reset logic, and the partitions' outlines and the die stand. The top's ``clk`` side captures a configuration request only once it has seen it low since its reset (run record Configuration captured at power-up). The fill skid gates open on the skid's own state, so that no gate enable waits for ``slN_fill_valid`` (run record Top level, clock tree and routing, Fourth pass). The sequencer's clock gates take their enable from ``rst_n`` within that port's budget (Port budgets, Sequencer).
 
 Each partition's outline follows from its synthesised cells, scan and repair allowance and its memories at the specification's utilisation (bank 54%, sequencer 56%). The die adds the planned channels, spine, strips and core margin to those outlines. Both sums use the floorplan of the top as the flow builds it from the frozen RTL.
 

@@ -91,6 +91,10 @@ set eco_clock_slew_ps 65     ;# 85 left a slice register at 71.5 ps at TT
 # endpoints on the same routed database.
 set eco_hold_margin_ps 8
 set eco_skip_scan_enable_hold 1
+# Without estimates a net that repair made had no wires in the session, and one that it changed
+# kept its old extracted load. A clone that read well there took 144 ps after the route, and a
+# loader register whose loads were split off drove its scan link 33 ps sooner, so hold missed.
+set eco_estimate_changed_nets 1
 # The far slices' credit and miss registers are clocked later on the routed database. Their
 # inputs keep about 56 to 88 ps of hold at FF, and 12 ps stays for the hold repair's margin.
 # With their launch let down to -60 ps, slice 3's credit register took 72 ps, and the paths
