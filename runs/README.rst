@@ -10,7 +10,7 @@ figures are estimates of the flat timing.
 
 The pictures ``*_final.png`` are drawn from each level's GDS by ``flow/gds_image.py``, the
 partitions' with its default layers and the top's with ``--shown "M4 M5 M6"``. The
-bank's is from the fourth pass's GDS, the sequencer's from the fourteenth pass's, of commit
+bank's is from the fourth pass's GDS, the sequencer's from the fifteenth pass's, of commit
 400e085's RTL, and the top's from the clean build of ``make signoff`` (the tenth pass).
 
 .. list-table::
@@ -781,3 +781,66 @@ bank's is from the fourth pass's GDS, the sequencer's from the fourteenth pass's
      - 0 (drc), 0 (routing)
      - 34,158 cells
      - :doc:`tpf_top_route`
+   * - tpf_seq
+     - fourteenth pass, commit 400e085, detailed route
+     - -19.5
+     - -542.6
+     - +2.1
+     - 
+     - 0 (detailed route)
+     - 68,502 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fourteenth pass, ECO round 1, 1,328 hold buffers
+     - -27.2
+     - -278.1
+     - -13.1
+     - 
+     - 0 (detailed route)
+     - 69,866 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fourteenth pass, full sign-off run
+     - -49.3
+     - -837.1
+     - -13.1
+     - 
+     - 0 (drc), 0 (routing)
+     - 69,866 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, fourteenth pass's routed database with the SDC read after the wires
+     - -32.4
+     - 
+     - +2.1
+     - 
+     - 0 (detailed route)
+     - 68,502 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, ECO round 1 of commit b6ce626, changed nets unestimated, not taken
+     - -83.2
+     - -3,066.0
+     - -12.3
+     - 
+     - 0 (detailed route)
+     - 68,637 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, ECO round 1 of commit e6db11a, changed nets estimated
+     - -25.3
+     - -94.4
+     - +5.7
+     - 
+     - 0 (detailed route)
+     - 68,688 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, full sign-off run
+     - -27.5
+     - -105.4
+     - +5.7
+     - 
+     - 0 (drc), 0 (routing)
+     - 68,688 cells
+     - :doc:`tpf_seq_route`

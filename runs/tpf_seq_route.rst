@@ -753,26 +753,139 @@ skew on the same register (62.9 ps from the mean at SS).
     [INFO RSZ-0032] Inserted 1328 hold buffers.
     eco: 2990 nets to route again
 
+Fifteenth pass: the SDC read after the wires
+--------------------------------------------
+
+The fourteenth pass's sign-off run read setup 22.1 ps worse than the flow's own extraction, on
+the same ``prb_ready`` paths. Both count the input budgets from the register that the SDC picks
+as it is read, the one nearest the mean clock arrival. Sign-off reads its parasitics before the
+SDC and picked ``g_ctx[1].u_ctx.request_lines_before[8]_reg``, clocked at 484.1 ps at SS. The
+flow's route, ECO and finish stages read the SDC first, while the tree was still timed without
+its wires, and picked ``g_slice[0].u_misses.high_plus_one[0]_reg``, clocked at 462.0 ps and
+21 ps before the mean once the wires are read. Every port path of the flow's reports and repair
+after the tree therefore had about 22 ps more than sign-off gives. We also extracted the routed
+database with sign-off's via resistances, and its slack did not change (-19.5 ps either way).
+
+Commit b6ce626 reads the SDC after the wires in global route, in the route stage's reports, in
+the ECO and in finish, and reads the wires again for the port loads that it sets. On the
+fourteenth pass's routed database setup then reads -32.4 ps, against -19.5 ps before, the worst
+``sl3_crd_return`` into slice 3's credit register and ``cfg_progress_slot[1]`` into ``u_rf2``'s
+read gate.
+
+The same commit bounds the port registers as sign-off does. The ECO takes each port register's
+clock midway between its early and late arrival and compares it with ``mean_clock_arrival`` over
+all registers at SS, and it takes out the tree stage's skew buffers ahead of a register that
+lies more than 40 ps after that mean. It took both out ahead of slice 2's miss register
+(+73.1 ps) and slice 3's (+57.6 ps), and its own skew step gave slice 3's one buffer back
+within the window. Its second round now skips the buffer removal move that crashed.
+
+The first ECO of commit b6ce626, at a hold margin of 8 ps, put in 100 hold buffers and routed
+497 nets again in 90 minutes, but read -83.2 ps of setup and -12.3 ps of hold after its route.
+A clone that setup repair had put on ``prb_ready``'s net had no wires in the session and took
+144 ps after the route. ``u_load.load_stride[18]_reg``, whose loads repair had split, kept its
+old extracted load of 23.4 fF in the session and after the route drove its scan link into
+context 11 with 4.2 fF, 33 ps sooner, the same link that missed hold at sign-off in the
+fourteenth pass. Commit e6db11a lets the sequencer's ECO estimate the nets that repair makes or
+changes, as the top's does. We stopped its second round and ran the first round again from the
+routed database.
+
+::
+
+    eco: 2745 port registers, mean clock arrival 448.8 ps at all registers
+    eco: 2 tree skew buffers taken out ahead of g_slice[2].u_throttle.miss_reg, clock +73.1 ps from the mean
+    eco: 1 buffers ahead of g_slice\[3\].u_throttle.miss_reg, setup -40.0 ps, hold 89.9 ps, launch 271.8 ps, clock +5.2 ps from the mean
+    [INFO RSZ-0046] Found 105 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 104 hold buffers.
+    eco: 549 nets to route again
+    tpf_seq    eco         -25.3     -94.4       5.7       0.0   68688   0.4%                0   101.1
+    tpf_seq    final       -27.5    -105.5       5.7       0.0   68688   0.4%                      5.3
+
+That round routed clean in 101 minutes and ended at -25.3 ps of setup and +5.7 ps of hold. The
+worst setup paths are the far slices' ``hit_miss`` and ``crd_return`` inputs into their
+registers, at -25.3 to -10.1 ps, and context 1's ``buffer_valid`` through the idle prefix and
+the load into context 4's prepare gate, at -13.3 ps. The input paths are short, a port buffer
+and an AND3 after the 820 ps budget. With the budgets' reference clocked late and the register
+early at SS, the two derates alone take about 46 ps of the cycle, and the register gains only by
+a later clock, which the port registers' skew bounds. The ECO's skew step measured slice 2's miss
+register at +23.8 ps, too near the window for another 24 ps step. We stopped the second round,
+which sizes only, and ran fill, the GDS and the views on the first round's database.
+
+The sign-off run on that database, from the repository at commit e6db11a, ends
+``SIGNOFF OPEN`` with 26 checks passing and slack open. Setup misses by 27.5 ps at SS on nine
+endpoints (-105.4 ps in all), and the flow's final report reads the same -27.5 ps. Four are
+the far slices' ``hit_miss`` and ``crd_return`` registers (-27.5 to -12.3 ps), one context 4's
+prepare gate enable from context 1's ``buffer_valid`` (-13.3 ps), one ``u_rf2``'s read gate
+enable from ``cfg_progress_slot[3]`` (-10.6 ps) and three context 3's walk registers from the same
+``buffer_valid`` (-1.7 ps at most). Hold
+passes at every corner (+5.7 ps at FF, on a scan link between two contexts), and so do clock
+slew and the port registers' skew, whose farthest register sits 28.6 ps after the mean at SS.
+By sign-off's measure slice 2's miss register lies 14.8 ps after the mean, not 23.8 ps. The
+ECO's measure divides the late arrival by the late derate, but at SS the clock port's own
+driver gives 85.4 ps late against 67.1 ps early, more than the derates account for, so one
+more BUFx4 step ahead of that register would have stayed within the window.
+
+::
+
+    OPEN  slack        35 of 36 items passed
+    fail setup/func/SS: -0.027491 ns (at least 0), sl2_hit_miss to g_slice[2].u_throttle.miss_reg/D; 9 of 22602 endpoints miss, by 0.1054 ns in all
+    pass hold/func/FF: 0.005717 ns (at least 0), g_ctx[3].u_ctx.lines_walked[5]_reg/QN to g_ctx[5].u_ctx.lines_walked[1]_reg/SI
+    pass port_skew/func/SS/clk: 0.028597 ns (at most 0.05), u_intake.descriptor[83]_reg/CLK at 0.4783, mean 0.4498; 0 of 2745 port registers over
+    SIGNOFF OPEN tpf_seq (not signed off): 26 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - sixth pass, commit bbf1f92
+     - fourteenth pass, commit 400e085
+     - fifteenth pass, commit 400e085
+   * - setup at SS
+     - -23.4 ps, 10 endpoints
+     - -49.3 ps, 64 endpoints
+     - -27.5 ps, 9 endpoints
+   * - hold at FF
+     - -6.1 ps, 1 endpoint
+     - -13.1 ps, 6 endpoints
+     - +5.7 ps
+   * - port registers' skew at SS
+     - passes
+     - 64.7 ps, 1 register
+     - 28.6 ps, passes
+   * - flow's final report against sign-off, setup
+     - 
+     - -27.2 against -49.3 ps
+     - -27.5 against -27.5 ps
+   * - ECO hold buffers, nets routed again
+     - 
+     - 1,328, 2,990
+     - 104, 549
+
+The layout's routed databases come from the route stages of commit 83d8e8b (fourteenth pass),
+and commit b6ce626 changed the global route and route scripts since, so make would route the
+sequencer again. We ran the ECO, fill, GDS and views of commit e6db11a on them with the same
+commands as make, and stopped the ECO's second round, which make would have run since the
+first left a miss. Setup is 4.1 ps worse than the sixth pass's figure, on the far slices'
+inputs, whose registers the sixth pass's tree and ECO had clocked later. Scan shift passes on
+the final database (4 chains, 11,094 flops), and the layout check passes its SLVT share (0.4%),
+clock insertion (median 358.9 ps) and clock skew (farthest 43.5 ps from the mean). Flat timing
+needs the top and has not run on this database.
+
+
 What is open
 ------------
 
-- The sequencer from the mended RTL of commit 400e085 ends its ECO at -27.2 ps of setup and
-  -13.1 ps of hold on the flow's extraction, worse than its routed database, and its second
-  round crashed. Its sign-off run misses setup by 49.3 ps, hold by 13.1 ps and the port
-  registers' skew by 14.7 ps (Fourteenth pass). The items below come from the layouts of the
-  earlier RTL.
-- The tree stage's skew buffers ahead of a far port register have no bound on its distance
-  from the port registers' mean, and slice 2's miss register ended 64.7 ps after it.
-- The ECO's hold repair on the routed database put in 1,328 buffers and its route made new
-  setup and hold misses. Hold repair before detailed route with a larger margin on the scan
-  links would leave the round less to do, and has not been tried.
-- Setup misses by 20.7 ps on 11 endpoints, the far slices' credit and miss inputs and two paths
-  that slice 3's credit register launches (Fifth pass). Delaying the input registers further
-  would break the port registers' skew limit.
-- Hold misses by 5.6 ps at FF on one scan link that the ECO leaves.
-- The ECO's second round stops with RSZ-0074 on a net that the first round made, so only one
-  round has ever run on the sequencer.
-- Utilisation ended at 62.9% on the fourth pass's final database, above the check's window of
-  49.8% to 59.0%, and was not measured again in the fifth pass.
-- The read gate enable of ``u_rf2`` missed by 23.7 ps after detailed route on the flow's
-  extraction in the fourth pass, though not at sign-off.
+- Setup misses by 27.5 ps at SS on nine endpoints (Fifteenth pass). Four are the far slices'
+  ``hit_miss`` and ``crd_return`` registers, whose budget leaves them only a later clock within
+  the port registers' skew. The ECO's measure of a register's clock
+  reads up to 9 ps later than sign-off's, so it stopped short of a step that slice 2's miss
+  register had room for.
+- Context 1's ``buffer_valid`` reaches context 4's prepare gate enable through the idle prefix
+  and the load at -13.3 ps at sign-off, and context 3's walk registers at -1.7 ps. The gate is clocked about 200 ps before its
+  registers. A load target registered a cycle ahead would take the prefix off the enable, at the
+  cost of a cycle before a context that has just become idle can be loaded, which the rate runs
+  at ``NUM_CTX`` 4 would have to show harmless.
+- The tree stage still gives a far port register skew buffers without a bound, and only the ECO
+  takes out those beyond the window.
+- ``cfg_progress_slot[3]`` reaches ``u_rf2``'s read gate enable at -10.6 ps. The gate is clocked
+  about 300 ps before the registers, and its input budget counts from their mean arrival.
+- Utilisation ends at 61.9% at sign-off, above the check's window of 49.8% to 59.0%.
