@@ -118,7 +118,7 @@ Sequencer partition
    It accepts a descriptor when a queue slot is free, the ``clk`` logic is out of reset, the configuration set has arrived since the last ``clk`` reset, and ``cfg_run`` is set. It checks the descriptor and writes its two halves to SRAM 0 and SRAM 1. ``dsc_ready`` is a register output. Intake does not write SRAM 2 (see Progress record).
 
 ``tpf_seq_ctx`` (x ``NUM_CTX``)
-   A context holds one active descriptor: the row index, the row address, whether the second line of a straddling row is next, and the precomputed address, slice and tag of its next request. Contexts are loaded in arrival order. A context takes its next descriptor only once the last request of the old one has left, so a request that waits on its slice holds back no other descriptor. The loader reads the next descriptor as soon as a walk ends and keeps it in a staging register with the first step of its walk already added, so the walk moves in the cycle after the load. It loads the descriptor into the first context that holds no request, which registers alone decide, so the arbiter's grant stays off the contexts' clock gate enables. A context needs two cycles from one of its issues to its next, so one context alone issues every other cycle and two contexts keep issue at one per cycle.
+   A context holds one active descriptor: the row index, the row address, whether the second line of a straddling row is next, and the precomputed address, slice and tag of its next request. Contexts are loaded in arrival order. A context takes its next descriptor only once the last request of the old one has left, so a request that waits on its slice holds back no other descriptor. The loader reads the next descriptor as soon as a walk ends and keeps it in a staging register with the first step of its walk already added, so the walk moves in the cycle after the load. It loads the descriptor into the first context that holds no request, which registers alone decide, so the arbiter's grant stays off the contexts' clock gate enables. The load itself reaches only the registers' data inputs: a context's walk, prepare and probe gates open whenever a staged descriptor waits and the context holds no request, and the registers behind them hold unless they load or step. A context needs two cycles from one of its issues to its next, so one context alone issues every other cycle and two contexts keep issue at one per cycle.
 
 ``tpf_seq_issue``
    The issue decision takes one cycle. It is a round-robin pick over the contexts whose precomputed slice has a credit and an allowance. The grant is registered, and in the next cycle it loads the winner's request into that slice's output register, so a request leaves two edges after its decision. At most one request leaves the tile per cycle.

@@ -636,7 +636,10 @@ if {[info exists gate_skew_rounds]} {
 # to 17.8 ps at sign-off. Where a level sets port_skew_inputs, each register fed from those
 # ports that misses port_skew_target_ps gets buffers in series ahead of its clock pin. The
 # count is bounded so that its own launch keeps port_skew_launch_ps and the hold at its data
-# pins, at either corner, keeps port_skew_hold_ps before repair.
+# pins, at either corner, keeps port_skew_hold_ps before repair. Where a level sets
+# port_skew_window_ps, the register's clock also stays within that of the mean over all
+# registers, measured as the ECO measures it. Without that bound slice 2's miss register took
+# two buffers and ended 64.7 ps after the mean at sign-off, where 50 ps is allowed.
 proc pin_slack {pins kind} {
     set worst ""
     foreach pin $pins {
@@ -663,6 +666,21 @@ if {[info exists port_skew_inputs]} {
             if {[$master isBlock] || [string match ICG* [$master getName]]} continue
             dict set registers [$inst getName] 1
         }
+        set clock_mean ""
+        set late_derate 1.05    ;# the SDC's
+        if {[info exists port_skew_window_ps]} {
+            set arrival_sum 0.0
+            set register_count 0
+            foreach pin [all_registers -clock_pins] {
+                set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                set arrival [get_property $pin arrival_max_rise]
+                if {![string is double -strict $arrival]} continue
+                set arrival_sum [expr {$arrival_sum + $arrival}]
+                incr register_count
+            }
+            set clock_mean [expr {$arrival_sum / max(1, $register_count)}]
+        }
         set added 0
         foreach name [dict keys $registers] {
             # The scan pins are left out, since a scan link's hold is cheap to repair.
@@ -681,6 +699,11 @@ if {[info exists port_skew_inputs]} {
             set by_launch [expr {int(floor(($launch - $port_skew_launch_ps) / $gate_delay_step_ps))}]
             set by_hold [expr {int(floor(($hold - $port_skew_hold_ps) / $gate_delay_step_ps))}]
             set count [expr {min($wanted, $by_launch, $by_hold)}]
+            if {$clock_mean ne ""} {
+                set arrival [get_property [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"] arrival_max_rise]
+                set offset [expr {($arrival - $clock_mean) / $late_derate}]
+                set count [expr {min($count, int(floor(($port_skew_window_ps - $offset) / $gate_delay_step_ps)))}]
+            }
             if {$count < 1} continue
             set iterm [[$block findInst $name] findITerm CLK]
             lassign [$iterm getAvgXY] found pin_x pin_y

@@ -194,8 +194,11 @@ puts "eco: $removed_buffers clock buffers without a load removed"
 # registers. Without that bound the slice 3 miss register came 67.6 ps after that mean at
 # sign-off, where 50 ps is allowed.
 # Sign-off measures each register's latency midway between its early and late arrival and
-# compares it with the mean over all registers at SS. The late arrival over the SDC's late
-# derate gives that midpoint, and mean_clock_arrival gives the mean.
+# compares it with the mean over all registers at SS. Here each register's late arrival is
+# compared with the mean late arrival over all registers, and the difference taken over the
+# SDC's late derate. On the sequencer that read within 1.1 ps of sign-off's figure, where the
+# late arrival over the derate against mean_clock_arrival read 11.5 ps more, since the clock
+# port's driver gives its late and early delays apart by more than the derates.
 set late_derate 1.05
 proc pin_slack {pins kind} {
     set worst ""
@@ -260,8 +263,18 @@ if {$round == 1 && [info exists eco_port_skew_inputs]} {
             dict set port_cells [get_full_name $cell] $cell
         }
     }
-    set port_mean [mean_clock_arrival clk slow]
-    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $port_mean] ps at all registers"
+    set arrival_sum 0.0
+    set register_count 0
+    foreach pin [all_registers -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set arrival_sum [expr {$arrival_sum + $arrival / $late_derate}]
+        incr register_count
+    }
+    set port_mean [expr {$arrival_sum / max(1, $register_count)}]
+    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $port_mean] ps over $register_count registers"
 
     # The tree stage's skew buffers ahead of a port register count only its setup at placement.
     # Where the routed register sits beyond the window, the buffers nearest it are taken out, one

@@ -211,6 +211,7 @@ module tpf_seq #(
     logic [NUM_CTX-1:0]       cursor_free;
     logic [NUM_CTX-1:0]       context_active;
     logic [NUM_CTX-1:0]       context_load;
+    logic                     context_offered;
     logic [5:0]               context_load_slot;
     logic [47:4]              context_load_base;
     logic [31:4]              context_load_stride;
@@ -251,6 +252,7 @@ module tpf_seq #(
         .read_data             (queue_read_data),
         .cursor_free           (cursor_free),
         .context_active        (context_active),
+        .offered               (context_offered),
         .load                  (context_load),
         .load_base             (context_load_base),
         .load_stride           (context_load_stride),
@@ -268,6 +270,7 @@ module tpf_seq #(
             .clk                   (clk),
             .rst_n                 (rst_n),
             .scan_en               (scan_en),
+            .offered               (context_offered),
             .load                  (context_load[index]),
             .load_base             (context_load_base),
             .load_stride           (context_load_stride),

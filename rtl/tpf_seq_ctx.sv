@@ -7,6 +7,7 @@ module tpf_seq_ctx #(
     input  logic          scan_en,
 
     // LOAD
+    input  logic          offered,          // a staged descriptor waits for an idle context
     input  logic          load,
     input  logic [47:4]   load_base,
     input  logic [31:4]   load_stride,
@@ -76,6 +77,14 @@ module tpf_seq_ctx #(
     assign cursor_free = ~more;
     assign active = more | buffer_valid;
 
+    // The load comes through the loader's priority over every context's state, too late for a
+    // clock gate enable, whose gate is clocked about 200 ps before its registers. The gates open
+    // whenever a staged descriptor waits and this context is idle, which the load implies, and
+    // the registers behind them take the load on their data inputs.
+    logic        may_load;
+
+    assign may_load = offered & ~active;
+
     // Row shape
     logic [1:0]  first_quarter;
     logic [2:0]  end_quarter;               // first quarter plus length minus one
@@ -136,7 +145,7 @@ module tpf_seq_ctx #(
     tpf_clock_gate u_prepare_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (load | prepare),
+        .enable    (may_load | prepare),
         .scan_en   (scan_en),
         .gated_clk (prepare_clk)
     );
@@ -145,7 +154,7 @@ module tpf_seq_ctx #(
         if (load) begin
             next_row_address <= load_next_row_address;
             next_line <= load_next_line;
-        end else begin
+        end else if (prepare) begin
             next_row_address <= row_address + {16'b0, stride};
             next_line <= cursor_line + 42'd1;
         end
@@ -155,7 +164,7 @@ module tpf_seq_ctx #(
     tpf_clock_gate u_walk_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (load | fill),
+        .enable    (may_load | fill),
         .scan_en   (scan_en),
         .gated_clk (walk_clk)
     );
@@ -173,12 +182,12 @@ module tpf_seq_ctx #(
             rows_walked <= '0;
             lines_walked <= '0;
             repeats <= 1'b0;
-        end else if (straddle & ~second) begin
+        end else if (fill & straddle & ~second) begin
             cursor_line <= next_line;
             second <= 1'b1;
             lines_walked <= lines_walked + 9'd1;
             repeats <= 1'b0;
-        end else begin
+        end else if (fill) begin
             row_address <= next_row_address;
             cursor_line <= next_row_address[47:6];
             second <= 1'b0;
@@ -309,7 +318,7 @@ module tpf_seq_ctx #(
     tpf_clock_gate u_probe_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (load | probe_advance),
+        .enable    (may_load | probe_advance),
         .scan_en   (scan_en),
         .gated_clk (probe_walk_clk)
     );
@@ -350,11 +359,11 @@ module tpf_seq_ctx #(
             probe_second <= 1'b0;
             probe_rows_left <= load_rows_m1;
             probe_repeats <= 1'b0;
-        end else if (probe_straddle & ~probe_second) begin
+        end else if (probe_advance & probe_straddle & ~probe_second) begin
             probe_address <= probe_next_line;
             probe_second <= 1'b1;
             probe_repeats <= 1'b0;
-        end else begin
+        end else if (probe_advance) begin
             probe_row_address <= probe_next_row_address;
             probe_address <= probe_next_row_address[47:6];
             probe_second <= 1'b0;

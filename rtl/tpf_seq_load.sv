@@ -18,6 +18,7 @@ module tpf_seq_load #(
     // CONTEXTS
     input  logic [NUM_CTX-1:0] cursor_free,
     input  logic [NUM_CTX-1:0] context_active,
+    output logic               offered,
     output logic [NUM_CTX-1:0] load,
     output logic [47:4]        load_base,
     output logic [31:4]        load_stride,
@@ -107,6 +108,7 @@ module tpf_seq_load #(
     end
 
     // LOAD
+    assign offered = staged;
     assign load = take ? idle & ~idle_below : '0;
 
     // ACTIVE CONTEXTS

@@ -71,6 +71,7 @@ set port_skew_rounds 2
 set port_skew_target_ps 20
 set port_skew_launch_ps 40
 set port_skew_hold_ps 20      ;# the far slices' minimum budget leaves about 40 ps here
+set port_skew_window_ps 40    ;# sign-off allows 50 ps at SS
 
 # ROUTING
 set signal_layers M2-M6       ;# M1 carries only cell pins and rails
