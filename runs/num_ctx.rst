@@ -141,3 +141,42 @@ repository.
      - no lost cycle, all 16 items pass
 
 The sequencer synthesises to 56,369 cells from commit 400e085.
+
+The load off the clock gates
+----------------------------
+
+The sequencer's sign-off run on its fifteenth layout, of commit 400e085, missed setup by 13.3 ps
+at context 4's prepare gate enable, from context 1's ``buffer_valid`` through the loader's idle
+prefix into the load (runs/tpf_seq_route.rst, Fifteenth pass). The walk registers behind the
+same load missed by 1.7 ps at their data inputs, which are clocked about 200 ps after the gate.
+
+Commit c6c2c0d opens each context's walk, prepare and probe gates whenever the loader holds a
+staged descriptor and the context holds no request, which every load implies. The registers
+behind the gates now hold unless they load or step, so the load reaches only their data inputs,
+and each gate enable follows the staged bit and the context's own state. No cycle changes. We
+ran the bench on copies of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - idle contexts only (400e085)
+     - load off the gates (c6c2c0d)
+   * - twelve runs at ``NUM_CTX`` 12, ``issue_pct``
+     - 100
+     - 100
+   * - ``one_line`` at 4, tiles of two quarters
+     - 370 requests in 370 cycles
+     - 370 in 370
+   * - ``one_line`` at 4, tiles of four quarters
+     - 508 in 508
+     - 508 in 508
+
+::
+
+    RESULT one-row tiles: 370 requests from cycle 335 to 704, 370 cycles, 0 gaps
+    RESULT one-row tiles: 508 requests from cycle 335 to 842, 508 cycles, 0 gaps
+
+The registers behind the gates take a hold multiplexer each, so the sequencer grows by about one
+cell for each of their bits. The patched runs at ``NUM_CTX`` 8 were not repeated, and the change
+has not been timed after the clock tree.
