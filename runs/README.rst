@@ -844,3 +844,30 @@ bank's is from the fourth pass's GDS, the sequencer's from the fifteenth pass's,
      - 0 (drc), 0 (routing)
      - 68,688 cells
      - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, commit c6c2c0d, detailed placement
+     - +8.6
+     - 0.0
+     - +5.3
+     - 
+     - not routed
+     - 61,395 cells, 55.1%
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, commit c6c2c0d, clock tree
+     - -29.8
+     - -90.9
+     - -17.2
+     - 
+     - not routed
+     - 72,182 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - fifteenth pass, commit c6c2c0d, global route
+     - -29.6
+     - -128.6
+     - -2.2
+     - 
+     - 0 (global route)
+     - 72,615 cells
+     - :doc:`tpf_seq_route`

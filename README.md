@@ -8,7 +8,7 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). The sequencer is being built again from synthesis on commit c6c2c0d, and its figures below are those of commit 400e085's layout. The top has no layout from the mended RTL: a build against the sequencer's fifteenth-pass views reached detailed route and was stopped when the RTL changed, so the top's figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit c6c2c0d, the last change to RTL, flow or tests, in 11.9 minutes.
+The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). The sequencer is being built again from synthesis on commit c6c2c0d and had reached detailed route, so its figures below are those of commit 400e085's layout. The top has no layout from the mended RTL: a build against the sequencer's fifteenth-pass views reached detailed route and was stopped when the RTL changed, so the top's figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit c6c2c0d, the last change to RTL, flow or tests, in 11.9 minutes.
 
 | level | RTL | layout | sign-off run | verdict |
 |---|---|---|---|---|
@@ -66,7 +66,7 @@ Open:
 
 - The sequencer misses setup by 27.5 ps at SS on nine endpoints, 4.1 ps more than the 23.4 ps listed before the mends, though hold and the port registers' skew, which missed then, now pass. Four endpoints are the far slices' `hit_miss` and `crd_return` registers: after their 820 ps budget the derates alone take about 46 ps, and only a later clock, within the port registers' skew, gains them time. The ECO read a register's clock 11.5 ps later than sign-off does and so stopped one delay step short at slice 2's miss register. Commit c6c2c0d measures as sign-off does, within 1.1 ps on that database, and bounds the tree stage's skew buffers by the same window. Context 1's `buffer_valid` reaches context 4's prepare gate enable through the loader's idle prefix at -13.3 ps, a path of the loader mend into a gate clocked about 200 ps before its registers, which commit c6c2c0d takes off the enable, and `cfg_progress_slot[3]` reaches `u_rf2`'s read gate enable at -10.6 ps (signoff/pending).
 - The sequencer's routed database comes from the route stages of commit 83d8e8b. Commit b6ce626 reads the SDC after the wires in global route and in the route stage's reports, so make would route the sequencer again. Its ECO's second round, which make runs after a round that leaves a miss, was not run. Flat timing has not run on this layout.
-- The sequencer from commit c6c2c0d synthesises to 60,736 cells, 4,367 more than from commit 400e085 for the hold multiplexers behind its contexts' gates, and its floorplan at the same utilisation grows from 99.468 x 180.090 um to 101.466 x 183.600 um. The top's die will grow with it by about 2 um east-west. Its placement meets setup with 8.6 ps to spare at 55.1%, and its later stages were running when this pass landed.
+- The sequencer from commit c6c2c0d synthesises to 60,736 cells, 4,367 more than from commit 400e085 for the hold multiplexers behind its contexts' gates, and its floorplan at the same utilisation grows from 99.468 x 180.090 um to 101.466 x 183.600 um. The top's die will grow with it by about 2 um east-west. Its placement meets setup with 8.6 ps to spare at 55.1%, and global route ends with no overflow at -29.6 ps of setup and -2.2 ps of hold, with no context gate enable among the worst paths, the far slices' `crd_return` inputs worst. Its detailed route was running when this pass landed (runs/tpf_seq_route.rst, The sequencer from commit c6c2c0d).
 - The flow's global route, route, ECO and finish stages changed after the bank's layout, so make would build the bank again from its global route. Its layout and sign-off stand as they are.
 - The top has no layout from the present RTL. Its last layout and sign-off run are of commit bbf1f92's RTL (eleventh pass) and end `SIGNOFF OPEN`: setup misses by 73.7 ps at SS on 26 fill paths into the banks, `sl2_req_addr[20]` misses its output budget by 6.3 ps, and 13 pins break the slew limit on long wires that cross bank 0. Flat timing of that build misses setup by 81.9 ps and hold at FF by 12.5 ps on 161 paths from the top's configuration registers into the sequencer (runs/tpf_top_route.rst, Eleventh pass). The top's trial layout of commit 400e085's RTL against the sequencer's clock tree views read -77.5 ps against the sequencer's routed views of the fourteenth pass (runs/tpf_top_route.rst, Fourteenth pass).
 - In shift mode the top's `scan_en` reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and missed by 532 ps in the clean build. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path between the clocks through the port would remove a bound that sign-off requires.
