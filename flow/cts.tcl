@@ -70,6 +70,35 @@ if {[info exists port_fed_partitions]} {
     }
 }
 
+# MACRO CLOCK GATES
+# The tree builder leaves a net with one sink unbuffered, so a clock gate that drives a register
+# file's clock pin alone drove its whole wire and pin. From an ICGx1 that took 170 to 217 ps with
+# 380 to 530 ps of slew at SS, and the latency balancer then delayed every other branch to match,
+# which put all registers 130 ps later. Where a level sets macro_gate_buffer, each such pin gets
+# that buffer beside it.
+if {[info exists macro_gate_buffer]} {
+    set gate_buffer_master [[ord::get_db] findMaster $macro_gate_buffer]
+    foreach iterm [sram_clock_iterms] {
+        set net [$iterm getNet]
+        if {![gated_net $net]} continue
+        set inst_name [[$iterm getInst] getName]
+        set name "clkbuf_gate_[string map {. _} $inst_name]_[[$iterm getMTerm] getName]"
+        set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+        set buffered_net [odb::dbNet_create $block "clknet_$name"]
+        $buffered_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered_net
+        $iterm connect $buffered_net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts "cts: $inst_name/[[$iterm getMTerm] getName] buffered behind its clock gate"
+    }
+    global_connect
+    detailed_placement
+}
+
 # TREE
 clock_tree_synthesis \
     -buf_list $clock_buffers \

@@ -55,6 +55,7 @@ set hold_margin_ps 5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set macro_gate_buffer BUFx12f_ASAP7_75t_L
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_delay_step_ps 16       ;# one BUFx4 at the slow corner
 set sram_delay_rounds 12
