@@ -871,3 +871,48 @@ bank's is from the fourth pass's GDS, the sequencer's from the fifteenth pass's,
      - 0 (global route)
      - 72,615 cells
      - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - sixteenth pass, commit 16acd5c, clock tree
+     - -17.7
+     - -31.5
+     - +4.9
+     - 
+     - 
+     - 70,463 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - sixteenth pass, commit 16acd5c, global route
+     - -18.8
+     - -45.7
+     - -1.3
+     - 0
+     - 
+     - 70,778 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - sixteenth pass, commit 16acd5c, detailed route
+     - -21.6
+     - -70.9
+     - 0.0
+     - 
+     - 0
+     - 70,778 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - sixteenth pass trial, sequencer's global-route views, clock tree
+     - -87.2
+     - -508.7
+     - +3.4
+     - 
+     - 
+     - 34,920 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - sixteenth pass trial, sequencer's global-route views, global route
+     - -104.4
+     - -956.2
+     - -22.5
+     - 0
+     - 
+     - 34,938 cells
+     - :doc:`tpf_top_route`

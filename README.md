@@ -8,12 +8,12 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). The sequencer is being built again from synthesis on commit c6c2c0d and had reached detailed route, so its figures below are those of commit 400e085's layout. The top has no layout from the mended RTL: a build against the sequencer's fifteenth-pass views reached detailed route and was stopped when the RTL changed, so the top's figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit c6c2c0d, the last change to RTL, flow or tests, in 11.9 minutes.
+The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). Its figures below are those of that layout, the last one signed. Commit 16acd5c buffers the register files' gated clock pins, which took about 110 ps off the sequencer's tree, and the sequencer of commit c6c2c0d's RTL built with it reads -21.6 ps of setup after detailed route, against -32.4 ps for commit 400e085's. Its ECO was routing when this pass landed, and it has no GDS or sign-off run yet (runs/tpf_seq_route.rst, Sixteenth pass). The top has no layout from the mended RTL, so its figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit 16acd5c, the last change to RTL, flow or tests, in 13.8 minutes.
 
 | level | RTL | layout | sign-off run | verdict |
 |---|---|---|---|---|
 | `tpf_bank` | unchanged since commit 0ab1f13 | built from synthesis in the thirteenth pass | repository at 44345e7 | `SIGNOFF PASS`, 28 checks |
-| `tpf_seq` | commit 400e085 (present RTL c6c2c0d has no layout yet) | route stages of commit 83d8e8b (fourteenth pass), ECO, fill, GDS and views of commit e6db11a (fifteenth pass) | repository at e6db11a | `SIGNOFF OPEN`, 26 checks pass, slack open |
+| `tpf_seq` | commit 400e085 (present RTL c6c2c0d routed with the flow of commit 16acd5c, ECO and sign-off not yet run to the end) | route stages of commit 83d8e8b (fourteenth pass), ECO, fill, GDS and views of commit e6db11a (fifteenth pass) | repository at e6db11a | `SIGNOFF OPEN`, 26 checks pass, slack open |
 | `tpf_top` | commit c6c2c0d | none from the mended RTL; the last layout is of commit bbf1f92's RTL (eleventh pass) | repository at 4bd894f, on commit bbf1f92's RTL | `SIGNOFF OPEN`, 25 checks pass; not valid for the present RTL |
 
 The table below gives each target of the specification with the figure that meets or misses it and the run that made it.
@@ -57,7 +57,7 @@ Closed:
 - RTL of every unit at full size, with a bench test for each of the five port defects above that fails on the RTL before its mend, and a patch of the bench that checks the issue rate at `NUM_CTX` 4.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
 - Constraints for both modes at every level and sign-off configurations. The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read, so every stage after the tree reads the SDC once its wires are estimated or extracted.
-- The flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree with SRAM and partition clock pins and skew buffers ahead of late clock gates and far port registers, global route with repair, detailed route, an ECO of up to two rounds on the extracted database, fill, GDS and one timing view a corner. The ECO keeps each port register within 40 ps of sign-off's mean clock arrival, taking out tree skew buffers beyond it, estimates the nets that its repair makes or changes, and leaves the scan flops' SE pins out of hold repair where a level asks. At the top it repairs hold alone, after threshold voltage swaps for setup.
+- The flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree with SRAM and partition clock pins, a buffer behind each register file's clock gate, and skew buffers ahead of late clock gates and far port registers, global route with repair, detailed route, an ECO of up to two rounds on the extracted database, fill, GDS and one timing view a corner. The ECO keeps each port register within 40 ps of sign-off's mean clock arrival, taking out tree skew buffers beyond it, estimates the nets that its repair makes or changes, and leaves the scan flops' SE pins out of hold repair where a level asks. At the top it repairs hold alone, after threshold voltage swaps for setup.
 - The staging bank is signed off: its run ends `SIGNOFF PASS` with 28 checks (setup +6.2 ps, hold +10.5 ps, clock slew 53.8 ps at TT, power 31.2 mW, IR drop 0.20%), runs/tpf_bank_route.rst, Thirteenth pass.
 - The sequencer's layout from the present RTL passes hold at every corner (+5.7 ps at FF), clock slew, the port registers' skew (28.6 ps at SS), routing, DRC, LVS, IR drop (0.29%) and power (21.4 mW), scan shift passes on its 4 chains of 11,094 flops, and so does the layout check (SLVT 0.4%, clock skew 43.5 ps at most from the mean). The flow's final report reads the same setup as sign-off, -27.5 ps (runs/tpf_seq_route.rst, Fifteenth pass).
 - The project's own checks, each seen to fail on its bad inputs: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels (`make flat-timing`).
@@ -66,15 +66,17 @@ Open:
 
 - The sequencer misses setup by 27.5 ps at SS on nine endpoints, 4.1 ps more than the 23.4 ps listed before the mends, though hold and the port registers' skew, which missed then, now pass. Four endpoints are the far slices' `hit_miss` and `crd_return` registers: after their 820 ps budget the derates alone take about 46 ps, and only a later clock, within the port registers' skew, gains them time. The ECO read a register's clock 11.5 ps later than sign-off does and so stopped one delay step short at slice 2's miss register. Commit c6c2c0d measures as sign-off does, within 1.1 ps on that database, and bounds the tree stage's skew buffers by the same window. Context 1's `buffer_valid` reaches context 4's prepare gate enable through the loader's idle prefix at -13.3 ps, a path of the loader mend into a gate clocked about 200 ps before its registers, which commit c6c2c0d takes off the enable, and `cfg_progress_slot[3]` reaches `u_rf2`'s read gate enable at -10.6 ps (signoff/pending).
 - The sequencer's routed database comes from the route stages of commit 83d8e8b. Commit b6ce626 reads the SDC after the wires in global route and in the route stage's reports, so make would route the sequencer again. Its ECO's second round, which make runs after a round that leaves a miss, was not run. Flat timing has not run on this layout.
-- The sequencer from commit c6c2c0d synthesises to 60,736 cells, 4,367 more than from commit 400e085 for the hold multiplexers behind its contexts' gates, and its floorplan at the same utilisation grows from 99.468 x 180.090 um to 101.466 x 183.600 um. The top's die will grow with it by about 2 um east-west. Its placement meets setup with 8.6 ps to spare at 55.1%, and global route ends with no overflow at -29.6 ps of setup and -2.2 ps of hold, with no context gate enable among the worst paths, the far slices' `crd_return` inputs worst. Its detailed route was running when this pass landed (runs/tpf_seq_route.rst, The sequencer from commit c6c2c0d).
+- The sequencer from commit c6c2c0d synthesises to 60,736 cells, 4,367 more than from commit 400e085 for the hold multiplexers behind its contexts' gates, and its floorplan at the same utilisation grows from 99.468 x 180.090 um to 101.466 x 183.600 um. The top's die will grow with it by about 2 um east-west. Its placement meets setup with 8.6 ps to spare at 55.1% (runs/tpf_seq_route.rst, The sequencer from commit c6c2c0d).
+- With the flow of commit 16acd5c, that sequencer's tree comes at 364 to 425 ps at SS, where it came at 487 to 575 ps behind 118 of the balancer's delay buffers. After the tree it reads -17.7 ps of setup and +4.9 ps of hold, at global route -18.8 ps and -1.3 ps with no overflow, and after detailed route -21.6 ps and 0.0 ps with no violation, on 70,778 cells. The worst paths after route are `rst_n` into context 10's walk gate enable (-21.6 ps) and the far slices' credit registers (-21.5 and -10.1 ps). The ECO's first round repaired setup to -2.3 ps in its own session and put in 140 hold buffers, and its route, on its second attempt after DRT-1231 on a scan input, was running when this pass landed (runs/tpf_seq_route.rst, Sixteenth pass).
 - The flow's global route, route, ECO and finish stages changed after the bank's layout, so make would build the bank again from its global route. Its layout and sign-off stand as they are.
+- The top's own tree is 565 to 709 ps deep at SS against the sequencer's new views: the tree builder balances the top's registers against the banks' registers, which it counts from the banks' views, and the root buffer comes 211 ps after the clock port. A trial build to global route read -104.4 ps, the far slices' inputs into the sequencer worst, where the last repeater drives the sequencer's pin with 309 ps of slew, under the 320 ps limit. Feeding the banks from the nearest ungated tree net took the top's median from 576 to 474 ps but put bank 0 230 ps late, so a bank's feed has to be chosen by its arrival (runs/tpf_top_route.rst, Sixteenth pass).
 - The top has no layout from the present RTL. Its last layout and sign-off run are of commit bbf1f92's RTL (eleventh pass) and end `SIGNOFF OPEN`: setup misses by 73.7 ps at SS on 26 fill paths into the banks, `sl2_req_addr[20]` misses its output budget by 6.3 ps, and 13 pins break the slew limit on long wires that cross bank 0. Flat timing of that build misses setup by 81.9 ps and hold at FF by 12.5 ps on 161 paths from the top's configuration registers into the sequencer (runs/tpf_top_route.rst, Eleventh pass). The top's trial layout of commit 400e085's RTL against the sequencer's clock tree views read -77.5 ps against the sequencer's routed views of the fourteenth pass (runs/tpf_top_route.rst, Fourteenth pass).
 - In shift mode the top's `scan_en` reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and missed by 532 ps in the clean build. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path between the clocks through the port would remove a bound that sign-off requires.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again.
 - The top's IR check stands in `signoff/pending`: the feed points are the crossings of the chip's M8 straps with our M7 supply wires, and the chip has not stated its M8 pitch. The reserved M7 track offset (x = 0.144 + 0.192k um) also awaits the chip's confirmation.
 - The sequencer ends above its utilisation window (49.8% to 59.0%), since the tree, hold buffers and repair grow it by more than the 6% allowance that sized its core.
 - Each sequencer scan chain holds about 2,700 flops against about 550 elsewhere, because the top's 24 scan ports give the sequencer four chains (review finding F-7).
-- Runs do not repeat exactly across machines: the sequencer's detailed route read -45.0 ps on one machine and -46.1 ps on another from the same inputs, and its placement once gave two databases from the same inputs at eight threads.
+- The sequencer's sixteenth-pass tree and global route ran at three threads in a scratch checkout, and make took their databases with stamps of the same inputs, so make at eight threads may build other databases there. Runs do not repeat exactly across machines: the sequencer's detailed route read -45.0 ps on one machine and -46.1 ps on another from the same inputs, and its placement once gave two databases from the same inputs at eight threads.
 - The four-state run takes six modules from Yosys's output rather than from the RTL, because Icarus cannot parse their packed-array selects (runs/four_state.rst).
 - Surviving mutants that no test at the ports reaches are listed with their reasons in runs/mutants.rst; the bars are met at every level.
 
