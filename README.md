@@ -8,7 +8,7 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). Its figures below are those of that layout, the last one signed. Commit 16acd5c buffers the register files' gated clock pins, which took about 110 ps off the sequencer's tree, and the sequencer of commit c6c2c0d's RTL built with it reads -21.6 ps of setup after detailed route, against -32.4 ps for commit 400e085's. Its ECO was routing when this pass landed, and it has no GDS or sign-off run yet (runs/tpf_seq_route.rst, Sixteenth pass). The top has no layout from the mended RTL, so its figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit 16acd5c, the last change to RTL, flow or tests, in 13.8 minutes.
+The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The sequencer's layout from commit 400e085 ends `SIGNOFF OPEN`: setup misses by 27.5 ps at SS on nine endpoints, while hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Fifteenth pass). Its figures below are those of that layout, the last one signed. Commit 16acd5c buffers the register files' gated clock pins, which took about 110 ps off the sequencer's tree, and the sequencer of commit c6c2c0d's RTL built with it reads -21.6 ps of setup after detailed route, against -32.4 ps for commit 400e085's. Its ECO was stopped in its route when this pass landed, and it has no GDS or sign-off run yet (runs/tpf_seq_route.rst, Sixteenth pass). The top has no layout from the mended RTL, so its figures below still come from the layout of commit bbf1f92's RTL and do not sign off the present design. CI from a clean clone with an empty home passed 10 of 10 steps on commit 16acd5c, the last change to RTL, flow or tests, in 13.8 minutes.
 
 | level | RTL | layout | sign-off run | verdict |
 |---|---|---|---|---|
@@ -67,7 +67,7 @@ Open:
 - The sequencer misses setup by 27.5 ps at SS on nine endpoints, 4.1 ps more than the 23.4 ps listed before the mends, though hold and the port registers' skew, which missed then, now pass. Four endpoints are the far slices' `hit_miss` and `crd_return` registers: after their 820 ps budget the derates alone take about 46 ps, and only a later clock, within the port registers' skew, gains them time. The ECO read a register's clock 11.5 ps later than sign-off does and so stopped one delay step short at slice 2's miss register. Commit c6c2c0d measures as sign-off does, within 1.1 ps on that database, and bounds the tree stage's skew buffers by the same window. Context 1's `buffer_valid` reaches context 4's prepare gate enable through the loader's idle prefix at -13.3 ps, a path of the loader mend into a gate clocked about 200 ps before its registers, which commit c6c2c0d takes off the enable, and `cfg_progress_slot[3]` reaches `u_rf2`'s read gate enable at -10.6 ps (signoff/pending).
 - The sequencer's routed database comes from the route stages of commit 83d8e8b. Commit b6ce626 reads the SDC after the wires in global route and in the route stage's reports, so make would route the sequencer again. Its ECO's second round, which make runs after a round that leaves a miss, was not run. Flat timing has not run on this layout.
 - The sequencer from commit c6c2c0d synthesises to 60,736 cells, 4,367 more than from commit 400e085 for the hold multiplexers behind its contexts' gates, and its floorplan at the same utilisation grows from 99.468 x 180.090 um to 101.466 x 183.600 um. The top's die will grow with it by about 2 um east-west. Its placement meets setup with 8.6 ps to spare at 55.1% (runs/tpf_seq_route.rst, The sequencer from commit c6c2c0d).
-- With the flow of commit 16acd5c, that sequencer's tree comes at 364 to 425 ps at SS, where it came at 487 to 575 ps behind 118 of the balancer's delay buffers. After the tree it reads -17.7 ps of setup and +4.9 ps of hold, at global route -18.8 ps and -1.3 ps with no overflow, and after detailed route -21.6 ps and 0.0 ps with no violation, on 70,778 cells. The worst paths after route are `rst_n` into context 10's walk gate enable (-21.6 ps) and the far slices' credit registers (-21.5 and -10.1 ps). The ECO's first round repaired setup to -2.3 ps in its own session and put in 140 hold buffers, and its route, on its third attempt after DRT-1231 on two scan inputs of neighbouring completion slots, was running when this pass landed. Each such stop adds one net and costs the round's whole route again, about 45 minutes (runs/tpf_seq_route.rst, Sixteenth pass).
+- With the flow of commit 16acd5c, that sequencer's tree comes at 364 to 425 ps at SS, where it came at 487 to 575 ps behind 118 of the balancer's delay buffers. After the tree it reads -17.7 ps of setup and +4.9 ps of hold, at global route -18.8 ps and -1.3 ps with no overflow, and after detailed route -21.6 ps and 0.0 ps with no violation, on 70,778 cells. The worst paths after route are `rst_n` into context 10's walk gate enable (-21.6 ps) and the far slices' credit registers (-21.5 and -10.1 ps). The ECO's first round repaired setup to -2.3 ps in its own session and put in 140 hold buffers, and its route, on its third attempt after DRT-1231 on two scan inputs of neighbouring completion slots, was stopped in its third iteration when this pass landed. Each such stop adds one net and costs the round's whole route again, about 45 minutes (runs/tpf_seq_route.rst, Sixteenth pass).
 - The flow's global route, route, ECO and finish stages changed after the bank's layout, so make would build the bank again from its global route. Its layout and sign-off stand as they are.
 - The top's own tree is 565 to 709 ps deep at SS against the sequencer's new views: the tree builder balances the top's registers against the banks' registers, which it counts from the banks' views, and the root buffer comes 211 ps after the clock port. A trial build to global route read -104.4 ps, the far slices' inputs into the sequencer worst, where the last repeater drives the sequencer's pin with 309 ps of slew, under the 320 ps limit. Feeding the banks from the nearest ungated tree net took the top's median from 576 to 474 ps but put bank 0 230 ps late. Fed by arrival, the north banks came within 9 ps of their offset, but the far slices' inputs read -122.2 ps after the tree, since the macro step aims a partition at the registers' median on the early derate while the budgets count from the register nearest the mean on the late one, and the top's registers spread over 150 ps (runs/tpf_top_route.rst, Sixteenth pass).
 - The top has no layout from the present RTL. Its last layout and sign-off run are of commit bbf1f92's RTL (eleventh pass) and end `SIGNOFF OPEN`: setup misses by 73.7 ps at SS on 26 fill paths into the banks, `sl2_req_addr[20]` misses its output budget by 6.3 ps, and 13 pins break the slew limit on long wires that cross bank 0. Flat timing of that build misses setup by 81.9 ps and hold at FF by 12.5 ps on 161 paths from the top's configuration registers into the sequencer (runs/tpf_top_route.rst, Eleventh pass). The top's trial layout of commit 400e085's RTL against the sequencer's clock tree views read -77.5 ps against the sequencer's routed views of the fourteenth pass (runs/tpf_top_route.rst, Fourteenth pass).
