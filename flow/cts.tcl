@@ -170,57 +170,145 @@ foreach entry $sram_clock_pins {
 global_connect
 
 # FAR REGISTERS
-# The tree builder hangs sparse registers on upper buffers of the register tree. In the eighth
-# pass 80 register clock pins of the top, 60 to 143 um from such a buffer, saw up to 204 ps of
-# slew at TT at sign-off. Given a buffer of their own beside them, fed from the same net, they
-# came one buffer late and global route read 26 ps more of setup loss. Where a level sets
-# leaf_reach_um, the registers of a clock net further than that from its driver take a buffer
-# at their centre, fed from the net above that driver, so that they keep their depth in the tree.
-if {[info exists leaf_reach_um]} {
-    set reach [expr {$leaf_reach_um * [$block getDbUnitsPerMicron]}]
-    set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
-    set moved 0
-    set added 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
+# The tree builder hangs sparse registers on upper buffers of the register tree, up to 143 um
+# from them, which gives up to 204 ps of clock slew at TT where 60 ps is allowed. Where a level
+# sets leaf_reach_um, the registers of a clock net further than that from its driver are grouped
+# within half that reach of the first of each group, and each group takes a buffer at its centre.
+# A net's far registers can lie on several sides of its driver, and one buffer for them all
+# would drive long wires. The buffer is fed from the tree net behind the same clock gate, or
+# none, whose driver comes latest within that reach of it, but no later than the driver above the
+# old one, so that the group keeps its depth in the tree without a long wire ahead of its buffer.
+# Where no such driver is within reach, the nearest one feeds it. The leaf step below delays a
+# group that comes early.
+proc clock_domain {net} {
+    while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
         }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return [$net getName]
+        }
+        set net $input
+    }
+}
+
+proc driver_arrival {driver} {
+    return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+if {[info exists leaf_reach_um]} {
+    set reach [expr {$leaf_reach_um * [$block getDbUnitsPerMicron]}]
+    set leaf_master [[ord::get_db] findMaster $sram_clock_buffer]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set arrival [driver_arrival $iterm]
+                if {![string is double -strict $arrival]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend tree_nets [list $net [clock_domain $net] $arrival $x $y]
+            }
+        }
+    }
+    set moved 0
+    set added 0
+    foreach entry $tree_nets {
+        set net [lindex $entry 0]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
         set parent [[[$driver getInst] findITerm A] getNet]
         if {$parent eq "NULL"} continue
+        set domain [clock_domain $parent]
+        set parent_arrival ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent_arrival [driver_arrival $iterm]
+            }
+        }
+        if {![string is double -strict $parent_arrival]} {
+            set parent_arrival [driver_arrival $driver]
+        }
         lassign [$driver getAvgXY] found driver_x driver_y
-        set far {}
-        set sum_x 0
-        set sum_y 0
+        set clusters {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
             if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
-            lappend far $iterm
-            incr sum_x $x
-            incr sum_y $y
+            set joined 0
+            for {set index 0} {$index < [llength $clusters]} {incr index} {
+                lassign [lindex $clusters $index] seed_x seed_y members
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+                    lset clusters $index [list $seed_x $seed_y [linsert $members end $iterm]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend clusters [list $x $y [list $iterm]]
+            }
         }
-        if {[llength $far] == 0} continue
-        set name "clkreach_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
-        set buffer [odb::dbInst_create $block $leaf_master $name]
-        set far_net [odb::dbNet_create $block "clknet_$name"]
-        $far_net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $far_net
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $far_net
+        foreach cluster $clusters {
+            set far [lindex $cluster 2]
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set centre_x [expr {$sum_x / [llength $far]}]
+            set centre_y [expr {$sum_y / [llength $far]}]
+            set feed $parent
+            set latest ""
+            set nearest ""
+            set nearest_net ""
+            foreach candidate $tree_nets {
+                lassign $candidate candidate_net candidate_domain arrival x y
+                if {$candidate_domain ne $domain || $arrival > $parent_arrival} continue
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance <= $reach && ($latest eq "" || $arrival > $latest)} {
+                    set latest $arrival
+                    set feed $candidate_net
+                }
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set nearest_net $candidate_net
+                }
+            }
+            if {$latest eq "" && $nearest_net ne ""} {
+                set feed $nearest_net
+            }
+            set name "clkreach_${added}_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
+            set buffer [odb::dbInst_create $block $leaf_master $name]
+            set far_net [odb::dbNet_create $block "clknet_$name"]
+            $far_net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $far_net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            $buffer setLocation $centre_x $centre_y
+            $buffer setPlacementStatus PLACED
+            incr moved [llength $far]
+            incr added
         }
-        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $buffer setPlacementStatus PLACED
-        incr moved [llength $far]
-        incr added
     }
     global_connect
     puts "cts: $moved registers further than $leaf_reach_um um from their clock driver moved to $added buffers beside them"
@@ -234,6 +322,107 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set reports $out/reports
+
+# CLOCK ARRIVALS
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Clock and arrival at each register, clock gates and macros left out.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        dict set arrivals [$inst getName] [list [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]]
+    }
+    return $arrivals
+}
+
+proc macro_clock_iterms {} {
+    set found [sram_clock_iterms]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fake* [$master getName]]} continue
+        lappend found [$inst findITerm clk]
+    }
+    return $found
+}
+
+# The mean of the view's shortest and longest clock tree paths, for a rising clock.
+proc view_insertion {master_name} {
+    set handle [open build/$master_name/views/${master_name}_slow.lib]
+    set text [read $handle]
+    close $handle
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $kind;" $text]
+        if {$start < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $text $start end] -> value]} {
+            error "cts: no $kind in the slow view of $master_name"
+        }
+        lappend paths $value
+    }
+    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+proc register_median_arrival {} {
+    set macro_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_masters [[$inst getMaster] getName]
+        }
+    }
+    set arrivals {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_check]} continue
+        if {[get_property [get_cells -of_objects [$path_end pin]] ref_name] in $macro_masters} continue
+        lappend arrivals [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc macro_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach iterm [macro_clock_iterms] {
+        set inst_name [[$iterm getInst] getName]
+        foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells $inst_name] -group_path_count 1000 -endpoint_path_count 1] {
+            set clock_pin [get_full_name [[$path_end target_clk_path] pin]]
+            dict set arrivals $clock_pin [sta::time_sta_ui [$path_end target_clk_delay]]
+        }
+    }
+    return $arrivals
+}
+
+set insertion [dict create]
+foreach iterm [macro_clock_iterms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match fake* $master_name]} {
+        dict set insertion [[$iterm getInst] getName] 0.0
+    } else {
+        dict set insertion [[$iterm getInst] getName] [view_insertion $master_name]
+    }
+}
+
+# A level may set macro_clock_offset_ps, a later target for the registers of some partitions,
+# by instance. Their inputs then have that much more of the cycle and their outputs less.
+proc macro_offset {inst_name} {
+    global macro_clock_offset_ps
+    if {[info exists macro_clock_offset_ps] && [dict exists $macro_clock_offset_ps $inst_name]} {
+        return [dict get $macro_clock_offset_ps $inst_name]
+    }
+    return 0.0
+}
+
+# PARTITIONS
+# The top feeds its partitions from the tree and mends the clock wires that cross them before
+# the steps below balance the leaves, so that those steps see the branches as they will be routed.
+if {[llength $tree_fed_pins]} {
+    source flow/cts_partitions.tcl
+}
 
 # CLOCK GATE ARRIVAL
 # The tree builder balances the branches behind clock gates against the ungated registers
@@ -260,24 +449,6 @@ proc gated_sinks {gate} {
         }
     }
     return $sinks
-}
-
-proc median {values} {
-    set values [lsort -real $values]
-    return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-# Clock and arrival at each register, clock gates and macros left out.
-proc register_arrivals {} {
-    set arrivals [dict create]
-    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
-        if {![$path_end is_check]} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-        dict set arrivals [$inst getName] [list [get_name [$path_end target_clk]] [sta::time_sta_ui [$path_end target_clk_delay]]]
-    }
-    return $arrivals
 }
 
 proc gate_arrivals {gate_sinks} {
@@ -435,243 +606,6 @@ if {[info exists leaf_delay_rounds]} {
 # 180 ps longer than a bank's. Buffers go in series ahead of each macro clock pin until the
 # macro's registers, its pin arrival plus the insertion in its slow view, are within half a
 # buffer's delay of the level's register median at the slow corner. A later pin stays.
-proc macro_clock_iterms {} {
-    set found [sram_clock_iterms]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [string match fake* [$master getName]]} continue
-        lappend found [$inst findITerm clk]
-    }
-    return $found
-}
-
-# The mean of the view's shortest and longest clock tree paths, for a rising clock.
-proc view_insertion {master_name} {
-    set handle [open build/$master_name/views/${master_name}_slow.lib]
-    set text [read $handle]
-    close $handle
-    set paths {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set start [string first "timing_type : $kind;" $text]
-        if {$start < 0 || ![regexp {values\("([0-9.]+)"\)} [string range $text $start end] -> value]} {
-            error "cts: no $kind in the slow view of $master_name"
-        }
-        lappend paths $value
-    }
-    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-}
-
-proc register_median_arrival {} {
-    set macro_masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macro_masters [[$inst getMaster] getName]
-        }
-    }
-    set arrivals {}
-    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
-        if {![$path_end is_check]} continue
-        if {[get_property [get_cells -of_objects [$path_end pin]] ref_name] in $macro_masters} continue
-        lappend arrivals [sta::time_sta_ui [$path_end target_clk_delay]]
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-proc macro_pin_arrivals {} {
-    set arrivals [dict create]
-    foreach iterm [macro_clock_iterms] {
-        set inst_name [[$iterm getInst] getName]
-        foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells $inst_name] -group_path_count 1000 -endpoint_path_count 1] {
-            set clock_pin [get_full_name [[$path_end target_clk_path] pin]]
-            dict set arrivals $clock_pin [sta::time_sta_ui [$path_end target_clk_delay]]
-        }
-    }
-    return $arrivals
-}
-
-set insertion [dict create]
-foreach iterm [macro_clock_iterms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {[string match fake* $master_name]} {
-        dict set insertion [[$iterm getInst] getName] 0.0
-    } else {
-        dict set insertion [[$iterm getInst] getName] [view_insertion $master_name]
-    }
-}
-
-# A level may set macro_clock_offset_ps, a later target for the registers of some partitions,
-# by instance. Their inputs then have that much more of the cycle and their outputs less.
-proc macro_offset {inst_name} {
-    global macro_clock_offset_ps
-    if {[info exists macro_clock_offset_ps] && [dict exists $macro_clock_offset_ps $inst_name]} {
-        return [dict get $macro_clock_offset_ps $inst_name]
-    }
-    return 0.0
-}
-
-# PARTITION FEEDS
-# Each partition taken off the tree gets a buffer beside its pin, fed from the ungated tree net
-# whose driver comes latest while still leaving the wire to the pin before the partition's
-# target, less 20 ps for the buffer. The wire is taken at 0.6 ps a micron. Taken at 0.15 ps, it
-# left bank 2's pin 130 ps after its feed's driver, 170 um away. The macro step below then
-# delays each pin to its target.
-if {[llength $tree_fed_pins]} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set median [register_median_arrival]
-    set feed_master [[ord::get_db] findMaster $sram_clock_buffer]
-    set feed_nets {}
-    foreach entry $tree_fed_pins {
-        lassign $entry iterm net_name
-        set inst_name [[$iterm getInst] getName]
-        set wanted [expr {$median + [macro_offset $inst_name] - [view_insertion [[[$iterm getInst] getMaster] getName]] - 20.0}]
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set feed [$block findNet $net_name]
-        set feed_gap 0.0
-        foreach candidate [ungated_tree_nets $net_name] {
-            if {[$candidate getName] in $feed_nets} continue
-            foreach driver [$candidate getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-                if {![string is double -strict $arrival]} continue
-                lassign [[$driver getInst] getLocation] x y
-                set gap [expr {$wanted - $arrival - 0.6 * [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
-                if {$gap >= 0 && ($feed eq [$block findNet $net_name] || $gap < $feed_gap)} {
-                    set feed $candidate
-                    set feed_gap $gap
-                }
-            }
-        }
-        set name "clkbuf_feed_[string map {. _} $inst_name]"
-        set buffer [odb::dbInst_create $block $feed_master $name]
-        set feed_net [odb::dbNet_create $block "clknet_$name"]
-        $feed_net setSigType CLOCK
-        lappend feed_nets "clknet_$name"
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $feed_net
-        $iterm connect $feed_net
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
-        puts "cts: $inst_name/clk fed from [$feed getName], [format %.1f $feed_gap] ps before its target"
-    }
-    # The estimates are made again before the feed wires are buffered, or repair stops with EST-0104.
-    global_connect
-    estimate_parasitics -placement
-    repair_clock_nets
-    global_connect
-    estimate_parasitics -placement
-}
-
-# CLOCK WIRES ACROSS PARTITIONS
-# A partition blocks M1 to M6, and above it M7 carries the top's long wires on the tracks that
-# the chip mesh leaves free, so the global router takes a clock wire round a partition that the
-# tree builder and repair_clock_nets run straight across. At the top the response crossbar's
-# registers came about 100 ps after the fill skids' at global route, behind a repair buffer in the
-# bank channel that fed one in the north strip, 110 um north across bank 0 in the estimate and
-# about 250 um round it through the west channel in the route. Where a net's sinks lie beyond a
-# partition from its driver, they take two buffers in the nearer channel beside that partition,
-# level with the driver and with the sinks, so that the estimate follows the route and no buffer
-# drives a wire that could be estimated across it. With one buffer the far wire ran 175 um and
-# gave 327 ps of slew at a register's clock pin at global route. The step comes after the last
-# repair of the clock nets, ahead of the macro step. That repair places its buffers along the
-# straight line, over the partition, so the cells are legalised first.
-proc crossed_partition {x0 y0 x1 y1 partitions} {
-    foreach partition $partitions {
-        lassign $partition px0 py0 px1 py1
-        set south [expr {min($y0, $y1)}]
-        set north [expr {max($y0, $y1)}]
-        set west [expr {min($x0, $x1)}]
-        set east [expr {max($x0, $x1)}]
-        if {$south < $py0 && $north > $py1 && $west > $px0 && $east < $px1} {
-            return [list vertical $partition]
-        }
-        if {$west < $px0 && $east > $px1 && $south > $py0 && $north < $py1} {
-            return [list horizontal $partition]
-        }
-    }
-    return ""
-}
-
-if {[info exists cross_partition_buffer]} {
-    detailed_placement
-    set partitions {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set cross_master [[ord::get_db] findMaster $cross_partition_buffer]
-    set side [expr {round($cross_partition_margin_um * [$block getDbUnitsPerMicron])}]
-    set crossed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} continue
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set groups [dict create]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            set crossing [crossed_partition $driver_x $driver_y $x $y $partitions]
-            if {$crossing ne ""} {
-                dict lappend groups $crossing $iterm
-            }
-        }
-        dict for {crossing sinks} $groups {
-            lassign $crossing direction partition
-            lassign $partition px0 py0 px1 py1
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $sinks {
-                lassign [$iterm getAvgXY] found x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set sink_x [expr {$sum_x / [llength $sinks]}]
-            set sink_y [expr {$sum_y / [llength $sinks]}]
-            if {$direction eq "vertical"} {
-                set west [expr {abs($driver_x - $px0) + abs($sink_x - $px0)}]
-                set east [expr {abs($driver_x - $px1) + abs($sink_x - $px1)}]
-                set x [expr {$west <= $east ? $px0 - $side : $px1 + $side}]
-                set corners [list $x $driver_y $x $sink_y]
-            } else {
-                set south [expr {abs($driver_y - $py0) + abs($sink_y - $py0)}]
-                set north [expr {abs($driver_y - $py1) + abs($sink_y - $py1)}]
-                set y [expr {$south <= $north ? $py0 - $side : $py1 + $side}]
-                set corners [list $driver_x $y $sink_x $y]
-            }
-            set feed $net
-            foreach {x y} $corners suffix {a b} {
-                set name "clkcross_${crossed}${suffix}_[regsub -all {[^A-Za-z0-9_]+} [$net getName] _]"
-                set buffer [odb::dbInst_create $block $cross_master $name]
-                set cross_net [odb::dbNet_create $block "clknet_$name"]
-                $cross_net setSigType CLOCK
-                [$buffer findITerm A] connect $feed
-                [$buffer findITerm Y] connect $cross_net
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                set feed $cross_net
-            }
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $feed
-            }
-            puts "cts: [llength $sinks] sinks of [$net getName] beyond a partition, $direction, taken round it by buffers at [format %.1f [microns [lindex $corners 0]]] [format %.1f [microns [lindex $corners 1]]] and [format %.1f [microns [lindex $corners 2]]] [format %.1f [microns [lindex $corners 3]]]"
-            incr crossed
-        }
-    }
-    global_connect
-    estimate_parasitics -placement
-    puts "cts: $crossed clock wires across partitions taken round them"
-}
-
 set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
 set target [register_median_arrival]
 puts "cts: register median clock arrival [format %.1f $target] ps at the slow corner"

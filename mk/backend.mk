@@ -5,8 +5,10 @@ FILL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 STREAM_LEFS := $(foreach lef,$(LEFS),--lef $(lef))
 ifeq ($(LEVEL),tpf_top)
 PARTITION_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+PARTITION_CTS := flow/cts_partitions.tcl
 else
 PARTITION_GDS :=
+PARTITION_CTS :=
 endif
 STREAM_GDS := $(foreach gds,$(FILL_GDS) $(PARTITION_GDS),--gds $(gds))
 BACKEND_SCRIPTS := flow/libraries.tcl flow/stage_report.tcl
@@ -24,7 +26,7 @@ views: $(OUT)/views/routed.sum
 backend: gds views
 
 # CLOCK TREE
-$(OUT)/stamps/cts.sum: $(OUT)/4_place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
+$(OUT)/stamps/cts.sum: $(OUT)/4_place.odb flow/cts.tcl $(PARTITION_CTS) $(BACKEND_SCRIPTS) $(FUNC_SDC) FORCE
 	$(call stamp,CLOCK TREE)
 
 $(OUT)/5_cts.odb: $(OUT)/stamps/cts.sum
