@@ -1033,3 +1033,66 @@ c6c2c0d's RTL, and the top's from the clean build of ``make signoff`` (the tenth
      - 1
      - 32,948 cells
      - :doc:`tpf_top_route`
+   * - tpf_bank
+     - nineteenth pass, rebuilt, final, sign-off ``SIGNOFF PASS``
+     - +8.9
+     - 0.0
+     - +12.0
+     - 
+     - 0
+     - 9,012 cells
+     - :doc:`tpf_bank_route`
+   * - tpf_seq
+     - nineteenth pass, rebuilt, detailed route
+     - -21.6
+     - -70.9
+     - 0.0
+     - 
+     - 0
+     - 70,778 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - nineteenth pass, commit a7030b5, clock tree
+     - -48.4
+     - -3,983.4
+     - +7.6
+     - 
+     - 
+     - 35,159 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - nineteenth pass, commit a7030b5, global route
+     - -83.0
+     - -1,947.3
+     - -8.1
+     - 0
+     - 
+     - 35,046 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - nineteenth pass, commit a7030b5, detailed route
+     - -57.1
+     - -1,860.9
+     - -7.7
+     - 
+     - 0
+     - 35,046 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - nineteenth pass, commit a7030b5, ECO and final
+     - -18.8
+     - -82.7
+     - +5.6
+     - 
+     - 0
+     - 35,901 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - nineteenth pass, sign-off timing checks alone, port registers' skew 34.2 ps
+     - -10.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`tpf_top_route`

@@ -8,28 +8,28 @@ The design is SystemVerilog, built for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with
 
 ## Status
 
-The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The build folder did not come over to this pass's machine, so every level was built again from synthesis. The bank, with the ECO settings of commit 9dba27e, ends `SIGNOFF PASS` (runs/tpf_bank_route.rst, Eighteenth pass). The sequencer of commit c6c2c0d's RTL, with the flow of commit a7d223b, whose ECO no longer lets a port register's launch fall below zero for its input, ends `SIGNOFF OPEN`: setup misses by 20.8 ps at SS on 3 endpoints, within the 23.4 ps listed before the mends, and hold, clock slew, the port registers' skew and every other check pass (runs/tpf_seq_route.rst, Eighteenth pass). Commit d0bf435 takes the top's clock wires that cross a bank round it through a channel. The top of the present RTL built with it against both partitions' final views reads -67.9 ps of setup, within the 73.7 ps listed, and -25.2 ps of hold after detailed route, with one marker left. Its ECO, which repairs hold, was running when this pass ended, so the top has no final database, GDS or sign-off run from the present RTL. The top's figures below still come from the layout of commit bbf1f92's RTL, which holds none of the five mends (runs/tpf_top_route.rst, Eighteenth pass). CI from a clean clone with an empty home passed 10 of 10 steps on commit 7917848, after the last change to RTL, flow or tests, in 17.2 minutes.
+The staging bank is signed off. The RTL stands at commit c6c2c0d. Commit 400e085 mends five defects seen at the ports, and commit c6c2c0d takes the loader's context select off the contexts' clock gate enables, with no change of cycle. The build folder did not come over to this pass's machine, so every level was built again from synthesis. The bank ends `SIGNOFF PASS` with the figures of the eighteenth pass (runs/tpf_bank_route.rst, Eighteenth pass). The sequencer repeated the eighteenth pass through detailed route, but its ECO did not end in this pass, so its figures below are the eighteenth pass's: `SIGNOFF OPEN`, setup 20.8 ps short at SS on 3 endpoints, within the 23.4 ps listed (runs/tpf_seq_route.rst, Eighteenth pass). A clean build of commit 329075c failed the top's port register skew at every corner, 113.7 ps at SS against 50 ps, on the response crossbar's registers, whose clock branch was taken round bank 0 after the leaves had been balanced. Commit a7030b5 feeds a top clock branch that lies beyond a partition from a tree net on its own side, or takes it round, before the leaves are balanced, and gives far registers short clock wires. The top of the present RTL built with it against the bank's final views and the sequencer's tree views ends its flow at -18.8 ps of setup and +5.6 ps of hold. Sign-off's timing checks alone (`--only clocks,slack,electrical`) pass the port registers' skew at every corner, 34.2 ps at SS, 27.8 ps at TT and 25.3 ps at FF with none of the 3,309 registers over 50 ps, and read setup -10.3 ps at SS on 3 endpoints and -16.4 ps on 6 outputs, within the 73.7 ps listed, no hold miss, and 10 pins over the slew limit, within the listed 13. That top has no GDS or full sign-off run, since the sequencer's final GDS was not built in this pass (runs/tpf_top_route.rst, Nineteenth pass), so the top's other figures below still come from the layout of commit bbf1f92's RTL. CI from a clean clone with an empty home passed 10 of 10 steps on commit a7030b5, the last change to RTL, flow or tests, in 11.0 minutes.
 
 | level | RTL | layout | sign-off run | verdict |
 |---|---|---|---|---|
-| `tpf_bank` | unchanged since commit 0ab1f13 | built from synthesis with the flow of commit 9dba27e (eighteenth pass) | content of commit 9dba27e | `SIGNOFF PASS`, 27 checks |
-| `tpf_seq` | commit c6c2c0d | built from synthesis with the flow of commit a7d223b (eighteenth pass) | content of commit 038c5e6 | `SIGNOFF OPEN`, 26 checks pass, slack open |
-| `tpf_top` | commit c6c2c0d | built through detailed route with the flow of commit d0bf435 (eighteenth pass), ECO not ended; the last signed layout is of commit bbf1f92's RTL (eleventh pass) | repository at 4bd894f, on commit bbf1f92's RTL | `SIGNOFF OPEN`, 25 checks pass; not valid for the present RTL |
+| `tpf_bank` | unchanged since commit 0ab1f13 | built from synthesis in the nineteenth pass; its tree ran before commit a7030b5 changed a step that the bank does not run, and is marked current | content of commit a7030b5 | `SIGNOFF PASS`, 27 checks |
+| `tpf_seq` | commit c6c2c0d | built from synthesis with the flow of commit a7d223b (eighteenth pass); rebuilt through detailed route in the nineteenth pass, ECO not ended | content of commit 038c5e6 | `SIGNOFF OPEN`, 26 checks pass, slack open |
+| `tpf_top` | commit c6c2c0d | built to its final database with the flow of commit a7030b5 against the bank's final views and the sequencer's tree views (nineteenth pass), no GDS; the last signed layout is of commit bbf1f92's RTL (eleventh pass) | timing checks alone on the nineteenth pass's database; full run at 4bd894f on commit bbf1f92's RTL | clocks pass (port registers' skew 34.2 ps at SS), slack and electrical open; full run `SIGNOFF OPEN`, 25 checks pass, not valid for the present RTL |
 
 The table below gives each target of the specification with the figure that meets or misses it and the run that made it.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +8.9 ps; sequencer -20.8 ps (3 endpoints, from the input `sl3_crd_return` into slice 3's credit register); top -73.7 ps on commit bbf1f92's RTL (26 endpoints, fill paths into the banks); flat -81.9 ps on the same | bank and sequencer eighteenth pass, top and flat eleventh (runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst) |
-| hold at FF with 8 ps | bank +12.0 ps; sequencer +6.3 ps; top +1.2 ps at FF and +11.5 ps at SS on commit bbf1f92's RTL; flat -12.5 ps at FF (161 endpoints, the top's configuration registers into the sequencer) | same |
-| port registers' skew at most 50 ps | bank passes; sequencer 37.3 ps; top 38.4 ps on commit bbf1f92's RTL | same |
+| clk 1.0 GHz at SS, setup with 30 ps uncertainty and 5% OCV | bank +8.9 ps; sequencer -20.8 ps (3 endpoints, from the input `sl3_crd_return` into slice 3's credit register); top of the present RTL -10.3 ps on 3 endpoints (the same input at the top) and -16.4 ps on 6 outputs, timing checks alone against the sequencer's tree view; top -73.7 ps on commit bbf1f92's RTL (26 endpoints, fill paths into the banks); flat -81.9 ps on the same | bank nineteenth pass, sequencer eighteenth, top nineteenth and eleventh, flat eleventh (runs/tpf_bank_route.rst, runs/tpf_seq_route.rst, runs/tpf_top_route.rst) |
+| hold at FF with 8 ps | bank +12.0 ps; sequencer +6.3 ps; top of the present RTL +5.6 ps in the flow and no miss at any corner in sign-off's timing checks; top +1.2 ps at FF and +11.5 ps at SS on commit bbf1f92's RTL; flat -12.5 ps at FF (161 endpoints, the top's configuration registers into the sequencer) | same |
+| port registers' skew at most 50 ps | bank passes; sequencer 37.3 ps; top of the present RTL 34.2 ps at SS, 27.8 ps at TT and 25.3 ps at FF, 0 of 3,309 registers over | bank nineteenth pass, sequencer eighteenth, top nineteenth (timing checks alone) |
 | one line request per cycle with two or more contexts active | `bench_issue_pct` 100 at `NUM_CTX` 12, and at 4 with the patch `tests/cases/issue_rate_num_ctx4.patch`, whose one-row runs lose no cycle at 4 and 8 | bench, test=workload; runs/num_ctx.rst |
 | one packed line read per cycle | `bench_read_pct` 167 (both ports offered) | bench, test=workload |
 | read latency at most 6 cycles to every bank | 6, 6, 6, 6 (banks 0 to 3) | bench, test=workload |
 | utilisation: bank 54%, sequencer 56% | placed 54.7% and 55.1%; routed, with the tree and repair, bank 56.7% and sequencer 60.8% | final databases, eighteenth pass |
 | channels between partitions at most 12 um | 10.42 um west of the banks, 10.04 um between them | floorplan of the top, eighteenth pass |
 | outline about 1.4:1, wide east-west | 405.32 x 283.50 um (1.43:1) | floorplan of the top, eighteenth pass |
-| SLVT at most 35% of cells per level | bank 0.5% and sequencer 0.4% (eighteenth pass), top 0.4% (eleventh pass) | layout check |
+| SLVT at most 35% of cells per level | bank 0.5% and sequencer 0.4% (eighteenth pass), top 1.6% in the flow's final summary (nineteenth pass) | layout check, flow summary |
 | about 108,000 cells | 103,461 synthesised at commit c6c2c0d (sequencer 60,736, four banks of 5,739, top 19,769); routed 70,972 sequencer and 9,012 per bank | synthesis and sign-off runs, eighteenth pass |
 | static IR drop at most 3% (1% per partition, 2% top) | bank 0.20%, sequencer 0.30%; top 5.5% fed over its M6 supply pins alone, pending the chip's feed points | sign-off runs |
 | full scan, clock gating throughout | 3 chains per bank, 4 in the sequencer, 8 of the top's own (24 top ports); scan shift passes on every chain of the bank's and the sequencer's final databases (1,670 and 11,094 flops) | runs/scan_shift.rst, runs/tpf_seq_route.rst |
@@ -57,17 +57,17 @@ Closed:
 - RTL of every unit at full size, with a bench test for each of the five port defects above that fails on the RTL before its mend, and a patch of the bench that checks the issue rate at `NUM_CTX` 4.
 - A reference model and a self-checking bench of twelve runs, with coverage and mutants above their bars at every level in CI.
 - Constraints for both modes at every level and sign-off configurations. The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read, so every stage after the tree reads the SDC once its wires are estimated or extracted.
-- The flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree built for each level's own registers with the SRAM and partition clock pins fed from it afterwards, a buffer behind each register file's clock gate, and skew buffers ahead of late clock gates and far port registers, global route with repair, detailed route, an ECO of up to two rounds on the extracted database, fill, GDS and one timing view a corner. The top's tree takes clock wires that would cross a partition round it through a channel. The ECO keeps each port register within 40 ps of sign-off's mean clock arrival without letting the register's launch fall below zero, estimates the nets that its repair makes or changes, leaves the scan flops' SE pins out of hold repair where a level asks, and routes the nets on the route's last markers once more before it gives up a round. At the top it repairs hold alone, after threshold voltage swaps for setup.
+- The flow from RTL to GDS: synthesis, floorplan, grid, placement with scan stitched by location, clock tree built for each level's own registers with the SRAM and partition clock pins fed from it afterwards, a buffer behind each register file's clock gate, and skew buffers ahead of late clock gates and far port registers, global route with repair, detailed route, an ECO of up to two rounds on the extracted database, fill, GDS and one timing view a corner. The top's tree feeds a clock branch that lies beyond a partition from a tree net on its own side, or takes its wire round the partition through a channel, before the leaves are balanced, and gives each group of far registers a buffer fed from a tree net near it. The ECO keeps each port register within 40 ps of sign-off's mean clock arrival without letting the register's launch fall below zero, estimates the nets that its repair makes or changes, leaves the scan flops' SE pins out of hold repair where a level asks, and routes the nets on the route's last markers once more before it gives up a round. At the top it repairs hold alone, after threshold voltage swaps for setup.
 - The staging bank is signed off: its run ends `SIGNOFF PASS` with 27 checks (setup +8.9 ps, hold +12.0 ps, clock slew 55.5 ps at TT, power 31.3 mW, IR drop 0.20%), and scan shift and the layout check pass on its final database (runs/tpf_bank_route.rst, Eighteenth pass).
 - The sequencer's layout from the present RTL passes hold at every corner (+6.3 ps at FF), clock slew (44.0 ps), the port registers' skew (37.3 ps at SS), routing, DRC, LVS, IR drop (0.30%) and power (21.3 mW), scan shift passes on its 4 chains of 11,094 flops, and so does the layout check (SLVT 0.4%, clock skew 37.2 ps at most from the mean). Its setup miss of 20.8 ps lies within the figure listed before the mends (runs/tpf_seq_route.rst, Eighteenth pass).
 - The project's own checks, each seen to fail on its bad inputs: scan shift through every chain, the four-state run, the floorplan and scan check, the layout check (SLVT share, clock insertion and skew, M7 mesh tracks, partition clock arrival) and flat timing across both levels (`make flat-timing`).
 
 Open:
 
-- The top of the present RTL has no final database, GDS or sign-off run, and flat timing has not run on it, so the tile that stands signed at the top is commit bbf1f92's, with the five port defects above. Built with commit d0bf435's tree against both partitions' final views, it reads -15.5 ps of setup and +2.7 ps of hold after the tree, -79.9 ps and -14.3 ps at global route, and -67.9 ps and -25.2 ps after detailed route with one M2 spacing marker at bank 3's edge. Its hold-only ECO had not ended. The two buffers that take a clock wire round a bank come after the steps that balance the leaves, so the response crossbar's registers stay about 79 ps after the fill skids' at global route (runs/tpf_top_route.rst, Eighteenth pass).
+- The top of the present RTL has no GDS and no full sign-off run, and flat timing has not run on it, so the tile that stands signed at the top is commit bbf1f92's, with the five port defects above. This pass built it to its final database against the bank's final views and the sequencer's tree views, whose clock insertion runs longer than a routed view's, since the sequencer's ECO did not end. Sign-off's timing checks alone on that database pass the clock checks and leave setup 10.3 ps short at SS on 3 endpoints from `sl3_crd_return`, 16.4 ps on 6 of the sequencer's far outputs, 528.7 ps on the shift-mode `scan_en` crossing below, and 10 pins over the slew limit (runs/tpf_top_route.rst, Nineteenth pass). Built again by make, the top will be timed against the sequencer's routed views, and its tree will differ.
 - The sequencer misses setup by 20.8 ps at SS on 3 endpoints, from the input `sl3_crd_return` into slice 3's credit register, whose budget leaves the sequencer's own path little room (signoff/pending, runs/tpf_seq_route.rst, Eighteenth pass).
-- The sequencer's ECO second round stopped and its first round's database stands: its first attempt stopped on DRT-1231, and its second on the marker report that the first had deleted, which commit 6ad9c7a keeps apart for each round after the layout. DRT-1231 stopped the sequencer's first round twice and its second once, each time at a scan input whose net the ECO had kept.
-- Commit d0bf435 changed the tree script after the partitions' trees, in a step that only the top uses, so make would build both partitions again from their trees.
+- The sequencer's ECO did not end in this pass. Its first round stopped twice on DRT-1231 at scan inputs whose nets the ECO had kept, as in the eighteenth pass, and its third attempt was stopped by the kernel when memory ran out beside the top's detailed route. In the eighteenth pass the second round stopped and the first round's database stands. DRT-1231 stopped the sequencer's first round twice and its second once there, each time at a scan input.
+- Commit a7030b5 changed the tree script after the partitions' trees ran, in steps that only the top uses, so the partitions' tree stamps were marked current by hand rather than rebuilt. Make builds the sequencer again from its ECO.
 - The top's last sign-off run is of commit bbf1f92's RTL (eleventh pass) and ends `SIGNOFF OPEN`: setup misses by 73.7 ps at SS on 26 fill paths into the banks, `sl2_req_addr[20]` misses its output budget by 6.3 ps, and 13 pins break the slew limit on long wires that cross bank 0. Flat timing of that build misses setup by 81.9 ps and hold at FF by 12.5 ps on 161 paths from the top's configuration registers into the sequencer (runs/tpf_top_route.rst, Eleventh pass).
 - In shift mode the top's `scan_en` reaches the clock gates as a crossing whose 1 ns bound counts the `clk` reference register's latency, and missed by 532 ps in the clean build. No input budget meets both that bound and hold at the `cfg_shadow` gates, and a false path between the clocks through the port would remove a bound that sign-off requires.
 - The top's incremental global route stopped three times with GRT-0228, an edge usage gone below zero, so the top repairs on placement estimates at global route and then routes every net again.
