@@ -104,9 +104,12 @@ set tree_fed_partitions {u_seq u_bank0 u_bank1 u_bank2 u_bank3}
 # in the eighth pass and came 86.5 ps after the top's mean at the layout check.
 # The sequencer's far slice inputs and outputs both run about 280 um along the south strip.
 # Fed from the clock port, with its registers 15 ps after the median, its inputs read -96.6 ps
-# after the tree and its outputs +48.8 ps. At 80 ps global route reads -50.7 ps on the input
-# sl2_hit_valid and -49.5 ps on the output sl3_req_tag[16].
-set macro_clock_offset_ps {u_bank0 80 u_bank1 80 u_bank2 20 u_bank3 20 u_seq 80}
+# after the tree and its outputs +48.8 ps. At 80 ps sign-off read -16.4 ps on six outputs, the
+# worst sl3_req_tag[11], and -10.3 ps on the input sl3_crd_return, while the flow's extraction
+# read those outputs 14 ps better and the input 14 ps worse. The outputs answer to the chip's
+# budgets and the inputs only to the tile's own setup, so the sequencer's registers come 60 ps
+# after the median.
+set macro_clock_offset_ps {u_bank0 80 u_bank1 80 u_bank2 20 u_bank3 20 u_seq 60}
 set leaf_reach_um 50
 set cross_partition_buffer BUFx12f_ASAP7_75t_L
 set cross_partition_margin_um 3.0
