@@ -650,13 +650,18 @@ puts "cts: setup WNS [format %.1f [sta::worst_slack -max -scene slow]] ps, hold 
 
 # SETUP REPAIR
 # As at placement, SLVT is let in only when LVT and RVT leave the level short.
+# A level may keep the wire buffers that placement put on long nets.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -skip_last_gasp
+set setup_options {}
+if {[info exists cts_keep_wire_buffers] && $cts_keep_wire_buffers} {
+    lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -skip_last_gasp {*}$setup_options
 if {[sta::worst_slack -max -scene slow] < $cts_slvt_threshold_ps} {
     unset_dont_use $slvt_cells
     set_dont_use $dont_use_cells
-    repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+    repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 {*}$setup_options
     set_dont_use $slvt_cells
 }
 

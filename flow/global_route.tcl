@@ -73,7 +73,11 @@ if {$incremental} {
     estimate_parasitics -placement
 }
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp
+set setup_options {}
+if {[info exists route_keep_wire_buffers] && $route_keep_wire_buffers} {
+    lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -skip_last_gasp {*}$setup_options
 # Hold repair on global-route parasitics routes the design again after each batch of buffers.
 # At the top, with 2,700 endpoints, that ran over 50 minutes, so a level may set
 # route_hold_parasitics to placement and repair hold on placement estimates. The ECO on the

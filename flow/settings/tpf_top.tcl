@@ -120,6 +120,10 @@ set cts_hold_margin_ps 10
 # took more than the default 20% of the instances in buffers (RSZ-0060).
 set cts_hold_buffer_percent 40
 set cts_slvt_threshold_ps -5
+# Setup repair after the tree took out the middle wire buffers of the sequencer's far slice
+# outputs, since the placement estimate prices a long wire below a buffer. At global route
+# one 193 um stage then took 220 ps, and sl3_req_tag[18] read -53.3 ps.
+set cts_keep_wire_buffers 1
 set gate_delay_rounds 4
 set gate_delay_step_ps 24      ;# one BUFx4 driving the next in a chain at the slow corner
 set leaf_delay_rounds 3
@@ -131,6 +135,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.15
 set route_setup_margin_ps 5
+set route_keep_wire_buffers 1
 # A 25 ps margin, for the 23 ps that the fill skids' scan links lost from this repair to the
 # routed wires, took 6,553 hold buffers, and the incremental route then stopped with GRT-0228.
 set route_hold_margin_ps 8
