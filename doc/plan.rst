@@ -250,7 +250,7 @@ Clocks
      - 5 ns
      - scan chains of their own domain
 
-Setup is timed at SS (0.63 V, 100 C) with 30 ps of uncertainty and 5% OCV, and hold also at FF with 8 ps. There is one ``clk`` tree. The SRAM clock pins hang on the register tree. In the sequencer each register file's read and write clocks come from clock gates of their own, and each gate drives its pin through a buffer beside the pin. The tree builder leaves a net with one sink unbuffered, and its latency balancer would otherwise delay every other branch to match the slow gate. At the top the tree is built for the top's own registers alone, since the tree builder would otherwise delay them to match each partition's insertion delay. Each partition's clock pin is then fed from the tree net that arrives early enough, and delayed until its registers, counted with the insertion of its timing view, come at the top's register median plus an offset of its own. The banks' registers come after the median, the north banks by up to 90 ps, since their fill inputs come through the fill pick from the skids at the south end of the spine while their outputs have time to spare at the top. The sequencer's registers come 60 ps after it. Its far slice inputs and outputs both run along the south strip, and the offset gives the outputs, which answer to the chip's budgets, more of the cycle than the inputs, whose paths end inside the tile. The offset stays within the slack that a bank's outputs leave against their budgets. A partition blocks the layers below M7, so a top clock wire whose driver and sinks lie on opposite sides of one is fed instead through a buffer beside the sinks from a tree net on their own side that comes early enough. Where no such net exists, the wire is taken round the partition through the nearer channel by two buffers, and the estimate then follows the route. Both happen before the leaves are balanced, so that the response crossbar's registers in the north strip come with the rest. Registers far from their tree buffer take a buffer for each group of them, fed from a tree net near the group that comes no later than the net above their old buffer. Read-path skew is judged on flat timing.
+Setup is timed at SS (0.63 V, 100 C) with 30 ps of uncertainty and 5% OCV, and hold also at FF with 8 ps. There is one ``clk`` tree. The SRAM clock pins hang on the register tree. In the sequencer each register file's read and write clocks come from clock gates of their own, and each gate drives its pin through a buffer beside the pin. The tree builder leaves a net with one sink unbuffered, and its latency balancer would otherwise delay every other branch to match the slow gate. At the top the tree is built for the top's own registers alone, since the tree builder would otherwise delay them to match each partition's insertion delay. Each partition's clock pin is then fed from the tree net that arrives early enough, and delayed until its registers, counted with the insertion of its timing view, come at the top's register median plus an offset of its own. The banks' registers come after the median, the north banks by up to 90 ps, since their fill inputs come through the fill pick from the skids at the south end of the spine while their outputs have time to spare at the top. The sequencer's registers come 60 ps after it. Its far slice inputs and outputs both run along the south strip, and the offset gives the outputs, which answer to the chip's budgets, more of the cycle than the inputs, whose paths end inside the tile. Their wires along the strip take about 300 ps each way, and against the sequencer's routed view no offset met both inputs and outputs. The offset stays within the slack that a bank's outputs leave against their budgets. A partition blocks the layers below M7, so a top clock wire whose driver and sinks lie on opposite sides of one is fed instead through a buffer beside the sinks from a tree net on their own side that comes early enough. Where no such net exists, the wire is taken round the partition through the nearer channel by two buffers, and the estimate then follows the route. Both happen before the leaves are balanced, so that the response crossbar's registers in the north strip come with the rest. Registers far from their tree buffer take a buffer for each group of them, fed from a tree net near the group that comes no later than the net above their old buffer. Read-path skew is judged on flat timing.
 
 Domain crossing
 ~~~~~~~~~~~~~~~

@@ -1096,3 +1096,66 @@ c6c2c0d's RTL, and the top's from the clean build of ``make signoff`` (the tenth
      - 
      - 
      - :doc:`tpf_top_route`
+   * - tpf_seq
+     - twentieth pass, ECO and final, second round stopped
+     - -21.6
+     - -33.3
+     - +6.3
+     - 
+     - 0
+     - 70,972 cells
+     - :doc:`tpf_seq_route`
+   * - tpf_seq
+     - twentieth pass, sign-off, setup open
+     - -20.8
+     - -31.1
+     - +6.3
+     - 
+     - 
+     - 
+     - :doc:`tpf_seq_route`
+   * - tpf_top
+     - twentieth pass, commit 3ceeac6, global route, wire buffers removed after the tree
+     - -53.3
+     - -405.8
+     - -3.6
+     - 0
+     - 
+     - 33,923 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - twentieth pass, commit 3fd1216, clock tree
+     - +6.2
+     - 0.0
+     - +7.4
+     - 
+     - 
+     - 34,029 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - twentieth pass, commit 3fd1216, global route
+     - -30.5
+     - -497.1
+     - -2.2
+     - 0
+     - 
+     - 34,034 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - twentieth pass, commit 3fd1216, detailed route
+     - -68.2
+     - -1,550.9
+     - -11.5
+     - 
+     - 2
+     - 34,034 cells
+     - :doc:`tpf_top_route`
+   * - tpf_top
+     - twentieth pass, commit 3fd1216, ECO stopped with route violations
+     - 
+     - 
+     - 
+     - 
+     - 21
+     - 
+     - :doc:`tpf_top_route`

@@ -108,7 +108,8 @@ set tree_fed_partitions {u_seq u_bank0 u_bank1 u_bank2 u_bank3}
 # worst sl3_req_tag[11], and -10.3 ps on the input sl3_crd_return, while the flow's extraction
 # read those outputs 14 ps better and the input 14 ps worse. The outputs answer to the chip's
 # budgets and the inputs only to the tile's own setup, so the sequencer's registers come 60 ps
-# after the median.
+# after the median. Against the sequencer's routed view the worst far input and output slacks
+# summed to -10.4 ps after detailed route, so no offset passes both.
 set macro_clock_offset_ps {u_bank0 80 u_bank1 80 u_bank2 20 u_bank3 20 u_seq 60}
 set leaf_reach_um 50
 set cross_partition_buffer BUFx12f_ASAP7_75t_L
