@@ -35,7 +35,7 @@ The table compares each miss with the figure that the project listed for it befo
 
 The nineteenth pass's top was timed against the sequencer's tree views and has no full sign-off run, so its figures stand for the present RTL only as estimates. On the twentieth pass's routed top, in the flow's extraction before the ECO, 125 of the sequencer's far outputs missed their budgets by up to 55.6 ps while its far inputs kept at least 35.4 ps. The worst far input and output slacks sum to -10.4 ps there, so no clock offset of the sequencer meets both, and the wires along the south strip need to be faster or shorter.
 
-CI from a clean clone with an empty home passed 10 of 10 steps on commit 3fd1216, the last change to RTL, flow or tests, in 7.3 minutes.
+CI from a clean clone with an empty home passed 10 of 10 steps on commit 3fd1216, the last change to RTL, flow or tests, in 7.3 minutes, and again on commit 48f9fff, which adds a sentence to a comment in the top's settings and changes records, in 6.1 minutes.
 
 | level | RTL | layout | sign-off run | verdict |
 |---|---|---|---|---|
